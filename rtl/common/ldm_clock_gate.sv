@@ -1,0 +1,16 @@
+module ldm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  // kit integrated clock gate: latch open while clk is low
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule
