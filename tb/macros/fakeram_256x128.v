@@ -1,0 +1,65 @@
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] memory [0:255];
+
+  // fault injection: +mbist_fault=TEXT makes bit +mbist_fault_bit (default 0) of word +mbist_fault_word
+  // (default 5) read as 0 in every instance whose hierarchical name contains TEXT
+  reg     fault;
+  integer fault_word;
+  integer fault_bit;
+  string  fault_pattern;
+  string  instance_name;
+
+  initial begin
+    fault = 1'b0;
+    fault_word = 5;
+    fault_bit = 0;
+    instance_name = $sformatf("%m");
+    if ($value$plusargs("mbist_fault=%s", fault_pattern) && fault_pattern.len() > 0) begin
+      for (int i = 0; i + fault_pattern.len() <= instance_name.len(); i++) begin
+        if (instance_name.substr(i, i + fault_pattern.len() - 1) == fault_pattern) begin
+          fault = 1'b1;
+        end
+      end
+    end
+    if (!$value$plusargs("mbist_fault_word=%d", fault_word)) begin
+      fault_word = 5;
+    end
+    if (!$value$plusargs("mbist_fault_bit=%d", fault_bit)) begin
+      fault_bit = 0;
+    end
+  end
+
+  // a read returns the stored word, with the injected fault applied
+  function automatic [127:0] stored(input [7:0] address);
+    stored = memory[address];
+    if (fault && 32'(address) == fault_word) begin
+      stored = stored & ~(128'd1 << fault_bit);
+    end
+  endfunction
+
+  // An unknown enable, or an unknown address or write enable while enabled, wipes the array, as the PDK's
+  // model does, so that a missing reset shows in a four-state run.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0 && (ce_in !== 1'b1 || ^{we_in, addr_in} === 1'bx)) begin
+      for (int w = 0; w < 256; w++) begin
+        memory[w] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= stored(addr_in);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,70 @@
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // fault injection: +mbist_fault=TEXT makes bit +mbist_fault_bit (default 0) of word +mbist_fault_word
+  // (default 5) read as 0 in every instance whose hierarchical name contains TEXT
+  reg     fault;
+  integer fault_word;
+  integer fault_bit;
+  string  fault_pattern;
+  string  instance_name;
+
+  initial begin
+    fault = 1'b0;
+    fault_word = 5;
+    fault_bit = 0;
+    instance_name = $sformatf("%m");
+    if ($value$plusargs("mbist_fault=%s", fault_pattern) && fault_pattern.len() > 0) begin
+      for (int i = 0; i + fault_pattern.len() <= instance_name.len(); i++) begin
+        if (instance_name.substr(i, i + fault_pattern.len() - 1) == fault_pattern) begin
+          fault = 1'b1;
+        end
+      end
+    end
+    if (!$value$plusargs("mbist_fault_word=%d", fault_word)) begin
+      fault_word = 5;
+    end
+    if (!$value$plusargs("mbist_fault_bit=%d", fault_bit)) begin
+      fault_bit = 0;
+    end
+  end
+
+  function automatic [63:0] stored(input [6:0] address);
+    stored = memory[address];
+    if (fault && 32'(address) == fault_word) begin
+      stored = stored & ~(64'd1 << fault_bit);
+    end
+  endfunction
+
+  // write port: mask bit 1 writes
+  always @(posedge wclk) begin
+    if (wen_in !== 1'b0 && (wen_in !== 1'b1 || ^waddr_in === 1'bx)) begin
+      for (int w = 0; w < 128; w++) begin
+        memory[w] <= 'x;
+      end
+    end else if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read port: a read of the word written in the same cycle returns the old data
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b0 && (ren_in !== 1'b1 || ^raddr_in === 1'bx)) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      rdata_out <= stored(raddr_in);
+    end
+  end
+
+endmodule
