@@ -128,12 +128,10 @@ module ldm_march #(
   assign b_addr = address;
   assign b_wd = {BITS{data_value}};
 
-  // read check pipeline: macro output valid one cycle after the read, registered, then compared
+  // read check pipeline: macro output valid one cycle after the read, compared there, the mismatch registered
   logic                       check_issued;
   logic                       check_ready;
   logic                       expect_issued;
-  logic                       expect_ready;
-  logic [COUNT-1:0][BITS-1:0] read_data;
   logic [COUNT-1:0]           mismatch;
 
   always_ff @(posedge clk) begin
@@ -146,15 +144,11 @@ module ldm_march #(
     end
   end
 
+  // a register per macro for the mismatch, not for its whole word, keeps the BIST side to a few flops
   always_ff @(posedge clk) begin
     expect_issued <= !parity;
-    expect_ready <= expect_issued;
-    read_data <= rd_data;
-  end
-
-  always_comb begin
     for (int m = 0; m < COUNT; m++) begin
-      mismatch[m] = expect_ready ? !(&read_data[m]) : |read_data[m];
+      mismatch[m] <= expect_issued ? !(&rd_data[m]) : |rd_data[m];
     end
   end
 
