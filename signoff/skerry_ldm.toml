@@ -1,0 +1,73 @@
+include = "signoff/skerry_ldm.limits.toml"
+design = "designs/skerry_ldm.json"
+
+[files]
+synth = "build/skerry_ldm/synth.v"
+def = "build/skerry_ldm/final.def"
+gds = "build/skerry_ldm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/skerry_ldm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/skerry_ldm_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/skerry_ldm_mbist.sdc"]
+
+# the hardened engine, placed four times
+[[macro]]
+name = "ldm_engine"
+lef = "build/ldm_engine/ldm_engine.lef"
+gds = "build/ldm_engine/final.gds"
+lib = { slow = "build/ldm_engine/ldm_engine_slow.lib", fast = "build/ldm_engine/ldm_engine_fast.lib", typical = "build/ldm_engine/ldm_engine_typical.lib" }
+
+# the kit's fakeram model ORs writes, its register file model has other ports and fakeram7_64x256 ships an empty stub,
+# so every macro uses its own model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ports the specification leaves to the project: scan, BIST, clocks and resets, timed beside the chip's test
+# controller at a tenth of the period
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.07407]
+output_ns = [0.0, 0.07407]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# in shift every port keeps at least the smallest functional budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.26]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
