@@ -15,7 +15,7 @@ module ldm_axi_port (
   input  logic         w_valid,
   output logic         w_ready,
   input  logic [255:0] w_data,
-  input  logic [31:0]  w_strb,
+  input  logic [1:0]   w_strb_half,
 
   input  logic         ar_valid,
   output logic         ar_ready,
@@ -24,7 +24,7 @@ module ldm_axi_port (
   input  logic [7:0]   ar_len,
 
   output logic         r_valid,
-  input  logic         r_ready,
+  input  logic         r_room,
   output logic [7:0]   r_id,
   output logic [255:0] r_data,
   output logic         r_last,
@@ -89,19 +89,17 @@ module ldm_axi_port (
   logic aw_slice_ready;
   logic w_slice_ready;
   logic ar_slice_ready;
-  logic r_slice_valid;
-  logic r_slice_ready;
-  logic r_slice_last;
   logic b_slice_valid;
 
   logic aw_take;
   logic ar_take;
-  logic r_pop;
+  logic r_take;
   logic b_pop;
   logic w_push;
 
   logic [255:0] w_push_data;
-  logic [31:0]  w_push_strb;
+  logic [1:0]   w_push_strb;
+  logic [1:0]   w_pin_strb;
 
   assign active = hold || !core_sync_n;
   assign quiesce_hold = hold;
@@ -121,12 +119,19 @@ module ldm_axi_port (
   // during quiesce the open bursts are finished with empty strobes
   assign w_push = w_slice_ready && burst_open && (active || w_valid);
   assign w_push_data = active ? '0 : w_data;
-  assign w_push_strb = active ? '0 : w_strb;
+  assign w_push_strb = active ? '0 : w_strb_half;
 
-  // stale returns are absorbed while the core is held
-  assign r_valid = r_slice_valid && !active;
-  assign r_slice_ready = active || r_ready;
-  assign r_pop = r_slice_valid && r_slice_ready;
+  // R beats go from the pins straight into the read-return buffer's write registers, and stale
+  // returns are absorbed while the core is held
+  assign r_take = m_axi_rvalid && m_axi_rready;
+  assign r_valid = r_take && !active;
+  assign r_id = m_axi_rid;
+  assign r_data = m_axi_rdata;
+  assign r_last = m_axi_rlast;
+
+  always_ff @(posedge clk) begin
+    m_axi_rready <= port_early_rst_n && (active || r_room);
+  end
   assign b_pop = b_slice_valid;
   assign b_valid = b_slice_valid && !active;
 
@@ -148,7 +153,7 @@ module ldm_axi_port (
         hold <= 1'b0;
       end
 
-      read_finished <= r_pop && r_slice_last;
+      read_finished <= r_take && m_axi_rlast;
       reads_owed <= reads_owed + 10'(ar_take) - 10'(read_finished);
       writes_owed <= writes_owed + 8'(aw_take) - 8'(b_pop);
 
@@ -173,7 +178,7 @@ module ldm_axi_port (
   end
 
   // pin register slices
-  ldm_reg_slice #(.WIDTH(56)) u_aw_slice (
+  ldm_reg_slice #(.WIDTH(56), .SKID(1'b0)) u_aw_slice (
     .clk(clk),
     .rst_n(port_rst_n),
     .in_valid(aw_take),
@@ -184,7 +189,8 @@ module ldm_axi_port (
     .out_data({m_axi_awid, m_axi_awaddr, m_axi_awlen})
   );
 
-  ldm_reg_slice #(.WIDTH(289)) u_w_slice (
+  // one bit for each strobe half up to the pins
+  ldm_reg_slice #(.WIDTH(259)) u_w_slice (
     .clk(clk),
     .rst_n(port_rst_n),
     .in_valid(w_push),
@@ -192,8 +198,10 @@ module ldm_axi_port (
     .in_data({w_push_data, w_push_strb, beat_last}),
     .out_valid(m_axi_wvalid),
     .out_ready(m_axi_wready),
-    .out_data({m_axi_wdata, m_axi_wstrb, m_axi_wlast})
+    .out_data({m_axi_wdata, w_pin_strb, m_axi_wlast})
   );
+
+  assign m_axi_wstrb = {{16{w_pin_strb[1]}}, {16{w_pin_strb[0]}}};
 
   ldm_reg_slice #(.WIDTH(56)) u_ar_slice (
     .clk(clk),
@@ -205,20 +213,6 @@ module ldm_axi_port (
     .out_ready(m_axi_arready),
     .out_data({m_axi_arid, m_axi_araddr, m_axi_arlen})
   );
-
-  ldm_port_slice #(.WIDTH(265)) u_r_slice (
-    .clk(clk),
-    .rst_n(port_rst_n),
-    .early_rst_n(port_early_rst_n),
-    .in_valid(m_axi_rvalid),
-    .in_ready(m_axi_rready),
-    .in_data({m_axi_rid, m_axi_rdata, m_axi_rlast}),
-    .out_valid(r_slice_valid),
-    .out_ready(r_slice_ready),
-    .out_data({r_id, r_data, r_slice_last})
-  );
-
-  assign r_last = r_slice_last;
 
   ldm_port_slice #(.WIDTH(8)) u_b_slice (
     .clk(clk),

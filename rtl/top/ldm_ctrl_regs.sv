@@ -58,6 +58,7 @@ module ldm_ctrl_regs (
   input  logic [3:0][5:0]    resident_sid,
   input  logic [3:0]         switch_done,
   input  logic [3:0]         packet_dropped,
+  input  logic [3:0]         anchor_dropped,
   input  logic               record_sent,
   input  logic               mbist_done,
   input  logic [48:0]        mbist_fail
@@ -84,14 +85,14 @@ module ldm_ctrl_regs (
   localparam logic [9:0] ADDR_MBIST_STATUS = 10'h014;
   localparam logic [9:0] ADDR_MBIST_FAIL_LO = 10'h015;
   localparam logic [9:0] ADDR_MBIST_FAIL_HI = 10'h016;
+  localparam logic [9:0] ADDR_ANCHOR_DROP_COUNT = 10'h017;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // control domain resets, with the configuration cleared only while both domains are in reset
   logic config_rst_n;
-  logic core_up_q;
-  logic up;
+  logic port_rst_n;
 
   ldm_reset_sync u_lite_sync (
     .clk(lite_clk),
@@ -99,13 +100,11 @@ module ldm_ctrl_regs (
     .rst_n_out(lite_sync_n)
   );
 
-  // the port sees the core leave reset no earlier than the core's units do
+  // the port state leaves and enters reset one cycle after the ready registers
   always_ff @(posedge lite_clk) begin
     config_rst_n <= core_sync_n || lite_sync_n;
-    core_up_q <= core_up;
+    port_rst_n <= lite_sync_n;
   end
-
-  assign up = lite_sync_n && core_up_q;
 
   // write path
   logic        aw_held;
@@ -121,8 +120,6 @@ module ldm_ctrl_regs (
   logic        write_known;
   logic        write_read_only;
 
-  assign s_axil_awready = !aw_held && up;
-  assign s_axil_wready = !w_held && up;
   assign s_axil_bvalid = b_valid_q;
 
   assign byte_mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
@@ -138,7 +135,8 @@ module ldm_ctrl_regs (
       ADDR_ENTRY_DISTANCE, ADDR_ENTRY_COMMAND: begin
       end
       ADDR_ENTRY_STATUS, ADDR_ENTRY_POSITION, ADDR_ENTRY_HASH, ADDR_ENGINE_STATE, ADDR_SWITCH_COUNT,
-      ADDR_DROP_COUNT, ADDR_RECORD_COUNT, ADDR_MBIST_STATUS, ADDR_MBIST_FAIL_LO, ADDR_MBIST_FAIL_HI: begin
+      ADDR_DROP_COUNT, ADDR_RECORD_COUNT, ADDR_MBIST_STATUS, ADDR_MBIST_FAIL_LO, ADDR_MBIST_FAIL_HI,
+      ADDR_ANCHOR_DROP_COUNT: begin
         write_read_only = 1'b1;
       end
       default: begin
@@ -154,7 +152,7 @@ module ldm_ctrl_regs (
   logic [31:0] entry_hash;
 
   always_ff @(posedge lite_clk) begin
-    if (!lite_sync_n) begin
+    if (!port_rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       b_valid_q <= 1'b0;
@@ -271,21 +269,25 @@ module ldm_ctrl_regs (
   logic [31:0] switch_count;
   logic [31:0] drop_count;
   logic [31:0] record_count;
+  logic [31:0] anchor_drop_count;
 
   assign counter_rst_n = core_rst_n && lite_sync_n;
 
   logic [2:0]  switch_events;
   logic [2:0]  drop_events;
   logic        record_event;
+  logic [2:0]  anchor_events;
 
   always_ff @(posedge clk) begin
     if (!counter_rst_n) begin
       switch_events <= '0;
       drop_events <= '0;
       record_event <= 1'b0;
+      anchor_events <= '0;
       switch_count <= '0;
       drop_count <= '0;
       record_count <= '0;
+      anchor_drop_count <= '0;
     end else begin
       switch_events <= 3'(switch_done[0]) + 3'(switch_done[1]) + 3'(switch_done[2]) + 3'(switch_done[3]);
       drop_events <= 3'(packet_dropped[0]) + 3'(packet_dropped[1]) + 3'(packet_dropped[2])
@@ -294,6 +296,9 @@ module ldm_ctrl_regs (
       switch_count <= switch_count + 32'(switch_events);
       drop_count <= drop_count + 32'(drop_events);
       record_count <= record_count + 32'(record_event);
+      anchor_events <= 3'(anchor_dropped[0]) + 3'(anchor_dropped[1]) + 3'(anchor_dropped[2])
+                       + 3'(anchor_dropped[3]);
+      anchor_drop_count <= anchor_drop_count + 32'(anchor_events);
     end
   end
 
@@ -304,7 +309,6 @@ module ldm_ctrl_regs (
   logic [31:0] read_value;
   logic        read_known;
 
-  assign s_axil_arready = !ar_held && up;
   assign s_axil_rvalid = r_valid_q;
 
   always_comb begin
@@ -336,12 +340,13 @@ module ldm_ctrl_regs (
       ADDR_MBIST_STATUS: read_value = {31'd0, mbist_done};
       ADDR_MBIST_FAIL_LO: read_value = mbist_fail[31:0];
       ADDR_MBIST_FAIL_HI: read_value = {15'd0, mbist_fail[48:32]};
+      ADDR_ANCHOR_DROP_COUNT: read_value = anchor_drop_count;
       default: read_known = 1'b0;
     endcase
   end
 
   always_ff @(posedge lite_clk) begin
-    if (!lite_sync_n) begin
+    if (!port_rst_n) begin
       ar_held <= 1'b0;
       r_valid_q <= 1'b0;
       s_axil_rresp <= RESP_OKAY;
@@ -356,6 +361,28 @@ module ldm_ctrl_regs (
       if (s_axil_rvalid && s_axil_rready) begin
         r_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // ready registers, low while either domain is in reset. core_up is taken straight from the core
+  // domain, so the port is never ready once a core leaf is in reset.
+  logic aw_held_next;
+  logic w_held_next;
+  logic ar_held_next;
+
+  assign aw_held_next = !write_go && (aw_held || (s_axil_awvalid && s_axil_awready));
+  assign w_held_next = !write_go && (w_held || (s_axil_wvalid && s_axil_wready));
+  assign ar_held_next = (s_axil_arvalid && s_axil_arready) || (ar_held && r_valid_q);
+
+  always_ff @(posedge lite_clk) begin
+    if (!lite_sync_n) begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+    end else begin
+      s_axil_awready <= core_up && !aw_held_next;
+      s_axil_wready <= core_up && !w_held_next;
+      s_axil_arready <= core_up && !ar_held_next;
     end
   end
 

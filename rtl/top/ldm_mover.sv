@@ -248,8 +248,11 @@ module ldm_mover (
     op_kind <= job_op_kind[op_pick];
     op_sid <= job_op_sid[op_pick];
     op_engine <= op_pick;
-    op_position <= job_op_position[op_pick];
-    op_hash <= job_op_hash[op_pick];
+    // position and hash change only with a save, so they stay put through the table's update
+    if (op_any && job_op_kind[op_pick] == 2'd1) begin
+      op_position <= job_op_position[op_pick];
+      op_hash <= job_op_hash[op_pick];
+    end
   end
 
   // context table reads
@@ -307,7 +310,7 @@ module ldm_mover (
     end
   end
 
-  ldm_reg_slice #(.WIDTH(50)) u_aw_slice (
+  ldm_reg_slice #(.WIDTH(50), .SKID(1'b0)) u_aw_slice (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(aw_any),
@@ -344,7 +347,7 @@ module ldm_mover (
     end
   end
 
-  ldm_reg_slice #(.WIDTH(50)) u_ar_slice (
+  ldm_reg_slice #(.WIDTH(50), .SKID(1'b0)) u_ar_slice (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(ar_any),

@@ -108,7 +108,6 @@ module ldm_mover_job #(
   logic [10:0] aw_beat;
   logic [39:5] aw_block;
   logic [10:0] cmd_beat;
-  logic [6:0]  cmd_page;
   logic [10:0] w_done;
   logic [4:0]  b_owed;
   logic        freed;
@@ -208,7 +207,7 @@ module ldm_mover_job #(
   assign cmd_line_even = cmd_beat[9:0];
   assign cmd_line_odd = save_offset ? cmd_beat[9:0] - 10'd1 : cmd_beat[9:0];
   assign cmd_swap = save_offset;
-  assign cmd_last = cmd_page == 7'h7F || cmd_beat == save_total - 11'd1;
+  assign cmd_last = cmd_beat == save_total - 11'd1;
 
   always_comb begin
     if (!save_offset) begin
@@ -409,7 +408,6 @@ module ldm_mover_job #(
           aw_block <= entry_save_addr[39:5];
           aw_beat <= '0;
           cmd_beat <= '0;
-          cmd_page <= entry_save_addr[11:5];
           w_done <= '0;
           b_owed <= '0;
           aw_settle <= 2'd2;
@@ -424,7 +422,6 @@ module ldm_mover_job #(
       end
       if (cmd_valid && cmd_ready) begin
         cmd_beat <= cmd_beat + 11'd1;
-        cmd_page <= cmd_page + 7'd1;
       end
       if (save_beat) begin
         w_done <= w_done + 11'd1;

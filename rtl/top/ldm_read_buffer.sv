@@ -3,9 +3,9 @@ module ldm_read_buffer (
   input  logic               rst_n,
   input  logic               mbist_mode,
 
-  // R beats from the memory port
+  // R beats taken at the pins, and room for one more beat in every queue next cycle
   input  logic               r_valid,
-  output logic               r_ready,
+  output logic               r_room,
   input  logic [7:0]         r_id,
   input  logic [255:0]       r_data,
   input  logic               r_last,
@@ -39,7 +39,6 @@ module ldm_read_buffer (
   logic [3:0][4:0] write_pointer;
   logic [3:0][4:0] read_pointer;
   logic [3:0][10:0] restore_index;
-  logic [3:0]      engine_ready_q;
   logic [3:0]      restoring_q;
   logic [3:0]      offset_q;
 
@@ -49,11 +48,21 @@ module ldm_read_buffer (
   logic         write_enable_q;
   logic [6:0]   write_address_q;
   logic [255:0] write_data_q;
+  logic [6:0]   write_info_q;
   logic [127:0][6:0] beat_info;
 
+  // rready is a register, so it allows a beat only while every queue has room for two
   assign write_queue = r_id[7:6];
-  assign r_ready = occupancy[write_queue] != 6'd32;
-  assign accept = r_valid && r_ready;
+  assign accept = r_valid;
+
+  always_comb begin
+    r_room = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      if (occupancy[e] > 6'd30) begin
+        r_room = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,31 +76,41 @@ module ldm_read_buffer (
     write_data_q <= r_data;
     if (accept) begin
       write_address_q <= {write_queue, write_pointer[write_queue]};
-      beat_info[{write_queue, write_pointer[write_queue]}] <= {r_id[5:0], r_last};
+      write_info_q <= {r_id[5:0], r_last};
+    end
+    if (write_enable_q) begin
+      beat_info[write_address_q] <= write_info_q;
     end
   end
 
-  // drain choice, restores first
-  logic [3:0] candidate;
-  logic [3:0] urgent;
-  logic [3:0] eligible;
-  logic [1:0] last_pick;
-  logic [1:0] pick;
-  logic       drain;
+  // drain choice, restores first. the ready bits come from band registers beside the engines, up to
+  // 650 um away, so they enter the one-hot choice last and the rest comes from local registers.
+  logic [3:0]      waiting;
+  logic [3:0]      eligible;
+  logic [3:0]      urgent;
+  logic [3:0]      win;
+  logic [3:0][3:0] ahead;
+  logic [1:0]      last_pick;
+  logic [1:0]      pick;
+  logic            drain;
+  logic            any_urgent;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      candidate[e] = readable[e] != 6'd0 && engine_ready_q[e];
-      urgent[e] = candidate[e] && restoring_q[e];
-    end
-    eligible = (urgent != 4'd0) ? urgent : candidate;
-    drain = eligible != 4'd0;
-    pick = last_pick;
-    for (int step = 4; step >= 1; step--) begin
-      if (eligible[2'(last_pick + 2'(step))]) begin
-        pick = 2'(last_pick + 2'(step));
+      waiting[e] = readable[e] != 6'd0;
+      // ahead[e][f]: f comes before e in the turn after last_pick
+      for (int f = 0; f < 4; f++) begin
+        ahead[e][f] = f != e && 2'(2'(f) - last_pick - 2'd1) < 2'(2'(e) - last_pick - 2'd1);
       end
     end
+    urgent = waiting & restoring_q & engine_rd_ready;
+    any_urgent = urgent != 4'd0;
+    eligible = any_urgent ? urgent : waiting & engine_rd_ready;
+    for (int e = 0; e < 4; e++) begin
+      win[e] = eligible[e] && (eligible & ahead[e]) == 4'd0;
+    end
+    drain = win != 4'd0;
+    pick = {win[3] || win[2], win[3] || win[1]};
   end
 
   always_ff @(posedge clk) begin
@@ -102,27 +121,24 @@ module ldm_read_buffer (
       read_pointer <= '0;
       restore_index <= '0;
       last_pick <= '0;
-      engine_ready_q <= '0;
       restoring_q <= '0;
     end else begin
-      engine_ready_q <= engine_rd_ready;
       restoring_q <= restoring;
       if (drain) begin
         last_pick <= pick;
       end
       for (int e = 0; e < 4; e++) begin
-        occupancy[e] <= occupancy[e] + 6'(accept && write_queue == 2'(e)) - 6'(drain && pick == 2'(e));
-        readable[e] <= readable[e] + 6'(write_enable_q && write_address_q[6:5] == 2'(e))
-                       - 6'(drain && pick == 2'(e));
+        occupancy[e] <= occupancy[e] + 6'(accept && write_queue == 2'(e)) - 6'(win[e]);
+        readable[e] <= readable[e] + 6'(write_enable_q && write_address_q[6:5] == 2'(e)) - 6'(win[e]);
         if (accept && write_queue == 2'(e)) begin
           write_pointer[e] <= write_pointer[e] + 5'd1;
         end
-        if (drain && pick == 2'(e)) begin
+        if (win[e]) begin
           read_pointer[e] <= read_pointer[e] + 5'd1;
         end
         if (!restoring_q[e]) begin
           restore_index[e] <= '0;
-        end else if (drain && pick == 2'(e)) begin
+        end else if (win[e]) begin
           restore_index[e] <= restore_index[e] + 11'd1;
         end
       end
@@ -130,8 +146,6 @@ module ldm_read_buffer (
   end
 
   // read pipeline: address, macro read, capture
-  // rd_ is driven straight from the capture registers with no band stage, because the loop from an
-  // engine's rd_ready through engine_ready_q, the choice and the macro already sends four more beats
   logic         read_enable_q;
   logic [6:0]   read_address_q;
   logic         restore_q1;

@@ -33,31 +33,28 @@ module ldm_record_queue (
   logic [6:0]   read_record;
   logic         prefer_write;
 
-  // one output record, with room kept for a read in flight
+  // one output record, loaded straight from the macro, low word first
   logic         out_full;
   logic [127:0] out_record;
   logic         reading;
   logic         out_pop;
   logic         out_push;
-  logic [127:0] out_push_data;
 
   assign out_valid = out_full;
   assign out_data = out_record;
   assign out_pop = out_full && out_ready;
 
-  // choice of the next port operation
+  // choice of the next port operation, every record passing through the macro
   logic start_read;
   logic start_write;
-  logic bypass;
   logic read_wanted;
   logic write_wanted;
 
-  assign bypass = in_valid && stored == 8'd0 && !reading && phase == PORT_IDLE && (!out_full || out_pop);
   assign read_wanted = stored != 8'd0 && !reading && !out_full;
-  assign write_wanted = in_valid && !bypass && stored != 8'd128;
+  assign write_wanted = in_valid && stored != 8'd128;
   assign start_read = phase == PORT_IDLE && read_wanted && (!write_wanted || !prefer_write);
   assign start_write = phase == PORT_IDLE && write_wanted && !start_read;
-  assign in_ready = bypass || phase == PORT_WRITE_HIGH;
+  assign in_ready = phase == PORT_WRITE_HIGH;
 
   // port registers
   logic        port_ce;
@@ -69,8 +66,6 @@ module ldm_record_queue (
   logic        word_valid_q2;
   logic        word_high_q1;
   logic        word_high_q2;
-  logic [63:0] word_q;
-  logic [63:0] low_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +107,7 @@ module ldm_record_queue (
 
       if (start_read) begin
         reading <= 1'b1;
-      end else if (out_push && !bypass) begin
+      end else if (out_push) begin
         reading <= 1'b0;
       end
     end
@@ -129,27 +124,10 @@ module ldm_record_queue (
     end
     word_high_q1 <= phase == PORT_READ_HIGH;
     word_high_q2 <= word_high_q1;
-    word_q <= port_rd;
   end
 
-  // read data is captured at once, then joined with its low word
-  logic word_ready;
-  logic word_ready_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_ready <= 1'b0;
-    end else begin
-      word_ready <= word_valid_q2;
-    end
-    word_ready_high <= word_high_q2;
-    if (word_ready && !word_ready_high) begin
-      low_word <= word_q;
-    end
-  end
-
-  assign out_push = bypass || (word_ready && word_ready_high);
-  assign out_push_data = bypass ? in_data : {word_q, low_word};
+  // no read starts while the output register is full, so both words go into it as they arrive
+  assign out_push = word_valid_q2 && word_high_q2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,8 +140,11 @@ module ldm_record_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (out_push) begin
-      out_record <= out_push_data;
+    if (word_valid_q2 && !word_high_q2) begin
+      out_record[63:0] <= port_rd;
+    end
+    if (word_valid_q2 && word_high_q2) begin
+      out_record[127:64] <= port_rd;
     end
   end
 

@@ -23,11 +23,10 @@ module ldm_scheduler (
   input  logic [39:0]         load_addr,
   input  logic [7:0]          load_len,
 
-  // engine write data
+  // engine write data with the two strobe halves, and the band's mw_ready registers
   input  logic [3:0]          mw_valid,
-  output logic [3:0]          mw_ready,
-  input  logic [3:0][255:0]   mw_data,
-  input  logic [3:0][31:0]    mw_strb,
+  output logic [3:0]          mw_ready_next,
+  input  logic [3:0][257:0]   mw_data,
 
   // memory port
   output logic                aw_valid,
@@ -38,7 +37,7 @@ module ldm_scheduler (
   output logic                w_valid,
   input  logic                w_ready,
   output logic [255:0]        w_data,
-  output logic [31:0]         w_strb,
+  output logic [1:0]          w_strb_half,
   output logic                ar_valid,
   input  logic                ar_ready,
   output logic [7:0]          ar_id,
@@ -54,8 +53,10 @@ module ldm_scheduler (
   output logic [3:0]          save_response
 );
 
-  // write-backs without B, four per engine, for the read hazard check
-  logic [3:0][3:0][33:0] pending_block;
+  // write-backs without B, four per engine, for the read hazard check. only block address bits 25:6
+  // are kept. they tell apart every bucket of a table up to 2^20 rows, and a read that matches another
+  // region 64 MB away only waits for a B it did not need.
+  logic [3:0][3:0][25:6] pending_block;
   logic [3:0][3:0]       pending_valid;
   logic [3:0][1:0]       pending_tail;
   logic [3:0][1:0]       pending_head;
@@ -65,7 +66,7 @@ module ldm_scheduler (
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       for (int i = 0; i < 4; i++) begin
-        block_match[4*e + i] = pending_valid[e][i] && pending_block[e][i] == req_addr[39:6];
+        block_match[4*e + i] = pending_valid[e][i] && pending_block[e][i] == req_addr[25:6];
       end
     end
   end
@@ -126,16 +127,11 @@ module ldm_scheduler (
     end
   end
 
-  ldm_reg_slice #(.WIDTH(56)) u_ar_slice (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(grant_read || grant_load),
-    .in_ready(ar_free),
-    .in_data(grant_read ? {req_engine, req_tag, read_addr, read_len} : {load_engine, 6'd0, load_addr, load_len}),
-    .out_valid(ar_valid),
-    .out_ready(ar_ready),
-    .out_data({ar_id, ar_addr, ar_len})
-  );
+  // the choice goes straight into the port's two-entry AR slice, so reads keep one burst a cycle
+  assign ar_free = ar_ready;
+  assign ar_valid = grant_read || grant_load;
+  assign {ar_id, ar_addr, ar_len} = grant_read ? {req_engine, req_tag, read_addr, read_len}
+                                               : {load_engine, 6'd0, load_addr, load_len};
 
   // AW choice, alternating between write-backs and saves
   logic       aw_free;
@@ -176,7 +172,7 @@ module ldm_scheduler (
     end
   end
 
-  ldm_reg_slice #(.WIDTH(56)) u_aw_slice (
+  ldm_reg_slice #(.WIDTH(56), .SKID(1'b0)) u_aw_slice (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(grant_write || grant_save),
@@ -215,7 +211,7 @@ module ldm_scheduler (
 
   always_ff @(posedge clk) begin
     if (grant_write) begin
-      pending_block[req_engine][pending_tail[req_engine]] <= req_addr[39:6];
+      pending_block[req_engine][pending_tail[req_engine]] <= req_addr[25:6];
     end
   end
 
@@ -230,26 +226,60 @@ module ldm_scheduler (
   logic            w_push;
   logic            w_end;
   logic            w_free;
+  logic            w_pop;
+  logic [1:0]      w_count;
+  logic [3:0]      w_grant;
+  logic            grant_used;
+  logic            grant_more;
+  logic            grant_room;
 
   assign head_engine = steer_engine[steer_head];
-  assign w_push = steer_count != 3'd0 && mw_valid[head_engine] && w_free;
+  assign w_push = steer_count != 3'd0 && w_grant[head_engine] && mw_valid[head_engine] && w_free;
   assign w_end = w_push && steer_beat == steer_len[steer_head];
+  assign w_pop = w_valid && w_ready;
+
+  // mw_ready reaches each engine from a band register, so it is decided a cycle ahead from local state
+  // only. a granted cycle is counted as a beat taken, which costs one idle cycle at the end of a burst
+  // and keeps the W slice from overflowing. a burst granted on AW while no burst is open gets its first
+  // beat at once, so a lone write-back loses no cycle.
+  logic [1:0] new_engine;
+
+  assign grant_used = w_grant[head_engine];
+  assign grant_more = {1'b0, steer_beat} + 9'(grant_used) <= {1'b0, steer_len[steer_head]};
+  assign grant_room = 3'(w_count) + 3'(grant_used) - 3'(w_pop) <= 3'd1;
+  assign new_engine = grant_write ? req_engine : save_engine;
 
   always_comb begin
-    mw_ready = '0;
-    mw_ready[head_engine] = steer_count != 3'd0 && w_free;
+    mw_ready_next = '0;
+    if (steer_count != 3'd0) begin
+      mw_ready_next[head_engine] = grant_more && grant_room;
+    end else begin
+      mw_ready_next[new_engine] = (grant_write || grant_save) && grant_room;
+    end
   end
 
-  // one stage at the west end of the band, so the engines' write data reach the port on their own cycle
-  ldm_reg_slice #(.WIDTH(288)) u_w_slice (
+  // a copy of the band's ready registers, kept beside the steering
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_grant <= '0;
+      w_count <= '0;
+    end else begin
+      w_grant <= mw_ready_next;
+      w_count <= w_count + 2'(w_push) - 2'(w_pop);
+    end
+  end
+
+  // one stage at the west end of the band
+
+  ldm_reg_slice #(.WIDTH(258)) u_w_slice (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(w_push),
     .in_ready(w_free),
-    .in_data({mw_data[head_engine], mw_strb[head_engine]}),
+    .in_data(mw_data[head_engine]),
     .out_valid(w_valid),
     .out_ready(w_ready),
-    .out_data({w_data, w_strb})
+    .out_data({w_data, w_strb_half})
   );
 
   always_ff @(posedge clk) begin

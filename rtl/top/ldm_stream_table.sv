@@ -92,8 +92,6 @@ module ldm_stream_table (
 
   update_phase_t update_phase;
   logic [5:0]    update_sid;
-  logic [31:0]   update_position;
-  logic [31:0]   update_hash;
   logic          update_start;
 
   assign update_start = op_valid && op_kind == OP_SAVE;
@@ -161,8 +159,6 @@ module ldm_stream_table (
     end
     if (update_start) begin
       update_sid <= op_sid;
-      update_position <= op_position;
-      update_hash <= op_hash;
     end
   end
 
@@ -278,7 +274,8 @@ module ldm_stream_table (
     if (cmd_commit) begin
       sram_wd <= {64'd0, stage_distance, stage_table_bits, stage_table_addr, stage_save_addr, stage_data_addr};
     end else if (update_write) begin
-      sram_wd <= {update_hash, update_position, entry_q[146:0]};
+      // the mover holds op_position and op_hash until the next save, which waits for this update
+      sram_wd <= {op_hash, op_position, entry_q[146:0]};
     end
     if (cmd_read) begin
       source_q1 <= SOURCE_SOFTWARE;

@@ -232,41 +232,63 @@ module skerry_ldm (
 
   // packet starts of disabled streams
   logic [3:0]         packet_first;
-  logic [3:0]         start_seen;
-  logic [3:0][5:0]    start_sid;
   logic [3:0]         packet_dropped;
   logic [63:0]        stream_enabled;
 
+  // read-return stage beside u_engine1 and u_engine2. u_engine0 and u_engine3 sit beside the
+  // buffer's capture register and take the bus from it.
+  logic [3:0]         band_rd_valid;
+  logic [3:0][5:0]    band_rd_tag;
+  logic [3:0][255:0]  band_rd_data;
+  logic [3:0]         band_rd_last;
+  logic [3:0][22:0]   band_rest;
+  logic [3:0]         band_rd_ready;
+  logic [3:0]         restore_beat;
+  logic [3:0]         restore_delivered;
+
+  // band: write data, one bit for each strobe half (the engine drives a half from one mask bit)
+  logic [3:0]         mw_ready_next;
+  logic [3:0][257:0]  mw_beat;
+
+  // anchors dropped by the engines
+  logic [3:0]         cx_anchor_drop;
+  logic [3:0]         band_anchor_drop;
+
   for (genvar e = 0; e < 4; e++) begin : g_band
     // no input is taken while the core is in reset
-    ldm_port_slice #(.WIDTH(79)) u_in_slice (
+    logic        taken;
+    logic [5:0]  taken_sid;
+    logic        taken_last;
+
+    ldm_in_port u_in_port (
       .clk(clk),
       .rst_n(unit_rst_n[UNIT_PORTS]),
       .early_rst_n(core_early_rst_n),
+      .scan_en(scan_en),
       .in_valid(port_valid[e]),
       .in_ready(port_ready[e]),
       .in_data(port_payload[e]),
       .out_valid(in_valid[e]),
       .out_ready(in_ready[e]),
-      .out_data({in_data[e], in_keep[e], in_sid[e], in_last[e]})
+      .out_data({in_data[e], in_keep[e], in_sid[e], in_last[e]}),
+      .taken(taken),
+      .taken_sid(taken_sid),
+      .taken_last(taken_last)
     );
 
     always_ff @(posedge clk) begin
       if (!unit_rst_n[UNIT_PORTS]) begin
         packet_first[e] <= 1'b1;
-        start_seen[e] <= 1'b0;
         packet_dropped[e] <= 1'b0;
       end else begin
-        if (port_valid[e] && port_ready[e]) begin
-          packet_first[e] <= port_payload[e][0];
+        if (taken) begin
+          packet_first[e] <= taken_last;
         end
-        start_seen[e] <= port_valid[e] && port_ready[e] && packet_first[e];
-        packet_dropped[e] <= start_seen[e] && !stream_enabled[start_sid[e]];
+        packet_dropped[e] <= taken && packet_first[e] && !stream_enabled[taken_sid];
       end
     end
 
     always_ff @(posedge clk) begin
-      start_sid[e] <= port_payload[e][6:1];
       band_anchor_mask[e] <= cfg_anchor_mask;
       band_min_match[e] <= cfg_min_match;
     end
@@ -295,12 +317,49 @@ module skerry_ldm (
 
     assign record_taken[e] = rec_engine_valid[e] && rec_engine_ready[e];
 
+    assign mw_beat[e] = {mw_data[e], mw_strb[e][16], mw_strb[e][0]};
+
     always_ff @(posedge clk) begin
       if (!unit_rst_n[UNIT_BAND]) begin
         band_busy[e] <= 1'b1;
+        mw_ready[e] <= 1'b0;
+        band_rd_ready[e] <= 1'b0;
+        band_anchor_drop[e] <= 1'b0;
       end else begin
         band_busy[e] <= cx_busy[e];
+        mw_ready[e] <= mw_ready_next[e];
+        band_rd_ready[e] <= engine_rd_ready[e];
+        band_anchor_drop[e] <= cx_anchor_drop[e];
       end
+    end
+
+    // a restore beat counts as delivered once it leaves the top, so cx_done never overtakes it
+    if (e == 1 || e == 2) begin : g_rd_stage
+      always_ff @(posedge clk) begin
+        if (!unit_rst_n[UNIT_BAND]) begin
+          band_rd_valid[e] <= 1'b0;
+          restore_delivered[e] <= 1'b0;
+        end else begin
+          band_rd_valid[e] <= rd_valid && rd_engine == 2'(e);
+          restore_delivered[e] <= restore_beat[e];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rd_valid && rd_engine == 2'(e)) begin
+          band_rd_tag[e] <= rd_tag;
+          band_rd_data[e] <= rd_data;
+          band_rd_last[e] <= rd_last;
+          band_rest[e] <= {rest_line_even, rest_line_odd, rest_mask, rest_swap};
+        end
+      end
+    end else begin : g_rd_direct
+      assign restore_delivered[e] = restore_beat[e];
+      assign band_rd_valid[e] = rd_valid && rd_engine == 2'(e);
+      assign band_rd_tag[e] = rd_tag;
+      assign band_rd_data[e] = rd_data;
+      assign band_rd_last[e] = rd_last;
+      assign band_rest[e] = {rest_line_even, rest_line_odd, rest_mask, rest_swap};
     end
   end
 
@@ -347,14 +406,14 @@ module skerry_ldm (
   logic         port_w_valid;
   logic         port_w_ready;
   logic [255:0] port_w_data;
-  logic [31:0]  port_w_strb;
+  logic [1:0]   port_w_strb;
   logic         port_ar_valid;
   logic         port_ar_ready;
   logic [7:0]   port_ar_id;
   logic [39:0]  port_ar_addr;
   logic [7:0]   port_ar_len;
   logic         port_r_valid;
-  logic         port_r_ready;
+  logic         port_r_room;
   logic [7:0]   port_r_id;
   logic [255:0] port_r_data;
   logic         port_r_last;
@@ -375,14 +434,14 @@ module skerry_ldm (
     .w_valid(port_w_valid),
     .w_ready(port_w_ready),
     .w_data(port_w_data),
-    .w_strb(port_w_strb),
+    .w_strb_half(port_w_strb),
     .ar_valid(port_ar_valid),
     .ar_ready(port_ar_ready),
     .ar_id(port_ar_id),
     .ar_addr(port_ar_addr),
     .ar_len(port_ar_len),
     .r_valid(port_r_valid),
-    .r_ready(port_r_ready),
+    .r_room(port_r_room),
     .r_id(port_r_id),
     .r_data(port_r_data),
     .r_last(port_r_last),
@@ -454,9 +513,8 @@ module skerry_ldm (
     .load_addr(load_addr),
     .load_len(load_len),
     .mw_valid(mw_valid),
-    .mw_ready(mw_ready),
-    .mw_data(mw_data),
-    .mw_strb(mw_strb),
+    .mw_ready_next(mw_ready_next),
+    .mw_data(mw_beat),
     .aw_valid(port_aw_valid),
     .aw_ready(port_aw_ready),
     .aw_id(port_aw_id),
@@ -465,7 +523,7 @@ module skerry_ldm (
     .w_valid(port_w_valid),
     .w_ready(port_w_ready),
     .w_data(port_w_data),
-    .w_strb(port_w_strb),
+    .w_strb_half(port_w_strb),
     .ar_valid(port_ar_valid),
     .ar_ready(port_ar_ready),
     .ar_id(port_ar_id),
@@ -480,7 +538,6 @@ module skerry_ldm (
   // read-return buffer
   logic [3:0]         restoring;
   logic [3:0]         restore_offset;
-  logic [3:0]         restore_beat;
   logic               return_b_wen;
   logic [6:0]         return_b_waddr;
   logic [63:0]        return_b_wdata;
@@ -493,11 +550,11 @@ module skerry_ldm (
     .rst_n(unit_rst_n[UNIT_BUFFER]),
     .mbist_mode(mbist_mode),
     .r_valid(port_r_valid),
-    .r_ready(port_r_ready),
+    .r_room(port_r_room),
     .r_id(port_r_id),
     .r_data(port_r_data),
     .r_last(port_r_last),
-    .engine_rd_ready(engine_rd_ready),
+    .engine_rd_ready(band_rd_ready),
     .restoring(restoring),
     .restore_offset(restore_offset),
     .rd_valid(rd_valid),
@@ -703,7 +760,7 @@ module skerry_ldm (
     .load_len(load_len),
     .save_beat(save_beat),
     .save_response(save_response),
-    .restore_beat(restore_beat),
+    .restore_beat(restore_delivered),
     .restoring(restoring),
     .restore_offset(restore_offset),
     .records_empty(engine_drained),
@@ -743,7 +800,7 @@ module skerry_ldm (
     .macro_rdata(order_rd_out)
   );
 
-  ldm_reg_slice #(.WIDTH(128)) u_rec_port (
+  ldm_reg_slice #(.WIDTH(128), .SKID(1'b0)) u_rec_port (
     .clk(clk),
     .rst_n(unit_rst_n[UNIT_ORDER]),
     .in_valid(order_valid),
@@ -807,6 +864,7 @@ module skerry_ldm (
     .resident_sid(resident_sid),
     .switch_done(cx_done),
     .packet_dropped(packet_dropped),
+    .anchor_dropped(band_anchor_drop),
     .record_sent(record_sent),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail)
@@ -863,11 +921,11 @@ module skerry_ldm (
     .mw_data(mw_data[0]),
     .mw_strb(mw_strb[0]),
     .mw_last(),
-    .rd_valid(rd_valid),
-    .rd_engine(rd_engine),
-    .rd_tag(rd_tag),
-    .rd_data(rd_data),
-    .rd_last(rd_last),
+    .rd_valid(band_rd_valid[0]),
+    .rd_engine(2'd0),
+    .rd_tag(band_rd_tag[0]),
+    .rd_data(band_rd_data[0]),
+    .rd_last(band_rd_last[0]),
     .rd_ready(engine_rd_ready[0]),
     .rec_valid(rec_engine_valid[0]),
     .rec_ready(rec_engine_ready[0]),
@@ -883,6 +941,7 @@ module skerry_ldm (
     .cx_req_load(cx_req_load[0]),
     .cx_req_new_sid(cx_req_new_sid[0]),
     .cx_busy(cx_busy[0]),
+    .cx_anchor_drop(cx_anchor_drop[0]),
     .cx_release(cx_release[0]),
     .cx_save_valid(cx_save_valid[0]),
     .cx_save_ready(cx_save_ready[0]),
@@ -891,10 +950,10 @@ module skerry_ldm (
     .cx_save_mask(cx_save_mask[0]),
     .cx_save_swap(cx_save_swap[0]),
     .cx_save_last(cx_save_last[0]),
-    .cx_rest_line_even(rest_line_even),
-    .cx_rest_line_odd(rest_line_odd),
-    .cx_rest_mask(rest_mask),
-    .cx_rest_swap(rest_swap),
+    .cx_rest_line_even(band_rest[0][22:13]),
+    .cx_rest_line_odd(band_rest[0][12:3]),
+    .cx_rest_mask(band_rest[0][2:1]),
+    .cx_rest_swap(band_rest[0][0]),
     .cx_clear(cx_clear[0]),
     .cx_done(cx_done[0]),
     .cx_pos(cx_pos[0]),
@@ -934,11 +993,11 @@ module skerry_ldm (
     .mw_data(mw_data[1]),
     .mw_strb(mw_strb[1]),
     .mw_last(),
-    .rd_valid(rd_valid),
-    .rd_engine(rd_engine),
-    .rd_tag(rd_tag),
-    .rd_data(rd_data),
-    .rd_last(rd_last),
+    .rd_valid(band_rd_valid[1]),
+    .rd_engine(2'd1),
+    .rd_tag(band_rd_tag[1]),
+    .rd_data(band_rd_data[1]),
+    .rd_last(band_rd_last[1]),
     .rd_ready(engine_rd_ready[1]),
     .rec_valid(rec_engine_valid[1]),
     .rec_ready(rec_engine_ready[1]),
@@ -954,6 +1013,7 @@ module skerry_ldm (
     .cx_req_load(cx_req_load[1]),
     .cx_req_new_sid(cx_req_new_sid[1]),
     .cx_busy(cx_busy[1]),
+    .cx_anchor_drop(cx_anchor_drop[1]),
     .cx_release(cx_release[1]),
     .cx_save_valid(cx_save_valid[1]),
     .cx_save_ready(cx_save_ready[1]),
@@ -962,10 +1022,10 @@ module skerry_ldm (
     .cx_save_mask(cx_save_mask[1]),
     .cx_save_swap(cx_save_swap[1]),
     .cx_save_last(cx_save_last[1]),
-    .cx_rest_line_even(rest_line_even),
-    .cx_rest_line_odd(rest_line_odd),
-    .cx_rest_mask(rest_mask),
-    .cx_rest_swap(rest_swap),
+    .cx_rest_line_even(band_rest[1][22:13]),
+    .cx_rest_line_odd(band_rest[1][12:3]),
+    .cx_rest_mask(band_rest[1][2:1]),
+    .cx_rest_swap(band_rest[1][0]),
     .cx_clear(cx_clear[1]),
     .cx_done(cx_done[1]),
     .cx_pos(cx_pos[1]),
@@ -1005,11 +1065,11 @@ module skerry_ldm (
     .mw_data(mw_data[2]),
     .mw_strb(mw_strb[2]),
     .mw_last(),
-    .rd_valid(rd_valid),
-    .rd_engine(rd_engine),
-    .rd_tag(rd_tag),
-    .rd_data(rd_data),
-    .rd_last(rd_last),
+    .rd_valid(band_rd_valid[2]),
+    .rd_engine(2'd2),
+    .rd_tag(band_rd_tag[2]),
+    .rd_data(band_rd_data[2]),
+    .rd_last(band_rd_last[2]),
     .rd_ready(engine_rd_ready[2]),
     .rec_valid(rec_engine_valid[2]),
     .rec_ready(rec_engine_ready[2]),
@@ -1025,6 +1085,7 @@ module skerry_ldm (
     .cx_req_load(cx_req_load[2]),
     .cx_req_new_sid(cx_req_new_sid[2]),
     .cx_busy(cx_busy[2]),
+    .cx_anchor_drop(cx_anchor_drop[2]),
     .cx_release(cx_release[2]),
     .cx_save_valid(cx_save_valid[2]),
     .cx_save_ready(cx_save_ready[2]),
@@ -1033,10 +1094,10 @@ module skerry_ldm (
     .cx_save_mask(cx_save_mask[2]),
     .cx_save_swap(cx_save_swap[2]),
     .cx_save_last(cx_save_last[2]),
-    .cx_rest_line_even(rest_line_even),
-    .cx_rest_line_odd(rest_line_odd),
-    .cx_rest_mask(rest_mask),
-    .cx_rest_swap(rest_swap),
+    .cx_rest_line_even(band_rest[2][22:13]),
+    .cx_rest_line_odd(band_rest[2][12:3]),
+    .cx_rest_mask(band_rest[2][2:1]),
+    .cx_rest_swap(band_rest[2][0]),
     .cx_clear(cx_clear[2]),
     .cx_done(cx_done[2]),
     .cx_pos(cx_pos[2]),
@@ -1076,11 +1137,11 @@ module skerry_ldm (
     .mw_data(mw_data[3]),
     .mw_strb(mw_strb[3]),
     .mw_last(),
-    .rd_valid(rd_valid),
-    .rd_engine(rd_engine),
-    .rd_tag(rd_tag),
-    .rd_data(rd_data),
-    .rd_last(rd_last),
+    .rd_valid(band_rd_valid[3]),
+    .rd_engine(2'd3),
+    .rd_tag(band_rd_tag[3]),
+    .rd_data(band_rd_data[3]),
+    .rd_last(band_rd_last[3]),
     .rd_ready(engine_rd_ready[3]),
     .rec_valid(rec_engine_valid[3]),
     .rec_ready(rec_engine_ready[3]),
@@ -1096,6 +1157,7 @@ module skerry_ldm (
     .cx_req_load(cx_req_load[3]),
     .cx_req_new_sid(cx_req_new_sid[3]),
     .cx_busy(cx_busy[3]),
+    .cx_anchor_drop(cx_anchor_drop[3]),
     .cx_release(cx_release[3]),
     .cx_save_valid(cx_save_valid[3]),
     .cx_save_ready(cx_save_ready[3]),
@@ -1104,10 +1166,10 @@ module skerry_ldm (
     .cx_save_mask(cx_save_mask[3]),
     .cx_save_swap(cx_save_swap[3]),
     .cx_save_last(cx_save_last[3]),
-    .cx_rest_line_even(rest_line_even),
-    .cx_rest_line_odd(rest_line_odd),
-    .cx_rest_mask(rest_mask),
-    .cx_rest_swap(rest_swap),
+    .cx_rest_line_even(band_rest[3][22:13]),
+    .cx_rest_line_odd(band_rest[3][12:3]),
+    .cx_rest_mask(band_rest[3][2:1]),
+    .cx_rest_swap(band_rest[3][0]),
     .cx_clear(cx_clear[3]),
     .cx_done(cx_done[3]),
     .cx_pos(cx_pos[3]),
