@@ -47,7 +47,10 @@
   "model": "model/ldm_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
