@@ -195,7 +195,7 @@ module ldm_axi_port (
     .rst_n(port_rst_n),
     .in_valid(w_push),
     .in_ready(w_slice_ready),
-    .in_data({w_push_data, w_push_strb, beat_last}),
+    .in_data({w_push_data, w_push_strb, w_push && beat_last}),
     .out_valid(m_axi_wvalid),
     .out_ready(m_axi_wready),
     .out_data({m_axi_wdata, w_pin_strb, m_axi_wlast})
