@@ -4,15 +4,17 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all help lint bench cases model early check ci signoff clean
+.PHONY: all help bench cases model ci clean
 
 all: help
 
 help:
-	@echo "targets: lint bench cases model synth-engine synth-top place-engine place-top early check ci signoff"
+	@echo "targets: bench cases model synth-engine synth-top place-engine place-top early-engine early-top"
+	@echo "         checks check-collar check-vt check-scan check-xprop ci"
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # reference model cases, rewritten identically from their seeds
 cases:
