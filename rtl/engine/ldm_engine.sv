@@ -648,8 +648,10 @@ module ldm_engine #(
   );
 
   // verifier lanes
+  // two entries a lane keep every lane busy behind the single beat port; a third would only serve a wider port
   ldm_lanes #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .ENTRIES(2)
   ) u_lanes (
     .clk(clk),
     .rst_n(rst_n),

@@ -126,6 +126,7 @@ module ldm_slice (
   logic         pending_clear;
   logic [7:0]   pending_row;
   logic         install_busy;
+  logic         install_write;
   logic [2:0]   request_count;
   logic         writeback_busy;
   logic         select_install;
@@ -205,11 +206,28 @@ module ldm_slice (
       op3_valid <= op2_valid && !(abort && !op2.install);
       if (select_install) begin
         install_busy <= 1'b1;
-      end else if (install_taken) begin
+      end else if (install_write) begin
         install_busy <= 1'b0;
       end
     end
   end
+
+  // the fill is copied when the install is selected, so that the tracker's buffer can take the next probe
+  logic                    install_clock;
+  logic [POINTER_LSB+2:0]  install_row;
+
+  ldm_clock_gate u_install_gate (
+    .clk(clk),
+    .enable(select_install),
+    .test_enable(scan_en),
+    .gclk(install_clock)
+  );
+
+  always_ff @(posedge install_clock) begin
+    install_row <= install_fill[POINTER_LSB+2:0];
+  end
+
+  assign install_taken = op1_valid && op1.install;
 
   always_ff @(posedge clk) begin
     op1 <= select_op;
@@ -326,7 +344,7 @@ module ldm_slice (
     row_base = row_old;
     if (op3.install) begin
       row_base = '0;
-      row_base[POINTER_LSB+2:0] = install_fill[POINTER_LSB+2:0];
+      row_base[POINTER_LSB+2:0] = install_row;
       row_base[TAG_LSB +: 12] = op3.tag;
       row_base[ROW_VALID] = 1'b1;
     end
@@ -337,9 +355,9 @@ module ldm_slice (
   assign hit = op3_valid && !op3.install && !op3_pending && tag_match;
   assign miss = op3_valid && !op3.install && !op3_pending && !tag_match;
   assign commit_lookup = hit || miss;
-  assign install_taken = op3_valid && op3.install;
-  assign writeback_needed = install_taken && row_old[ROW_VALID] && row_old[DIRTY];
-  assign row_write = hit || install_taken;
+  assign install_write = op3_valid && op3.install;
+  assign writeback_needed = install_write && row_old[ROW_VALID] && row_old[DIRTY];
+  assign row_write = hit || install_write;
   assign pointer = row_base[POINTER_LSB +: 3];
 
   always_comb begin
@@ -371,7 +389,7 @@ module ldm_slice (
         last_write_valid <= row_write;
       end
       pending_set <= miss;
-      pending_clear <= install_taken;
+      pending_clear <= install_write;
       if (pending_set) begin
         pending[pending_row] <= 1'b1;
       end
@@ -407,7 +425,7 @@ module ldm_slice (
     if (!rst_n) begin
       near_valid <= 1'b0;
     end else begin
-      near_valid <= commit_lookup || install_taken;
+      near_valid <= commit_lookup || install_write;
     end
   end
 
@@ -421,7 +439,7 @@ module ldm_slice (
     near_position <= op3.position;
     near_key <= op3.key;
     near_limit <= op3_limit;
-    near_match <= hit || install_taken ? way_match : 8'd0;
+    near_match <= hit || install_write ? way_match : 8'd0;
     near_pointer <= pointer;
     near_old_position <= row_base[48*pointer +: 32];
   end

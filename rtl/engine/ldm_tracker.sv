@@ -210,14 +210,14 @@ module ldm_tracker (
     .count(queue_count)
   );
 
-  // room for the beat taken with the fall of rd_ready, the four that may follow it, and the one in the port register
+  // room for the beat taken with the fall of rd_ready, the five that may follow it, and the one in the port register
   assign queue_count_next = queue_count + 4'(push_beat) - 4'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_ready <= 1'b0;
     end else begin
-      rd_ready <= (queue_count_next <= 4'(BEAT_DEPTH - 6));
+      rd_ready <= (queue_count_next <= 4'(BEAT_DEPTH - 7));
     end
   end
 
@@ -269,7 +269,8 @@ module ldm_tracker (
   logic dispatch_probe;
   logic dispatch_candidate;
 
-  assign dispatch_probe = dispatch_valid && (dispatch_kind == 2'd0) && (fill_state != FILL_FULL);
+  assign dispatch_probe = dispatch_valid && (dispatch_kind == 2'd0)
+    && ((fill_state != FILL_FULL) || (install_taken && dispatch_first));
   assign dispatch_candidate = dispatch_valid && (dispatch_kind == 2'd1);
 
   assign start_valid = dispatch_candidate && dispatch_first;
@@ -323,7 +324,8 @@ module ldm_tracker (
   assign install_fill = {fill_high, fill_low};
 
   // payload read port: install fetch, then record, then candidate issue
-  logic       install_fetch_wait;
+  logic       install_fetched;
+  logic       install_loaded;
   logic       install_request;
   logic       retire_request;
   logic       retire_free;
@@ -347,12 +349,14 @@ module ldm_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (fill_high_load) begin
+    if (fill_low_load) begin
       fill_slot <= dispatch_tag;
     end
   end
 
-  assign install_request = (fill_state == FILL_FULL) && !install_fetch_wait && !install_valid;
+  // the slot's payload is fetched from the first beat on, and the slice gets the fill once both halves are in
+  assign install_request = (fill_state != FILL_EMPTY) && !install_fetched;
+  assign install_valid = install_loaded && (fill_state == FILL_FULL);
 
   // The head slot and the next slot to issue are looked up a cycle ahead, so that the grant sees flops.
   // After a retirement the head is looked up again before the next one.
@@ -534,18 +538,18 @@ module ldm_tracker (
   // install fetch result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      install_fetch_wait <= 1'b0;
-      install_valid <= 1'b0;
+      install_fetched <= 1'b0;
+      install_loaded <= 1'b0;
     end else begin
       if (grant_install) begin
-        install_fetch_wait <= 1'b1;
-      end else if (read3 && (tag3.kind == READ_INSTALL)) begin
-        install_fetch_wait <= 1'b0;
+        install_fetched <= 1'b1;
+      end else if (install_taken) begin
+        install_fetched <= 1'b0;
       end
       if (read3 && (tag3.kind == READ_INSTALL)) begin
-        install_valid <= 1'b1;
+        install_loaded <= 1'b1;
       end else if (install_taken) begin
-        install_valid <= 1'b0;
+        install_loaded <= 1'b0;
       end
     end
   end

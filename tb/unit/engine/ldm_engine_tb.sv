@@ -16,9 +16,14 @@ module ldm_engine_tb #(
   bit          release_mode;
   bit          discard_mode;
   bit          full_mode;
+  bit          beat_gap_mode;
+  int          ready_late = 4;
 
   initial begin
     int value;
+    if ($value$plusargs("ready_late=%d", value)) begin
+      ready_late = value;
+    end
     if ($value$plusargs("min_match=%d", value)) begin
       MIN_MATCH = 7'(value);
     end
@@ -31,6 +36,8 @@ module ldm_engine_tb #(
     discard_mode = $test$plusargs("discard");
     // full: input and every ready always high, to measure the input rate
     full_mode = $test$plusargs("full");
+    // beat_gap: up to fifteen idle cycles between the two beats of a read, as the memory port may leave
+    beat_gap_mode = $test$plusargs("beat_gap");
   end
 
   logic   clk = 1'b0;
@@ -724,12 +731,15 @@ module ldm_engine_tb #(
     end
   end
 
-  // the bench sees rd_ready four cycles late, so up to four beats follow its fall
-  logic [3:0] ready_delay;
+  // the bench sees rd_ready ready_late cycles late (four unless given), so that many beats follow its fall
+  logic [7:0] ready_delay;
+  logic       ready_seen;
 
   always @(negedge clk) begin
-    ready_delay <= {ready_delay[2:0], rd_ready};
+    ready_delay <= {ready_delay[6:0], rd_ready};
   end
+
+  assign ready_seen = ready_delay[ready_late - 1];
 
   always @(posedge clk) begin
     if (rst_n && dut.u_tracker.push_beat && !dut.u_tracker.queue_pop && (dut.u_tracker.queue_count == 4'd8)) begin
@@ -759,7 +769,7 @@ module ldm_engine_tb #(
           pick = i;
         end
       end
-      if ((restores.size() != 0) && ready_delay[3] && (($urandom % 4) != 0)) begin
+      if ((restores.size() != 0) && ready_seen && (($urandom % 4) != 0)) begin
         restore_t beat;
         beat = restores.pop_front();
         rd_valid = 1'b1;
@@ -778,12 +788,12 @@ module ldm_engine_tb #(
         rd_tag = 6'($urandom);
         rd_data = {8{$urandom}};
         rd_last = 1'b1;
-      end else if ((pick >= 0) && ready_delay[3]) begin
+      end else if ((pick >= 0) && ready_seen) begin
         read_t request;
         request = reads[pick];
         reads.delete(pick);
         for (int beat = 0; beat < request.beats; beat++) begin
-          while (!ready_delay[3]) begin
+          while (!ready_seen) begin
             rd_valid = 1'b0;
             @(negedge clk);
           end
@@ -798,6 +808,12 @@ module ldm_engine_tb #(
           end
           if (beat < request.beats - 1) begin
             @(negedge clk);
+            if (beat_gap_mode) begin
+              repeat ($urandom % 16) begin
+                rd_valid = 1'b0;
+                @(negedge clk);
+              end
+            end
           end
         end
       end

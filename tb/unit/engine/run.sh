@@ -1,16 +1,24 @@
 #!/bin/sh
 # Builds the engine testbench in Verilator and runs it: with arguments one run with those plusargs,
-# without them the set of runs below. LANES in the environment sets the lane count (4 unless given).
+# without them the set of runs below. LANES in the environment sets the lane count (4 unless given),
+# BUILD the build folder and RTL a folder whose files replace those of rtl/engine.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 lanes=${LANES:-4}
-build=$root/build/engine/smoke$lanes
+build=${BUILD:-$root/build/engine/smoke$lanes}
 mkdir -p "$build"
+sources=""
+for file in "$root"/rtl/engine/*.sv; do
+  if [ -n "${RTL:-}" ] && [ -f "$RTL/$(basename "$file")" ]; then
+    file=$RTL/$(basename "$file")
+  fi
+  sources="$sources $file"
+done
 verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
   -GLANES="$lanes" --top-module ldm_engine_tb -Mdir "$build" \
   "$root"/tb/macros/fakeram_256x128.v "$root"/tb/macros/fakeregfile_64x64.v "$root"/tb/cells/ICGx1_ASAP7_75t_R.v \
   "$root"/rtl/common/ldm_collar_sp.sv "$root"/rtl/common/ldm_collar_rf.sv "$root"/rtl/common/ldm_clock_gate.sv \
-  "$root"/rtl/common/ldm_march.sv "$root"/rtl/engine/*.sv "$root"/tb/unit/engine/ldm_engine_tb.sv > "$build/build.log" 2>&1 \
+  "$root"/rtl/common/ldm_march.sv $sources "$root"/tb/unit/engine/ldm_engine_tb.sv > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
 
 if [ $# -gt 0 ]; then
@@ -39,6 +47,9 @@ done <<RUNS
 +seed=8 +discard
 +seed=9 +min_match=36 +release
 +seed=10 +mask=1f +stall=4000
++seed=11 +mask=1f +ready_late=5
++seed=12 +full
++seed=13 +mask=1f +beat_gap
 RUNS
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
