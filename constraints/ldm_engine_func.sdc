@@ -1,0 +1,12 @@
+set core_period 740.7
+set here [file dirname [info script]]
+
+source [file join $here ldm_engine_clocks.sdc]
+source [file join $here derates.sdc]
+
+# functional mode, no shift
+set_case_analysis 0 [get_ports scan_en]
+# functional mode, collars on the functional side
+set_case_analysis 0 [get_ports mbist_mode]
+
+source [file join $here ldm_engine_ports.sdc]

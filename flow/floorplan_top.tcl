@@ -1,0 +1,153 @@
+source flow/settings/$::env(DESIGN).tcl
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+
+read_verilog $build/synth.v
+link_design $design
+read_sdc constraints/${design}_flow.sdc
+source $platform/setRC.tcl
+
+proc snap {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# outline: an L in a box of width W and height H, the north-east quarter left to the sequence encoder; the south leg
+# holds an engine, the band and margins under the notch, and three engines with two channels across
+lassign [master_size ldm_engine] engine_width engine_height
+set height [snap [expr {2.0 * ($engine_height + $band_height + 2.0 * $top_margin)}] 0.54]
+set width [snap [expr {max($aspect * $height, 3.0 * $engine_width + 2.0 * $channel_width + 2.0 * $top_margin)}] 0.108]
+set half_width [expr {$width / 2.0}]
+set half_height [expr {$height / 2.0}]
+set channel [expr {min($channel_width, ($width - 2.0 * $top_margin - 3.0 * $engine_width) / 2.0)}]
+puts "top outline W $width H $height, engine $engine_width x $engine_height, channels $channel"
+
+set die [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
+set east [expr {$width - $top_margin}]
+set north [expr {$height - $top_margin}]
+set notch_x [expr {$half_width - $top_margin}]
+set notch_y [expr {$half_height - $top_margin}]
+set core [list $top_margin $top_margin $east $top_margin $east $notch_y $notch_x $notch_y $notch_x $north $top_margin $north]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# engines: three across the south leg with their pins facing the band above, u_engine3 at the top of the west leg
+# mirrored about the x axis so that its pins face the band below it
+set block [ord::get_db_block]
+set engines [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ldm_engine"} continue
+  $inst getName
+}]]
+set column 0
+foreach name $engines {
+  if {$column < 3} {
+    set x [expr {floor(($top_margin + $column * ($engine_width + $channel)) / $site_width + 1e-9) * $site_width}]
+    place_macro -macro_name $name -location [list $x $top_margin] -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location [list $top_margin [expr {$height - $top_margin - $engine_height}]] -orientation MX -exact
+  }
+  incr column
+}
+set band_bottom [expr {$top_margin + $engine_height}]
+set band_top [expr {$height - $top_margin - $engine_height}]
+
+# the south leg holds the engines and plain channels alone: no rows there, so no cell or repeater lands in a channel
+set band_floor [ord::microns_to_dbu $band_bottom]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $band_floor} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# read-return buffers at the west end of the band, in its upper half, as two back-to-back pairs
+set returns {}
+set records {}
+set tables {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 { lappend returns [$inst getName] }
+    fakeram_256x64 { lappend records [$inst getName] }
+    fakeram7_64x256 { lappend tables [$inst getName] }
+  }
+}
+lassign [master_size fakeregfile_128x64] return_width return_height
+set x [expr {$top_margin + $return_buffer_inset}]
+set y [expr {$band_top - $engine_halo - $macro_halo - $return_height}]
+set slot 0
+foreach name [lsort -dictionary $returns] {
+  place_macro -macro_name $name -location [list $x $y] -orientation [expr {$slot % 2 == 0 ? "R0" : "MY"}]
+  set x [expr {$x + $return_width + ($slot % 2 == 1 ? $return_buffer_gap : 0.0)}]
+  incr slot
+}
+
+# record ordering in a column against the notch's west edge, pins facing the control strip
+lassign [master_size fakeram_256x64] record_width record_height
+set x [expr {$half_width - $top_margin - $record_width}]
+set y [expr {$height - $top_margin}]
+foreach name [lsort -dictionary $records] {
+  set y [expr {$y - $record_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+}
+
+# stream context table at the north end of the strip, west of the record column
+lassign [master_size fakeram7_64x256] table_width table_height
+set x [expr {$half_width - $top_margin - $record_width - $context_table_gap - $table_width}]
+foreach name $tables {
+  place_macro -macro_name $name -location [list $x [expr {$height - $top_margin - $table_height}]] -orientation R0
+}
+
+# rows cut around the macros, taps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins by edge: the clocks at the channel between u_engine0 and u_engine1, each input stream over its engine
+# (in3_ over u_engine0), control, scan and BIST on the south edge, the memory port over the band on the west edge
+set clock_x [expr {$top_margin + $engine_width + $channel / 2.0}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+place_pin -pin_name lite_clk -layer $pin_layer_vertical -location [list [expr {$clock_x + 2.0}] 0] -force_to_die_boundary
+
+proc port_names {pattern} {
+  lmap port [get_ports $pattern] { get_name $port }
+}
+foreach {pattern column} {in0_* 0 in3_* 0 in1_* 1 in2_* 2} {
+  set left [expr {$top_margin + $column * ($engine_width + $channel)}]
+  set_io_pin_constraint -pin_names [port_names $pattern] -region bottom:$left-[expr {$left + $engine_width}]
+}
+
+# each engine's scan ports under its column, the top's own chains spread along the edge in stitching order
+foreach {engine column} {0 0 1 1 2 2 3 0} {
+  set left [expr {$top_margin + $column * ($engine_width + $channel)}]
+  set names {}
+  for {set chain [expr {16 * $engine}]} {$chain < 16 * ($engine + 1)} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -pin_names $names -region bottom:$left-[expr {$left + $engine_width}]
+}
+set stretch [expr {($width - 2.0 * $top_margin) / $scan_chains}]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set chain [expr {$scan_first_port + $index}]
+  set left [expr {$top_margin + $index * $stretch}]
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] -region bottom:$left-[expr {$left + $stretch}]
+}
+set_io_pin_constraint -pin_names [port_names {s_axil_* scan_en mbist_* rst_n lite_rst_n}] -region bottom:*
+set_io_pin_constraint -pin_names [port_names m_axi_*] -region left:$band_bottom-$band_top
+
+# match records on the notch's two inner edges, from the corner outwards
+set records_out [lsort -dictionary [port_names rec_*]]
+set split [expr {[llength $records_out] / 2}]
+set step 0
+foreach name [lrange $records_out 0 [expr {$split - 1}]] {
+  incr step
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$half_width + $step * $notch_pin_pitch}] $half_height]
+}
+set step 0
+foreach name [lrange $records_out $split end] {
+  incr step
+  place_pin -pin_name $name -layer [lindex $pin_layer_horizontal 0] -location [list $half_width [expr {$half_height + $step * $notch_pin_pitch}]]
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+source flow/scan_swap.tcl
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,70 @@
+ENGINE_DIR := $(BUILD)/ldm_engine
+TOP_DIR := $(BUILD)/skerry_ldm
+
+# the package, where there is one, is read first
+COMMON_RTL := $(wildcard rtl/common/ldm_pkg.sv) $(filter-out rtl/common/ldm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+ENGINE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv))
+TOP_RTL := $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
+ENGINE_SDC := $(wildcard constraints/ldm_engine_*.sdc) constraints/derates.sdc
+TOP_SDC := $(wildcard constraints/skerry_ldm_*.sdc) constraints/derates.sdc
+
+.PHONY: synth-engine synth-top floorplan-engine floorplan-top place-engine place-top views-engine early-engine early-top \
+	check-floorplan-engine check-floorplan-top
+
+synth-engine: $(ENGINE_DIR)/synth.v
+synth-top: $(TOP_DIR)/synth.v
+floorplan-engine: $(ENGINE_DIR)/floorplan.odb
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-engine: $(ENGINE_DIR)/place.def
+place-top: $(TOP_DIR)/place.def
+views-engine: $(ENGINE_DIR)/ldm_engine.lef
+
+# synthesis
+$(ENGINE_DIR)/synth.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl
+	mkdir -p $(ENGINE_DIR)
+	$(SYNTH) ldm_engine $(ENGINE_DIR) constraints/ldm_engine_flow.sdc $(ENGINE_RTL) > $(ENGINE_DIR)/synth.log 2>&1
+
+# the top is synthesized against the placed engine's slow view, so the engine goes first
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(ENGINE_DIR)/ldm_engine.lef
+	mkdir -p $(TOP_DIR)
+	ENGINE_VIEWS=$(ENGINE_DIR) $(SYNTH) skerry_ldm $(TOP_DIR) constraints/skerry_ldm_flow.sdc $(TOP_RTL) > $(TOP_DIR)/synth.log 2>&1
+
+# floorplan with scan flops, power grid, placement with the chains stitched
+$(ENGINE_DIR)/floorplan.odb: $(ENGINE_DIR)/synth.v flow/floorplan_engine.tcl flow/scan_swap.tcl \
+		flow/settings/ldm_engine.tcl flow/settings/outline.tcl flow/libraries.tcl
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/floorplan_engine.tcl > $(ENGINE_DIR)/floorplan.log 2>&1
+
+$(ENGINE_DIR)/pdn.odb: $(ENGINE_DIR)/floorplan.odb flow/pdn_engine.tcl flow/settings/ldm_engine.tcl
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/pdn_engine.tcl > $(ENGINE_DIR)/pdn.log 2>&1
+
+$(ENGINE_DIR)/place.def: $(ENGINE_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/settings/ldm_engine.tcl $(PLACE_HOOK)
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/place.tcl > $(ENGINE_DIR)/place.log 2>&1
+
+$(ENGINE_DIR)/ldm_engine.lef: $(ENGINE_DIR)/place.def flow/views.tcl $(ENGINE_SDC)
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=slow $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_slow.log 2>&1
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=fast $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_fast.log 2>&1
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=typical $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_typical.log 2>&1
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(ENGINE_DIR)/ldm_engine.lef flow/floorplan_top.tcl flow/scan_swap.tcl \
+		flow/settings/skerry_ldm.tcl flow/settings/outline.tcl flow/libraries.tcl
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/floorplan_top.tcl > $(TOP_DIR)/floorplan.log 2>&1
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/pdn_top.tcl flow/settings/skerry_ldm.tcl
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/pdn_top.tcl > $(TOP_DIR)/pdn.log 2>&1
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/settings/skerry_ldm.tcl $(PLACE_HOOK)
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/place.tcl > $(TOP_DIR)/place.log 2>&1
+
+# constraints and taps on the placed layouts
+early-engine: $(ENGINE_DIR)/place.def
+	signoff run -j $(THREADS) signoff/ldm_engine.toml --early $(ENGINE_DIR)/place.def
+
+early-top: $(TOP_DIR)/place.def
+	signoff run -j $(THREADS) signoff/skerry_ldm.toml --early $(TOP_DIR)/place.def
+
+# floorplan and scan targets of the layouts as they stand, rebuilding nothing
+check-floorplan-engine:
+	scripts/check_floorplan ldm_engine $(ENGINE_DIR)
+
+check-floorplan-top:
+	ENGINE_LEF=$(ENGINE_DIR)/ldm_engine.lef scripts/check_floorplan skerry_ldm $(TOP_DIR)

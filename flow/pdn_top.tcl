@@ -1,0 +1,48 @@
+source flow/settings/$::env(DESIGN).tcl
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+read_db $build/floorplan.odb
+
+# the kit gives M8 and M9 no resistance; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, straps on M5 and M6 beside the engines, M7 over everything, and the mesh on M8 and M9 under the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the kit's V6 spacing needs wider cut pitches than pdngen's default arrays
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cut pitch for the kit's rules, as on M6 to M7
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# engines: their M6 supply pins met by the M7 straps
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells ldm_engine -halo [lrepeat 4 $engine_halo]
+# the kit's V6 spacing needs wider cut pitches than pdngen's default arrays
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM supply pins on M4, met by the M5 straps that cross them
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/pdn.odb
+write_def $build/pdn.def

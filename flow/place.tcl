@@ -1,0 +1,43 @@
+source flow/settings/$::env(DESIGN).tcl
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+read_db $build/pdn.odb
+read_sdc constraints/${design}_flow.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# the router's own settings, kept with the tools
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+}
+
+# first placement, then the chains by location
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $place_density
+write_db $build/global_place.odb
+write_def $build/global_place.def
+
+# ports and electrical repair
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair on placement wires, ideal clocks
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.txt
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v

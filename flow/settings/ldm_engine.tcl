@@ -1,0 +1,33 @@
+set design ldm_engine
+
+# floorplan
+set utilization 0.62
+set row_height 0.27
+set site_width 0.054
+set core_margin 1.08
+set macro_halo 2.0
+set register_file_inset 12.0
+set pin_edge top
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_distance 25
+
+source flow/settings/outline.tcl
+
+# power grid
+set supply_pin_layer M6
+set strap_pitch 4.32
+
+# scan
+set scan_chains 16
+set scan_first_port 0
+set scan_max_length 1500
+set scan_exclude_inputs {}
+set scan_domain_chains {}
+set scan_port_edge top
+
+# placement
+set routing_layers M2-M6
+set clock_routing_layers M4-M6
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASRHQN*}

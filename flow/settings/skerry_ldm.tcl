@@ -1,0 +1,39 @@
+set design skerry_ldm
+set engine_views build/ldm_engine
+if {[info exists ::env(ENGINE_VIEWS)]} {
+  set engine_views $::env(ENGINE_VIEWS)
+}
+
+# floorplan
+source flow/settings/outline.tcl
+set site_width 0.054
+set macro_halo 2.0
+set engine_halo 1.0
+set return_buffer_inset 30.0
+set return_buffer_gap 20.0
+set context_table_gap 25.0
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical M5
+set notch_pin_pitch 0.192
+set tap_distance 25
+
+# power grid
+set strap_pitch 4.32
+set m7_pitch 10.8
+set mesh_pitch 25.0
+
+# scan
+set scan_chains 8
+set scan_first_port 64
+set scan_max_length 1500
+set scan_exclude_inputs {rst_n lite_rst_n}
+set scan_domain_chains {lite_clk 1}
+set scan_port_edge bottom
+
+# placement; the south edge's ports reach the band over the engines, on M7
+set upper_layer_ports {in*_* s_axil_* scan_* mbist_* rst_n lite_rst_n}
+set upper_layers M7-M7
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASRHQN*}
