@@ -39,6 +39,7 @@
       "+test=switches",
       "+test=memory",
       "+test=dense",
+      "+test=dense +long_latency",
       "+test=edges",
       "+test=reuse"
     ]

@@ -1,0 +1,1693 @@
+`timescale 1ns/1ps
+
+module skerry_ldm_tb;
+
+  localparam int MAX_LIVES = 64;
+  localparam int MAX_PACKETS = 1024;
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_ANCHORS = 4096;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_TABLES = 2048;
+  localparam int MAX_SLICE_ROWS = 4096;
+  localparam int RUN_LIMIT = 60000;
+
+  // control registers
+  localparam logic [11:0] ANCHOR_MASK = 12'h000;
+  localparam logic [11:0] MIN_MATCH = 12'h004;
+  localparam logic [11:0] ENTRY_DATA_LO = 12'h010;
+  localparam logic [11:0] ENTRY_DATA_HI = 12'h014;
+  localparam logic [11:0] ENTRY_SAVE_LO = 12'h018;
+  localparam logic [11:0] ENTRY_SAVE_HI = 12'h01C;
+  localparam logic [11:0] ENTRY_TABLE_LO = 12'h020;
+  localparam logic [11:0] ENTRY_TABLE_HI = 12'h024;
+  localparam logic [11:0] ENTRY_TABLE_BITS = 12'h028;
+  localparam logic [11:0] ENTRY_DISTANCE = 12'h02C;
+  localparam logic [11:0] ENTRY_COMMAND = 12'h030;
+  localparam logic [11:0] ENTRY_STATUS = 12'h034;
+  localparam logic [11:0] ENTRY_POSITION = 12'h038;
+  localparam logic [11:0] ENTRY_HASH = 12'h03C;
+  localparam logic [11:0] ENGINE_STATE = 12'h040;
+  localparam logic [11:0] SWITCH_COUNT = 12'h044;
+  localparam logic [11:0] DROP_COUNT = 12'h048;
+  localparam logic [11:0] RECORD_COUNT = 12'h04C;
+  localparam logic [11:0] MBIST_STATUS = 12'h050;
+  localparam logic [11:0] MBIST_FAIL_LO = 12'h054;
+  localparam logic [11:0] MBIST_FAIL_HI = 12'h058;
+  localparam logic [11:0] ANCHOR_DROP_COUNT = 12'h05C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // life check modes, as the cases write them
+  localparam int EXACT = 0;
+  localparam int VALID = 1;
+  localparam int PREFIX = 2;
+  localparam int DISCARD = 3;
+
+  localparam int HOLD_RECORDS = 1;
+
+  // memory model behaviour
+  localparam int unsigned SHUFFLE = 1 << 0;
+  localparam int unsigned NEWEST = 1 << 1;
+  localparam int unsigned STALL = 1 << 2;
+  localparam int unsigned HOLD = 1 << 3;
+  localparam int unsigned SLOW_BURSTS = 1 << 4;
+  localparam int unsigned LATE_WRITES = 1 << 5;
+  localparam int unsigned SLOW = 1 << 6;
+
+  // clocks and resets
+  real  period_ns;
+  logic clk;
+  logic lite_clk;
+  logic rst_n;
+  logic lite_rst_n;
+  longint cycle;
+
+  initial begin
+    clk = 1'b0;
+    lite_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7407;
+    end
+  end
+
+  // lite_clk toggles in the same step as each rising clk edge, so both rise together
+  initial begin
+    #(period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      lite_clk = ~lite_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // design ports
+  logic         in_valid [4];
+  logic         in_ready [4];
+  logic [63:0]  in_data [4];
+  logic [7:0]   in_keep [4];
+  logic [5:0]   in_sid [4];
+  logic         in_last [4];
+
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [127:0] rec_data;
+
+  logic         m_axi_awvalid, m_axi_awready;
+  logic [7:0]   m_axi_awid, m_axi_awlen;
+  logic [39:0]  m_axi_awaddr;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_wvalid, m_axi_wready, m_axi_wlast;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_bvalid, m_axi_bready;
+  logic [7:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid, m_axi_arready;
+  logic [7:0]   m_axi_arid, m_axi_arlen;
+  logic [39:0]  m_axi_araddr;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid, m_axi_rready, m_axi_rlast;
+  logic [7:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+
+  logic         s_axil_awvalid, s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid, s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid, s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid, s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid, s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+
+  logic         scan_en;
+  logic [71:0]  scan_in;
+  logic [71:0]  scan_out;
+  logic         mbist_mode;
+  logic         mbist_start;
+  logic         mbist_done;
+  logic [48:0]  mbist_fail;
+
+  skerry_ldm dut (
+    .clk(clk),
+    .lite_clk(lite_clk),
+    .rst_n(rst_n),
+    .lite_rst_n(lite_rst_n),
+    .in0_valid(in_valid[0]), .in0_ready(in_ready[0]), .in0_data(in_data[0]),
+    .in0_keep(in_keep[0]), .in0_sid(in_sid[0]), .in0_last(in_last[0]),
+    .in1_valid(in_valid[1]), .in1_ready(in_ready[1]), .in1_data(in_data[1]),
+    .in1_keep(in_keep[1]), .in1_sid(in_sid[1]), .in1_last(in_last[1]),
+    .in2_valid(in_valid[2]), .in2_ready(in_ready[2]), .in2_data(in_data[2]),
+    .in2_keep(in_keep[2]), .in2_sid(in_sid[2]), .in2_last(in_last[2]),
+    .in3_valid(in_valid[3]), .in3_ready(in_ready[3]), .in3_data(in_data[3]),
+    .in3_keep(in_keep[3]), .in3_sid(in_sid[3]), .in3_last(in_last[3]),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_data(rec_data),
+    .m_axi_awvalid(m_axi_awvalid), .m_axi_awready(m_axi_awready), .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr), .m_axi_awlen(m_axi_awlen), .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_wvalid(m_axi_wvalid), .m_axi_wready(m_axi_wready), .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb), .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid), .m_axi_bready(m_axi_bready), .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_arvalid(m_axi_arvalid), .m_axi_arready(m_axi_arready), .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr), .m_axi_arlen(m_axi_arlen), .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid), .m_axi_rready(m_axi_rready), .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata), .m_axi_rresp(m_axi_rresp), .m_axi_rlast(m_axi_rlast),
+    .s_axil_awvalid(s_axil_awvalid), .s_axil_awready(s_axil_awready), .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid), .s_axil_wready(s_axil_wready), .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid), .s_axil_bready(s_axil_bready), .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid), .s_axil_arready(s_axil_arready), .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid), .s_axil_rready(s_axil_rready), .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_mode(mbist_mode),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // memory and control port models
+  int unsigned memory_mode;
+  longint      core_reset_cycle;
+  int          memory_errors;
+  longint      r_beats;
+  longint      w_beats;
+  longint      rready_low_cycles;
+  int          reads_outstanding;
+  int          writes_outstanding;
+  logic        save_burst_open;
+  int          crossing_pairs;
+  int          reads_after_write;
+  int          lite_errors;
+
+  ldm_tb_memory u_memory (
+    .clk(clk),
+    .mode(memory_mode),
+    .core_reset_cycle(core_reset_cycle),
+    .awvalid(m_axi_awvalid), .awready(m_axi_awready), .awid(m_axi_awid), .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen), .awsize(m_axi_awsize), .awburst(m_axi_awburst),
+    .wvalid(m_axi_wvalid), .wready(m_axi_wready), .wdata(m_axi_wdata), .wstrb(m_axi_wstrb),
+    .wlast(m_axi_wlast),
+    .bvalid(m_axi_bvalid), .bready(m_axi_bready), .bid(m_axi_bid), .bresp(m_axi_bresp),
+    .arvalid(m_axi_arvalid), .arready(m_axi_arready), .arid(m_axi_arid), .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen), .arsize(m_axi_arsize), .arburst(m_axi_arburst),
+    .rvalid(m_axi_rvalid), .rready(m_axi_rready), .rid(m_axi_rid), .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp), .rlast(m_axi_rlast),
+    .errors(memory_errors),
+    .r_beats(r_beats),
+    .w_beats(w_beats),
+    .rready_low_cycles(rready_low_cycles),
+    .reads_outstanding(reads_outstanding),
+    .writes_outstanding(writes_outstanding),
+    .save_burst_open(save_burst_open),
+    .crossing_pairs(crossing_pairs),
+    .reads_after_write(reads_after_write)
+  );
+
+  ldm_tb_lite u_lite (
+    .clk(clk),
+    .lite_clk(lite_clk),
+    .awvalid(s_axil_awvalid), .awready(s_axil_awready), .awaddr(s_axil_awaddr),
+    .wvalid(s_axil_wvalid), .wready(s_axil_wready), .wdata(s_axil_wdata), .wstrb(s_axil_wstrb),
+    .bvalid(s_axil_bvalid), .bready(s_axil_bready), .bresp(s_axil_bresp),
+    .arvalid(s_axil_arvalid), .arready(s_axil_arready), .araddr(s_axil_araddr),
+    .rvalid(s_axil_rvalid), .rready(s_axil_rready), .rdata(s_axil_rdata), .rresp(s_axil_rresp),
+    .errors(lite_errors)
+  );
+
+  // case tables
+  logic [63:0]  case_config [0:8];
+  logic [511:0] lives [0:MAX_LIVES-1];
+  logic [63:0]  packets [0:MAX_PACKETS-1];
+  logic [127:0] records [0:MAX_RECORDS-1];
+  logic [63:0]  anchors [0:MAX_ANCHORS-1];
+  logic [255:0] data_beats [0:MAX_BEATS-1];
+  logic [63:0]  table_addr [0:MAX_TABLES-1];
+  logic [511:0] table_data [0:MAX_TABLES-1];
+  logic [63:0]  slice_key [0:MAX_SLICE_ROWS-1];
+  logic [511:0] slice_data [0:MAX_SLICE_ROWS-1];
+
+  int          anchor_drops;
+  int          life_count;
+  int          packet_count;
+  int          table_count;
+  logic [31:0] anchor_mask;
+  logic [6:0]  min_match;
+
+  function automatic int life_sid(int life);
+    return int'(lives[life][7:0]);
+  endfunction
+
+  function automatic int life_phase(int life);
+    return int'(lives[life][15:8]);
+  endfunction
+
+  function automatic int life_mode(int life);
+    return int'(lives[life][23:16]);
+  endfunction
+
+  function automatic int life_bits(int life);
+    return int'(lives[life][31:24]);
+  endfunction
+
+  function automatic logic [31:0] life_hash(int life);
+    return lives[life][63:32];
+  endfunction
+
+  function automatic logic [31:0] life_distance(int life);
+    return lives[life][95:64];
+  endfunction
+
+  function automatic int life_bytes(int life);
+    return int'(lives[life][127:96]);
+  endfunction
+
+  function automatic logic [39:0] life_data_addr(int life);
+    return lives[life][167:128];
+  endfunction
+
+  function automatic logic [39:0] life_table_addr(int life);
+    return lives[life][231:192];
+  endfunction
+
+  function automatic logic [39:0] life_save_addr(int life);
+    return lives[life][295:256];
+  endfunction
+
+  function automatic int life_record_first(int life);
+    return int'(lives[life][351:320]);
+  endfunction
+
+  function automatic int life_record_count(int life);
+    return int'(lives[life][383:352]);
+  endfunction
+
+  function automatic int life_anchor_first(int life);
+    return int'(lives[life][415:384]);
+  endfunction
+
+  function automatic int life_anchor_count(int life);
+    return int'(lives[life][447:416]);
+  endfunction
+
+  function automatic int life_beat_first(int life);
+    return int'(lives[life][479:448]);
+  endfunction
+
+  function automatic int life_beat_count(int life);
+    return int'(lives[life][511:480]);
+  endfunction
+
+  function automatic int packet_port(int index);
+    return int'(packets[index][7:0]);
+  endfunction
+
+  function automatic int packet_life(int index);
+    return int'(packets[index][15:8]);
+  endfunction
+
+  function automatic int packet_flags(int index);
+    return int'(packets[index][31:16]);
+  endfunction
+
+  function automatic int packet_length(int index);
+    return int'(packets[index][63:32]);
+  endfunction
+
+  function automatic logic [7:0] stream_byte(int life, int position);
+    int offset;
+    offset = int'(life_data_addr(life) % 32) + position;
+    return data_beats[life_beat_first(life) + offset / 32][8 * (offset % 32) +: 8];
+  endfunction
+
+  // per-packet and per-life state
+  int packet_sequence [MAX_PACKETS];
+  int packet_start [MAX_PACKETS];
+  int life_packets [MAX_LIVES];
+  int life_packets_done [MAX_LIVES];
+  int life_records_seen [MAX_LIVES];
+  longint life_last_position [MAX_LIVES];
+  int sid_life [64];
+
+  // errors and the end of a run
+  int errors;
+  string test;
+
+  // misses are listed as they come and raised as one $error at the end, so a
+  // simulator that stops at its first $error still shows every miss
+  function automatic void fail(string text);
+    errors++;
+    $display("bench error: %s (cycle %0d)", text, cycle);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    repeat (4) @(posedge clk);
+    total = errors + memory_errors + lite_errors;
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors (%0d bench, %0d memory, %0d control port)", total, errors, memory_errors,
+             lite_errors);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  longint run_limit;
+
+  initial begin
+    run_limit = RUN_LIMIT;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == run_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", run_limit));
+      report_lives();
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // input stream drivers
+  int  phase;
+  bit  drivers_enabled;
+  int  gap_percent;
+  int  next_packet [4];
+  int  current_packet [4];
+  int  current_offset [4];
+  int  previous_life [4];
+  longint offered_at [4];
+  bit  switch_pending [4];
+  int  switch_beats [4];
+  longint port_bytes [4];
+  longint port_first_beat [4];
+  longint port_last_beat [4];
+  longint switch_cycles_sum;
+  longint switch_cycles_max;
+  int  switch_count;
+  longint rec_hold_until;
+  longint packet_accept_start [MAX_PACKETS];
+  longint packet_accept_end [MAX_PACKETS];
+
+  function automatic bit packet_may_start(int index);
+    int life;
+    life = packet_life(index);
+    return life_phase(life) == phase && life_packets_done[life] == packet_sequence[index];
+  endfunction
+
+  task automatic present_beat(int port);
+    int index;
+    int life;
+    int remaining;
+    int count;
+    logic [63:0] value;
+    index = current_packet[port];
+    life = packet_life(index);
+    remaining = packet_length(index) - current_offset[port];
+    count = remaining < 8 ? remaining : 8;
+    value = '0;
+    for (int b = 0; b < count; b++) begin
+      value[8 * b +: 8] = stream_byte(life, packet_start[index] + current_offset[port] + b);
+    end
+    in_valid[port] <= 1'b1;
+    in_data[port] <= value;
+    in_keep[port] <= 8'((16'h1 << count) - 1);
+    in_sid[port] <= 6'(life_sid(life));
+    in_last[port] <= remaining <= 8;
+  endtask
+
+  always @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      bit moved;
+      moved = 1'b0;
+
+      // accepted beat
+      if (in_valid[port] && in_ready[port]) begin
+        int index;
+        int count;
+        index = current_packet[port];
+        count = $countones(in_keep[port]);
+        if (current_offset[port] == 0) begin
+          packet_accept_start[index] = cycle;
+        end
+        switch_beats[port]++;
+        current_offset[port] += count;
+        port_bytes[port] += count;
+        if (port_first_beat[port] < 0) begin
+          port_first_beat[port] = cycle;
+        end
+        port_last_beat[port] = cycle;
+        moved = 1'b1;
+        // switch time: the packet's cycles beyond one a beat, from packets long
+        // enough to outlast the input buffering
+        if (in_last[port] && switch_pending[port]) begin
+          switch_pending[port] = 1'b0;
+          if (packet_length(index) >= 512) begin
+            longint waited;
+            waited = cycle - offered_at[port] - (switch_beats[port] - 1);
+            switch_cycles_sum += waited;
+            switch_count++;
+            if (waited > switch_cycles_max) begin
+              switch_cycles_max = waited;
+            end
+          end
+        end
+        if (in_last[port]) begin
+          life_packets_done[packet_life(index)]++;
+          packet_accept_end[index] = cycle;
+          previous_life[port] = packet_life(index);
+          if ((packet_flags(index) & HOLD_RECORDS) != 0) begin
+            rec_hold_until = cycle + 1500;
+          end
+          current_packet[port] = -1;
+        end
+      end
+
+      // next beat, next packet, or a gap
+      // a disabled driver abandons its packet, as the source does at a reset
+      if (!drivers_enabled) begin
+        current_packet[port] = -1;
+        in_valid[port] <= 1'b0;
+      end else if (!in_valid[port] || moved) begin
+        if (current_packet[port] < 0) begin
+          while (next_packet[port] < packet_count && (packet_port(next_packet[port]) != port
+                 || life_phase(packet_life(next_packet[port])) < phase)) begin
+            next_packet[port]++;
+          end
+          if (next_packet[port] < packet_count && packet_may_start(next_packet[port])) begin
+            current_packet[port] = next_packet[port];
+            current_offset[port] = 0;
+            next_packet[port]++;
+            if (previous_life[port] != packet_life(current_packet[port])) begin
+              offered_at[port] = cycle + 1;
+              switch_pending[port] = 1'b1;
+              switch_beats[port] = 0;
+            end
+          end
+        end
+        if (current_packet[port] >= 0 && (gap_percent == 0 || $urandom_range(0, 99) >= gap_percent
+                                          || current_offset[port] == 0 || switch_pending[port])) begin
+          present_beat(port);
+        end else begin
+          in_valid[port] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // progress lines on request (+progress=CYCLES)
+  int progress_every;
+
+  initial begin
+    if (!$value$plusargs("progress=%d", progress_every)) begin
+      progress_every = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (progress_every > 0 && cycle % progress_every == 0) begin
+      $display("progress %0d: bytes %0d %0d %0d %0d, records %0d, R %0d, W %0d, open reads %0d writes %0d",
+               cycle, port_bytes[0], port_bytes[1], port_bytes[2], port_bytes[3], records_total, r_beats,
+               w_beats, reads_outstanding, writes_outstanding);
+    end
+  end
+
+  // record checker
+  int  rec_ready_percent;
+  longint records_total;
+  longint last_record_cycle;
+
+  function automatic int find_anchor(int life, longint position);
+    int low;
+    int high;
+    low = life_anchor_first(life);
+    high = low + life_anchor_count(life) - 1;
+    while (low <= high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (longint'(anchors[middle][31:0]) == position) begin
+        return middle;
+      end else if (longint'(anchors[middle][31:0]) < position) begin
+        low = middle + 1;
+      end else begin
+        high = middle - 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int match_length(int life, longint candidate, longint position, int available);
+    int limit;
+    int n;
+    limit = 64 - int'((longint'(life_data_addr(life)) + candidate) % 32);
+    if (available < limit) begin
+      limit = available;
+    end
+    n = 0;
+    while (n < limit && stream_byte(life, int'(candidate) + n) == stream_byte(life, int'(position) + n)) begin
+      n++;
+    end
+    return n;
+  endfunction
+
+  // a record of a life whose anchors may have been dropped: the anchor, its
+  // candidate and the length are checked against the stream's bytes
+  function automatic void check_valid_record(int life, logic [127:0] record);
+    longint position;
+    longint distance;
+    int length;
+    int anchor;
+    int candidate;
+    position = longint'(record[31:0]);
+    distance = longint'(record[63:32]);
+    length = int'(record[70:64]);
+    anchor = find_anchor(life, position);
+    if (anchor < 0) begin
+      fail($sformatf("sid %0d: record at %0d is not an anchor", life_sid(life), position));
+      return;
+    end
+    if (distance == 0 || distance > longint'(life_distance(life)) || distance > position) begin
+      fail($sformatf("sid %0d: record at %0d has distance %0d", life_sid(life), position, distance));
+      return;
+    end
+    candidate = find_anchor(life, position - distance);
+    if (candidate < 0 || anchors[candidate][47:32] != anchors[anchor][47:32]) begin
+      fail($sformatf("sid %0d: record at %0d names %0d, not an anchor with its check hash",
+                     life_sid(life), position, position - distance));
+      return;
+    end
+    if (length < int'(min_match)
+        || length != match_length(life, position - distance, position, int'(anchors[anchor][55:48]))) begin
+      fail($sformatf("sid %0d: record at %0d distance %0d length %0d, the bytes give %0d",
+                     life_sid(life), position, distance, length,
+                     match_length(life, position - distance, position, int'(anchors[anchor][55:48]))));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rec_valid && rec_ready) begin
+      int sid;
+      int life;
+      sid = int'(rec_data[77:72]);
+      life = sid_life[sid];
+      records_total++;
+      last_record_cycle = cycle;
+      if (rec_data[127:78] != '0 || rec_data[71] != 1'b0) begin
+        fail($sformatf("record %h has bits set outside its fields", rec_data));
+      end
+      if (life < 0) begin
+        fail($sformatf("record %h for sid %0d, which has no stream", rec_data, sid));
+      end else if (life_mode(life) == DISCARD) begin
+        fail($sformatf("record %h for sid %0d, whose packets are discarded", rec_data, sid));
+      end else if (longint'(rec_data[31:0]) <= life_last_position[life]) begin
+        fail($sformatf("sid %0d: record at %0d after one at %0d", sid, rec_data[31:0],
+                       life_last_position[life]));
+      end else if (life_mode(life) == VALID) begin
+        check_valid_record(life, rec_data);
+      end else if (life_records_seen[life] >= life_record_count(life)) begin
+        fail($sformatf("sid %0d: record %h beyond the %0d expected", sid, rec_data,
+                       life_record_count(life)));
+      end else if (rec_data != records[life_record_first(life) + life_records_seen[life]]) begin
+        // report the expected records that were skipped, or a record that the model never gives
+        int found;
+        found = -1;
+        for (int k = life_records_seen[life] + 1; k < life_record_count(life) && found < 0; k++) begin
+          if (rec_data == records[life_record_first(life) + k]) begin
+            found = k;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("sid %0d: record %h is not in the model's list (next expected %h)", sid, rec_data,
+                         records[life_record_first(life) + life_records_seen[life]]));
+        end else begin
+          for (int k = life_records_seen[life]; k < found; k++) begin
+            fail($sformatf("sid %0d: record %0d missing: %h", sid, k, records[life_record_first(life) + k]));
+          end
+          life_records_seen[life] = found;
+        end
+      end
+      if (life >= 0) begin
+        life_records_seen[life]++;
+        life_last_position[life] = longint'(rec_data[31:0]);
+      end
+    end
+    rec_ready <= cycle >= rec_hold_until && (rec_ready_percent >= 100 || $urandom_range(0, 99) < rec_ready_percent);
+  end
+
+  // no transfer while the logic behind a port is in reset
+  int core_reset_age;
+  int lite_reset_age;
+
+  always @(posedge clk) begin
+    core_reset_age <= rst_n ? 0 : core_reset_age + 1;
+    if (core_reset_age >= 8 && rec_valid) begin
+      fail("rec_valid high while the core is in reset");
+    end
+    if (core_reset_age >= 4) begin
+      for (int port = 0; port < 4; port++) begin
+        if (in_ready[port]) begin
+          fail($sformatf("in%0d_ready high while the core is in reset", port));
+        end
+      end
+    end
+  end
+
+  always @(posedge lite_clk) begin
+    lite_reset_age <= lite_rst_n ? 0 : lite_reset_age + 1;
+    if ((lite_reset_age >= 3 || core_reset_age >= 6)
+        && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      fail("control port ready while a domain is in reset");
+    end
+  end
+
+  // control outputs known once the core has been out of reset for 16 cycles
+  int  core_run_age;
+  bit  unknown_seen;
+
+  always @(posedge clk) begin
+    core_run_age <= rst_n ? core_run_age + 1 : 0;
+    if (core_run_age >= 16 && !unknown_seen
+        && $isunknown({in_ready[0], in_ready[1], in_ready[2], in_ready[3], rec_valid, m_axi_awvalid,
+                       m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready, mbist_done})) begin
+      unknown_seen = 1'b1;
+      fail($sformatf("unknown control output: in_ready %b%b%b%b rec_valid %b awvalid %b wvalid %b bready %b arvalid %b rready %b mbist_done %b",
+                     in_ready[0], in_ready[1], in_ready[2], in_ready[3], rec_valid, m_axi_awvalid, m_axi_wvalid,
+                     m_axi_bready, m_axi_arvalid, m_axi_rready, mbist_done));
+    end
+  end
+
+  // case loading
+  task automatic load_case(string name);
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    folder = {folder, "/", name};
+    for (int i = 0; i < 9; i++) begin
+      case_config[i] = '0;
+    end
+    $readmemh({folder, "/config.hex"}, case_config);
+    life_count = int'(case_config[2]);
+    packet_count = int'(case_config[3]);
+    table_count = int'(case_config[4]);
+    if (life_count == 0 || life_count > MAX_LIVES || packet_count > MAX_PACKETS
+        || int'(case_config[5]) > MAX_RECORDS || int'(case_config[6]) > MAX_ANCHORS
+        || int'(case_config[7]) > MAX_BEATS || table_count > MAX_TABLES
+        || int'(case_config[8]) > MAX_SLICE_ROWS) begin
+      fail($sformatf("case %s missing or larger than the bench's tables", name));
+      finish_run();
+    end
+    $readmemh({folder, "/streams.hex"}, lives, 0, life_count - 1);
+    $readmemh({folder, "/packets.hex"}, packets, 0, packet_count - 1);
+    if (case_config[5] != 0) begin
+      $readmemh({folder, "/records.hex"}, records, 0, int'(case_config[5]) - 1);
+    end
+    if (case_config[6] != 0) begin
+      $readmemh({folder, "/anchors.hex"}, anchors, 0, int'(case_config[6]) - 1);
+    end
+    $readmemh({folder, "/data.hex"}, data_beats, 0, int'(case_config[7]) - 1);
+    if (table_count != 0) begin
+      $readmemh({folder, "/table_addr.hex"}, table_addr, 0, table_count - 1);
+      $readmemh({folder, "/table_data.hex"}, table_data, 0, table_count - 1);
+    end
+    if (case_config[8] != 0) begin
+      $readmemh({folder, "/slice_key.hex"}, slice_key, 0, int'(case_config[8]) - 1);
+      $readmemh({folder, "/slice_data.hex"}, slice_data, 0, int'(case_config[8]) - 1);
+    end
+    anchor_mask = case_config[0][31:0];
+    min_match = case_config[1][6:0];
+
+    for (int life = 0; life < life_count; life++) begin
+      longint base;
+      base = longint'(life_data_addr(life)) & ~longint'(31);
+      for (int k = 0; k < life_beat_count(life); k++) begin
+        u_memory.store(base + 32 * k, data_beats[life_beat_first(life) + k]);
+      end
+      life_packets[life] = 0;
+      life_packets_done[life] = 0;
+      life_records_seen[life] = 0;
+      life_last_position[life] = -1;
+    end
+    for (int i = 0; i < packet_count; i++) begin
+      int life;
+      life = packet_life(i);
+      packet_sequence[i] = life_packets[life];
+      packet_start[i] = 0;
+      for (int j = 0; j < i; j++) begin
+        if (packet_life(j) == life) begin
+          packet_start[i] += packet_length(j);
+        end
+      end
+      life_packets[life]++;
+      packet_accept_start[i] = -1;
+      packet_accept_end[i] = -1;
+    end
+    for (int t = 0; t < table_count; t++) begin
+      u_memory.expect_bucket(longint'(table_addr[t]));
+    end
+    $display("bench: case %s, %0d streams, %0d packets, %0d records expected", name, life_count,
+             packet_count, case_config[5]);
+  endtask
+
+  // control port access
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    logic [1:0] response;
+    u_lite.write_word(address, value, response);
+    if (response != OKAY) begin
+      fail($sformatf("write of %h to register %h answered %0d", value, address, response));
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    u_lite.read_word(address, value, response);
+    if (response != OKAY) begin
+      fail($sformatf("read of register %h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value != expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic configure();
+    write_register(ANCHOR_MASK, anchor_mask);
+    write_register(MIN_MATCH, 32'(min_match));
+    expect_register(ANCHOR_MASK, anchor_mask, "anchor mask");
+    expect_register(MIN_MATCH, 32'(min_match), "minimum match");
+  endtask
+
+  // a commit is refused while the stream is still being saved, so it is retried
+  task automatic commit(int life);
+    logic [1:0] response;
+    logic [31:0] status;
+    int tries;
+    write_register(ENTRY_DATA_LO, life_data_addr(life)[31:0]);
+    write_register(ENTRY_DATA_HI, 32'(life_data_addr(life)[39:32]));
+    write_register(ENTRY_SAVE_LO, life_save_addr(life)[31:0]);
+    write_register(ENTRY_SAVE_HI, 32'(life_save_addr(life)[39:32]));
+    write_register(ENTRY_TABLE_LO, life_table_addr(life)[31:0]);
+    write_register(ENTRY_TABLE_HI, 32'(life_table_addr(life)[39:32]));
+    write_register(ENTRY_TABLE_BITS, 32'(life_bits(life)));
+    write_register(ENTRY_DISTANCE, life_distance(life));
+    tries = 0;
+    do begin
+      u_lite.write_word(ENTRY_COMMAND, 32'(life_sid(life)) | 32'h100, response);
+      tries++;
+      if (response != OKAY) begin
+        repeat (200) @(posedge clk);
+      end
+    end while (response == SLVERR && tries < 40);
+    if (response != OKAY) begin
+      fail($sformatf("commit of sid %0d answered %0d after %0d tries", life_sid(life), response, tries));
+    end
+    read_register(ENTRY_STATUS, status);
+    if (status[0]) begin
+      fail($sformatf("commit of sid %0d reported refused", life_sid(life)));
+    end
+    sid_life[life_sid(life)] = life;
+  endtask
+
+  // stream state after a read-back
+  task automatic read_back(int life, output logic [31:0] status, output logic [31:0] position,
+                           output logic [31:0] hash);
+    write_register(ENTRY_COMMAND, 32'(life_sid(life)) | 32'h200);
+    read_register(ENTRY_STATUS, status);
+    read_register(ENTRY_POSITION, position);
+    read_register(ENTRY_HASH, hash);
+  endtask
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic commit_phase(int which);
+    for (int life = 0; life < life_count; life++) begin
+      if (life_phase(life) == which && life_mode(life) != DISCARD) begin
+        commit(life);
+      end else if (life_phase(life) == which) begin
+        sid_life[life_sid(life)] = life;
+      end
+    end
+  endtask
+
+  function automatic bit phase_sent(int which);
+    for (int life = 0; life < life_count; life++) begin
+      if (life_phase(life) == which && life_packets_done[life] < life_packets[life]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit phase_recorded(int which);
+    for (int life = 0; life < life_count; life++) begin
+      if (life_phase(life) == which && (life_mode(life) == EXACT || life_mode(life) == PREFIX)
+          && life_records_seen[life] < life_record_count(life)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // every packet in and every expected record out, or 12,000 cycles with neither
+  // input nor records; then a quiet spell for lives whose count is open
+  task automatic run_phase(int which, int limit);
+    longint start;
+    longint last_activity;
+    start = cycle;
+    phase = which;
+    drivers_enabled = 1'b1;
+    last_activity = cycle;
+    while (!(phase_sent(which) && phase_recorded(which)) && cycle - start < limit
+           && cycle - last_activity < 12000) begin
+      @(posedge clk);
+      for (int port = 0; port < 4; port++) begin
+        if (port_last_beat[port] > last_activity) begin
+          last_activity = port_last_beat[port];
+        end
+      end
+      if (last_record_cycle > last_activity) begin
+        last_activity = last_record_cycle;
+      end
+    end
+    if (!phase_sent(which) || !phase_recorded(which)) begin
+      fail($sformatf("phase %0d not finished after %0d cycles, %0d of them without progress", which,
+                     cycle - start, cycle - last_activity));
+      report_lives();
+      finish_run();
+    end
+    while (cycle - last_record_cycle < (phase_open(which) ? 1500 : 300) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic bit phase_open(int which);
+    for (int life = 0; life < life_count; life++) begin
+      if (life_phase(life) == which && life_mode(life) == VALID) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic report_lives();
+    $display("bench: memory has %0d reads and %0d writes open, %0d R beats and %0d W beats so far",
+             reads_outstanding, writes_outstanding, r_beats, w_beats);
+    for (int life = 0; life < life_count; life++) begin
+      $display("bench: sid %0d phase %0d packets %0d of %0d, records %0d of %0d", life_sid(life),
+               life_phase(life), life_packets_done[life], life_packets[life], life_records_seen[life],
+               life_record_count(life));
+    end
+  endtask
+
+  // write-backs in DRAM against the model, for tables that only exact streams use
+  function automatic bit table_exact(longint unsigned address);
+    bit found;
+    found = 1'b0;
+    for (int life = 0; life < life_count; life++) begin
+      longint unsigned base;
+      base = longint'(life_table_addr(life));
+      if (address >= base && address < base + (longint'(64) << life_bits(life))) begin
+        if (life_mode(life) != EXACT) begin
+          return 1'b0;
+        end
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic check_tables();
+    int compared;
+    compared = 0;
+    for (int t = 0; t < table_count; t++) begin
+      if (table_exact(longint'(table_addr[t]))) begin
+        logic [511:0] image;
+        image = u_memory.fetch_bucket(longint'(table_addr[t]));
+        compared++;
+        if (image[394:0] != table_data[t][394:0]) begin
+          fail($sformatf("bucket at %h is %h, expected %h", table_addr[t], image[394:0], table_data[t][394:0]));
+        end
+      end
+    end
+    for (int life = 0; life < life_count; life++) begin
+      if (life_mode(life) == EXACT) begin
+        longint unsigned base;
+        int stray;
+        base = longint'(life_table_addr(life));
+        stray = u_memory.stray_writes(base, base + (longint'(64) << life_bits(life)));
+        if (stray != 0) begin
+          fail($sformatf("sid %0d: %0d beats written in its table where the model writes none",
+                         life_sid(life), stray));
+        end
+      end
+    end
+    $display("bench: %0d written buckets compared with the model", compared);
+  endtask
+
+  task automatic check_complete();
+    for (int life = 0; life < life_count; life++) begin
+      if (life_mode(life) == EXACT && life_records_seen[life] != life_record_count(life)) begin
+        fail($sformatf("sid %0d: %0d records, expected %0d", life_sid(life), life_records_seen[life],
+                       life_record_count(life)));
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] dram_byte(longint unsigned address);
+    logic [255:0] beat;
+    beat = u_memory.fetch(address & ~longint'(31));
+    return beat[8 * (address % 32) +: 8];
+  endfunction
+
+  // the save area of a stream that is no longer resident holds its state after
+  // its last packet: the last 16 KB of bytes by history line and the slice rows
+  // as the model leaves them
+  task automatic check_save_area(int life);
+    longint unsigned save;
+    int position;
+    int oldest_line;
+    int history_misses;
+    int slice_misses;
+    int listed;
+    save = longint'(life_save_addr(life));
+    position = life_bytes(life);
+    oldest_line = (position - 1) / 32 - 511;
+    history_misses = 0;
+    for (int x = (oldest_line > 0 ? 32 * oldest_line : 0); x < position; x++) begin
+      if (dram_byte(save + 32 * ((x / 32) % 512) + x % 32) != stream_byte(life, x)) begin
+        if (history_misses < 4) begin
+          fail($sformatf("sid %0d: saved history byte of position %0d is %h, expected %h", life_sid(life), x,
+                         dram_byte(save + 32 * ((x / 32) % 512) + x % 32), stream_byte(life, x)));
+        end
+        history_misses++;
+      end
+    end
+    slice_misses = 0;
+    listed = 0;
+    for (int row = 0; row < 256; row++) begin
+      logic [511:0] expected;
+      logic [511:0] saved;
+      expected = '0;
+      for (int i = 0; i < int'(case_config[8]); i++) begin
+        if (int'(slice_key[i][15:8]) == life && int'(slice_key[i][7:0]) == row) begin
+          expected = slice_data[i];
+          listed++;
+        end
+      end
+      for (int b = 0; b < 64; b++) begin
+        saved[8 * b +: 8] = dram_byte(save + 16384 + 64 * row + b);
+      end
+      if (saved != expected) begin
+        if (slice_misses < 4) begin
+          fail($sformatf("sid %0d: saved slice row %0d is %h, expected %h", life_sid(life), row, saved, expected));
+        end
+        slice_misses++;
+      end
+    end
+    if (history_misses + slice_misses != 0) begin
+      fail($sformatf("sid %0d: %0d history bytes and %0d slice rows of the save area differ", life_sid(life),
+                     history_misses, slice_misses));
+    end
+    $display("bench: sid %0d save area checked (%0d bytes, %0d rows in use)", life_sid(life), position, listed);
+  endtask
+
+  // a stream that is no longer resident was saved after its last packet
+  task automatic check_saved_state();
+    for (int life = 0; life < life_count; life++) begin
+      logic [31:0] status;
+      logic [31:0] position;
+      logic [31:0] hash;
+      if (life_mode(life) != EXACT || sid_life[life_sid(life)] != life) begin
+        continue;
+      end
+      read_back(life, status, position, hash);
+      if (!status[1]) begin
+        fail($sformatf("sid %0d reads back as not enabled", life_sid(life)));
+      end
+      if (status[5:4] == 2'd0) begin
+        if (position != 32'(life_bytes(life)) || hash != life_hash(life)) begin
+          fail($sformatf("sid %0d saved at position %0d hash %h, expected %0d and %h", life_sid(life),
+                         position, hash, life_bytes(life), life_hash(life)));
+        end
+        check_save_area(life);
+      end
+    end
+  endtask
+
+  task automatic drain_memory(int limit);
+    int waited;
+    waited = 0;
+    while ((reads_outstanding != 0 || writes_outstanding != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reads_outstanding != 0 || writes_outstanding != 0) begin
+      fail($sformatf("%0d reads and %0d writes still open at the memory", reads_outstanding,
+                     writes_outstanding));
+    end
+  endtask
+
+  task automatic expect_counts(longint records_expected, int dropped);
+    expect_register(RECORD_COUNT, 32'(records_expected), "record count");
+    expect_register(DROP_COUNT, 32'(dropped), "dropped packets");
+  endtask
+
+  function automatic int discard_packets();
+    int count;
+    count = 0;
+    for (int i = 0; i < packet_count; i++) begin
+      if (life_mode(packet_life(i)) == DISCARD) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int expected_load_switches();
+    int count;
+    int last [4];
+    count = 0;
+    for (int port = 0; port < 4; port++) begin
+      last[port] = -1;
+    end
+    for (int i = 0; i < packet_count; i++) begin
+      if (last[packet_port(i)] != packet_life(i)) begin
+        count++;
+      end
+      last[packet_port(i)] = packet_life(i);
+    end
+    return count;
+  endfunction
+
+  task automatic print_rates(string prefix, longint window_start, longint window_end, longint bytes,
+                             longint beats);
+    real cycles;
+    cycles = real'(window_end - window_start);
+    if (cycles <= 0) begin
+      fail($sformatf("%s: no steady window", prefix));
+      return;
+    end
+    $display("FIGURE %sin_bytes_per_cycle %0.2f", prefix, real'(bytes) / cycles);
+    $display("FIGURE %sread_port_use %0.3f", prefix, real'(beats) / cycles);
+  endtask
+
+  // common start of a data run
+  task automatic start_data_run(string name);
+    load_case(name);
+    reset_all();
+    configure();
+    commit_phase(0);
+  endtask
+
+  // exact lives need every anchor looked up; elsewhere the count is reported
+  task automatic check_anchor_drops();
+    logic [31:0] drops;
+    bit open_count;
+    open_count = 1'b0;
+    for (int life = 0; life < life_count; life++) begin
+      if (life_mode(life) == VALID) begin
+        open_count = 1'b1;
+      end
+    end
+    read_register(ANCHOR_DROP_COUNT, drops);
+    $display("FIGURE anchor_drops %0d", drops);
+    if (!open_count && drops != 0) begin
+      fail($sformatf("%0d anchors dropped on a full anchor queue where every stream is checked exactly", drops));
+    end
+    anchor_drops = int'(drops);
+  endtask
+
+  task automatic finish_data_run(int limit);
+    drain_memory(limit);
+    report_lives();
+    check_complete();
+    check_tables();
+    check_anchor_drops();
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    longint bytes_start;
+    longint beats_start;
+    longint bytes_end;
+    longint beats_end;
+    memory_mode = SHUFFLE;
+    start_data_run("workload");
+    phase = 0;
+    drivers_enabled = 1'b1;
+
+    // steady window: from 500 cycles after every port has started until the first port runs dry
+    while (!(port_first_beat[0] >= 0 && port_first_beat[1] >= 0 && port_first_beat[2] >= 0
+             && port_first_beat[3] >= 0) && cycle < run_limit) begin
+      @(posedge clk);
+    end
+    repeat (500) @(posedge clk);
+    window_start = cycle;
+    bytes_start = port_bytes[0] + port_bytes[1] + port_bytes[2] + port_bytes[3];
+    beats_start = r_beats;
+    forever begin
+      bit dry;
+      dry = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        if (life_packets_done[port] == life_packets[port]) begin
+          dry = 1'b1;
+        end
+      end
+      if (dry || cycle >= run_limit) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    window_end = cycle;
+    bytes_end = port_bytes[0] + port_bytes[1] + port_bytes[2] + port_bytes[3];
+    beats_end = r_beats;
+    print_rates("", window_start, window_end, bytes_end - bytes_start, beats_end - beats_start);
+
+    run_phase(0, 30000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    check_saved_state();
+  endtask
+
+  task automatic run_switches();
+    logic [31:0] state;
+    logic [31:0] switches;
+    memory_mode = SHUFFLE;
+    gap_percent = 10;
+    start_data_run("switches");
+    run_phase(0, 45000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    if (switch_count > 0) begin
+      $display("FIGURE switch_cycles_max %0d", switch_cycles_max);
+      $display("FIGURE switch_cycles_mean %0d", switch_cycles_sum / switch_count);
+    end
+    read_register(SWITCH_COUNT, switches);
+    if (int'(switches) < expected_load_switches()) begin
+      fail($sformatf("%0d switches counted, the packets need at least %0d", switches, expected_load_switches()));
+    end
+
+    // the last stream of each port stays resident
+    read_register(ENGINE_STATE, state);
+    for (int port = 0; port < 4; port++) begin
+      int last;
+      last = -1;
+      for (int i = 0; i < packet_count; i++) begin
+        if (packet_port(i) == port) begin
+          last = packet_life(i);
+        end
+      end
+      if (last >= 0 && (!state[8 * port + 6] || int'(state[8 * port +: 6]) != life_sid(last))) begin
+        fail($sformatf("engine %0d state %h, expected sid %0d resident", port, state[8 * port +: 8],
+                       life_sid(last)));
+      end
+    end
+    check_saved_state();
+  endtask
+
+  task automatic run_memory();
+    memory_mode = SHUFFLE | STALL;
+    gap_percent = 5;
+    rec_ready_percent = 80;
+    start_data_run("memory");
+    phase = 0;
+    drivers_enabled = 1'b1;
+    fork
+      begin
+        // each behaviour in turn while the traffic runs
+        int unsigned modes [5];
+        modes[0] = NEWEST | HOLD;
+        modes[1] = SHUFFLE | STALL;
+        modes[2] = SHUFFLE | SLOW_BURSTS | HOLD;
+        modes[3] = SHUFFLE | LATE_WRITES;
+        modes[4] = NEWEST | STALL | SLOW_BURSTS | LATE_WRITES | HOLD;
+        for (int step = 0; !(phase_sent(0) && phase_recorded(0)) && cycle < run_limit; step++) begin
+          memory_mode = modes[step % 5];
+          repeat (1600) @(posedge clk);
+        end
+      end
+      run_phase(0, 50000);
+    join
+    memory_mode = SHUFFLE;
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    check_saved_state();
+    $display("FIGURE rready_low_cycles %0d", rready_low_cycles);
+    $display("FIGURE reads_after_recent_write %0d", reads_after_write);
+  endtask
+
+  // +long_latency: probes fill the tracker before candidates are fetched (DR2)
+  task automatic run_dense();
+    string prefix;
+    memory_mode = SHUFFLE;
+    prefix = "dense_";
+    if ($test$plusargs("long_latency")) begin
+      memory_mode = SHUFFLE | SLOW;
+      prefix = "dense_long_";
+    end
+    start_data_run("dense");
+    run_phase(0, 30000);
+    $display("FIGURE %sin_bytes_per_cycle %0.2f", prefix,
+             real'(port_bytes[0]) / real'(port_last_beat[0] - port_first_beat[0] + 1));
+    $display("FIGURE %srecords %0d", prefix, life_records_seen[0]);
+    $display("FIGURE %smodel_records %0d", prefix, life_record_count(0));
+    $display("FIGURE %srecords_per_kilocycle %0.1f", prefix,
+             1000.0 * real'(life_records_seen[0]) / real'(cycle - port_first_beat[0]));
+    if (life_records_seen[0] == 0) begin
+      fail("dense: no records");
+    end
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    $display("FIGURE %sanchors_looked_up %0d", prefix, life_anchor_count(0) - anchor_drops);
+    if (anchor_drops > life_anchor_count(0) || life_records_seen[0] > life_anchor_count(0) - anchor_drops) begin
+      fail($sformatf("%0d anchors dropped and %0d records of %0d anchors", anchor_drops, life_records_seen[0],
+                     life_anchor_count(0)));
+    end
+  endtask
+
+  task automatic run_edges();
+    real rate;
+    int repeated;
+    memory_mode = SHUFFLE;
+    start_data_run("edges");
+    run_phase(0, 40000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+
+    // the repeated-byte packet goes in at the full input rate
+    repeated = -1;
+    for (int i = 0; i < packet_count; i++) begin
+      if (life_mode(packet_life(i)) == VALID && packet_sequence[i] == 1) begin
+        repeated = i;
+      end
+    end
+    if (repeated >= 0) begin
+      rate = real'(packet_length(repeated)) / real'(packet_accept_end[repeated] - packet_accept_start[repeated] + 1);
+      $display("FIGURE repeated_bytes_per_cycle %0.2f", rate);
+      if (rate < 7.0) begin
+        fail($sformatf("repeated-byte packet taken at %0.2f bytes a cycle", rate));
+      end
+    end
+    if (anchor_drops == 0) begin
+      fail("the repeated-byte run dropped no anchor, or its drops were not counted");
+    end
+    $display("FIGURE split_candidate_reads %0d", crossing_pairs);
+    if (crossing_pairs == 0) begin
+      fail("no candidate read was split at a 4 KB boundary");
+    end
+  endtask
+
+  task automatic run_reuse();
+    logic [31:0] status;
+    logic [31:0] position;
+    logic [31:0] hash;
+    // one anchor per 64 bytes: the input is held near a quarter of its rate so
+    // that the stale-entry checks do not rest on the dense rate
+    memory_mode = SHUFFLE;
+    gap_percent = 75;
+    start_data_run("reuse");
+    run_phase(0, 30000);
+    commit_phase(1);
+    for (int life = 0; life < life_count; life++) begin
+      if (life_phase(life) == 1) begin
+        read_back(life, status, position, hash);
+        if (!status[1] || !status[2] || position != 0 || hash != 0) begin
+          fail($sformatf("sid %0d after its new commit: status %h position %0d hash %h", life_sid(life),
+                         status, position, hash));
+        end
+      end
+    end
+    run_phase(1, 30000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    check_saved_state();
+  endtask
+
+  // register map rules: field widths, byte strobes, unmapped and read-only addresses
+  task automatic check_register_map();
+    logic [1:0] response;
+    logic [31:0] value;
+    write_register(ENTRY_SAVE_LO, 32'hFFFF_FFFF);
+    expect_register(ENTRY_SAVE_LO, 32'hFFFF_FFF0, "save address low bits");
+    write_register(ENTRY_TABLE_LO, 32'hFFFF_FFFF);
+    expect_register(ENTRY_TABLE_LO, 32'hFFFF_FFC0, "table address low bits");
+    write_register(ENTRY_DATA_HI, 32'hFFFF_FFFF);
+    expect_register(ENTRY_DATA_HI, 32'h0000_00FF, "data address high byte");
+    write_register(ENTRY_SAVE_HI, 32'hFFFF_FFFF);
+    expect_register(ENTRY_SAVE_HI, 32'h0000_00FF, "save address high byte");
+    write_register(ENTRY_TABLE_HI, 32'hFFFF_FFFF);
+    expect_register(ENTRY_TABLE_HI, 32'h0000_00FF, "table address high byte");
+    write_register(ENTRY_TABLE_BITS, 32'hFFFF_FFFF);
+    expect_register(ENTRY_TABLE_BITS, 32'h0000_001F, "table bits");
+    write_register(MIN_MATCH, 32'hFFFF_FFFF);
+    expect_register(MIN_MATCH, 32'h0000_007F, "minimum match field");
+    write_register(ENTRY_DISTANCE, 32'h1122_3344);
+    u_lite.write_bytes(ENTRY_DISTANCE, 32'hAABB_CCDD, 4'b0101, response);
+    if (response != OKAY) begin
+      fail($sformatf("strobed write answered %0d", response));
+    end
+    expect_register(ENTRY_DISTANCE, 32'h11BB_33DD, "strobed write");
+    expect_register(ENTRY_COMMAND, 32'h0, "command register");
+    write_register(ENTRY_COMMAND, 32'h0000_0005);
+    write_register(ENTRY_COMMAND, 32'h0000_0305);
+    expect_register(ENTRY_DISTANCE, 32'h11BB_33DD, "staging after commands that do nothing");
+    u_lite.read_word(12'h0FC, value, response);
+    if (response != SLVERR || value != 32'h0) begin
+      fail($sformatf("read of an unmapped address gave %h, response %0d", value, response));
+    end
+    u_lite.write_word(12'h0FC, 32'h1234_5678, response);
+    if (response != SLVERR) begin
+      fail($sformatf("write to an unmapped address answered %0d", response));
+    end
+    u_lite.write_word(SWITCH_COUNT, 32'h1234_5678, response);
+    if (response != OKAY) begin
+      fail($sformatf("write to a read-only register answered %0d", response));
+    end
+    expect_register(SWITCH_COUNT, 32'h0, "read-only register after a write");
+  endtask
+
+  // a commit of a resident stream is refused and changes nothing
+  task automatic check_refused_commit(int life, int port);
+    logic [1:0] response;
+    logic [31:0] status;
+    logic [31:0] position;
+    logic [31:0] hash;
+    logic [31:0] state;
+    read_register(ENGINE_STATE, state);
+    if (!state[8 * port + 6] || int'(state[8 * port +: 6]) != life_sid(life)) begin
+      fail($sformatf("engine %0d state %h, expected sid %0d resident", port, state[8 * port +: 8], life_sid(life)));
+    end
+    write_register(ENTRY_DATA_LO, life_data_addr(life)[31:0]);
+    write_register(ENTRY_DATA_HI, 32'(life_data_addr(life)[39:32]));
+    write_register(ENTRY_SAVE_LO, life_save_addr(life)[31:0]);
+    write_register(ENTRY_SAVE_HI, 32'(life_save_addr(life)[39:32]));
+    write_register(ENTRY_TABLE_LO, life_table_addr(life)[31:0]);
+    write_register(ENTRY_TABLE_HI, 32'(life_table_addr(life)[39:32]));
+    write_register(ENTRY_TABLE_BITS, 32'(life_bits(life)));
+    write_register(ENTRY_DISTANCE, life_distance(life));
+    u_lite.write_word(ENTRY_COMMAND, 32'(life_sid(life)) | 32'h100, response);
+    if (response != SLVERR) begin
+      fail($sformatf("commit of resident sid %0d answered %0d", life_sid(life), response));
+    end
+    expect_register(ENTRY_STATUS, 32'h1, "status after a refused commit");
+    read_back(life, status, position, hash);
+    if (status[0] || !status[1] || status[5:4] != 2'd3 || int'(status[7:6]) != port) begin
+      fail($sformatf("sid %0d reads back with status %h, expected resident in engine %0d", life_sid(life),
+                     status, port));
+    end
+  endtask
+
+  task automatic run_reset_ctrl();
+    longint total_bytes;
+    longint ambiguous;
+    longint records_mark;
+    logic [31:0] value;
+    logic [1:0] response;
+    memory_mode = SHUFFLE;
+    load_case("reset_ctrl");
+    reset_all();
+    check_register_map();
+    configure();
+    commit_phase(0);
+    phase = 0;
+    drivers_enabled = 1'b1;
+    total_bytes = 0;
+    for (int life = 0; life < life_count; life++) begin
+      total_bytes += life_bytes(life);
+    end
+    while (port_bytes[0] + port_bytes[1] + port_bytes[2] + port_bytes[3] < total_bytes / 3
+           && cycle < run_limit) begin
+      @(posedge clk);
+    end
+
+    check_refused_commit(0, 0);
+
+    // control reset alone, in the middle of the traffic
+    @(posedge lite_clk);
+    @(negedge clk);
+    records_mark = records_total;
+    lite_rst_n = 1'b0;
+    repeat (12) @(posedge lite_clk);
+    @(negedge clk);
+    lite_rst_n = 1'b1;
+    u_lite.read_word(ANCHOR_MASK, value, response);
+    if (response != OKAY || value != anchor_mask) begin
+      fail($sformatf("first read after the control reset: %h answered %0d, expected %h", value, response,
+                     anchor_mask));
+    end
+    ambiguous = records_total - records_mark;
+    records_mark = records_total;
+    expect_register(MIN_MATCH, 32'(min_match), "minimum match after the control reset");
+
+    run_phase(0, 40000);
+    finish_data_run(5000);
+    read_register(RECORD_COUNT, value);
+    if (longint'(value) < records_total - records_mark || longint'(value) > records_total - records_mark + ambiguous) begin
+      fail($sformatf("record count %0d after the control reset, expected %0d to %0d", value,
+                     records_total - records_mark, records_total - records_mark + ambiguous));
+    end
+    expect_register(DROP_COUNT, 0, "dropped packets");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] position;
+    logic [31:0] hash;
+    logic [1:0] response;
+    longint records_before;
+    memory_mode = SHUFFLE | SLOW;
+    start_data_run("reset_core");
+    phase = 0;
+    drivers_enabled = 1'b1;
+
+    // wait for a save burst under way with reads outstanding
+    while (!(save_burst_open && reads_outstanding > 0) && cycle < 30000) begin
+      @(posedge clk);
+    end
+    if (!save_burst_open) begin
+      fail("no save burst in flight to reset into");
+    end
+    $display("bench: core reset with %0d reads and %0d writes open", reads_outstanding, writes_outstanding);
+    @(negedge clk);
+    drivers_enabled = 1'b0;
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    repeat (24) @(posedge clk);
+    records_before = records_total;
+
+    // the first cycle after the reset: a packet of a stream not committed since, and a register read
+    @(negedge clk);
+    phase = 1;
+    drivers_enabled = 1'b1;
+    rst_n = 1'b1;
+    memory_mode = SHUFFLE;
+    fork
+      begin
+        u_lite.read_word(ANCHOR_MASK, value, response);
+        if (response != OKAY || value != anchor_mask) begin
+          fail($sformatf("first read after the core reset: %h answered %0d, expected %h", value, response,
+                         anchor_mask));
+        end
+      end
+      run_phase(1, 20000);
+    join
+    if (records_total != records_before) begin
+      fail("records left after the core reset");
+    end
+    expect_register(DROP_COUNT, 1, "packets dropped after the core reset");
+    for (int life = 0; life < life_count; life++) begin
+      if (life_phase(life) == 0) begin
+        read_back(life, status, position, hash);
+        if (status[1]) begin
+          fail($sformatf("sid %0d still enabled after the core reset", life_sid(life)));
+        end
+      end
+    end
+
+    // fresh streams and tables
+    records_before = records_total;
+    commit_phase(2);
+    run_phase(2, 30000);
+    finish_data_run(8000);
+    expect_register(RECORD_COUNT, 32'(records_total - records_before), "record count after the core reset");
+  endtask
+
+  // memory BIST
+  string macro_names [49];
+
+  initial begin
+    for (int e = 0; e < 4; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        macro_names[10 * e + k] = $sformatf("engine%0d history%0d", e, k);
+        macro_names[10 * e + 4 + k] = $sformatf("engine%0d slice%0d", e, k);
+      end
+      macro_names[10 * e + 8] = $sformatf("engine%0d tracker0", e);
+      macro_names[10 * e + 9] = $sformatf("engine%0d tracker1", e);
+    end
+    for (int m = 0; m < 4; m++) begin
+      macro_names[40 + m] = $sformatf("ordering%0d", m);
+      macro_names[45 + m] = $sformatf("return%0d", m);
+    end
+    macro_names[44] = "context table";
+  end
+
+  task automatic run_mbist(bit faulty);
+    longint start;
+    int expected_bit;
+    logic [48:0] expected;
+    logic [31:0] low;
+    logic [31:0] high;
+    string pattern;
+    expected = '0;
+    if (faulty) begin
+      if (!$value$plusargs("mbist_fault=%s", pattern) || !$value$plusargs("fault_bit=%d", expected_bit)) begin
+        fail("mbist_fault needs +mbist_fault=INSTANCE and +fault_bit=INDEX");
+        finish_run();
+      end
+      expected[expected_bit] = 1'b1;
+      $display("bench: fault in %s, fail bit %0d (%s) expected", pattern, expected_bit,
+               macro_names[expected_bit]);
+    end
+    mbist_mode = 1'b1;
+    reset_all();
+    if (mbist_done) begin
+      fail("mbist_done high records_mark the first start");
+    end
+    @(negedge clk);
+    mbist_start = 1'b1;
+    start = cycle;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    mbist_start = 1'b0;
+    while (!mbist_done && cycle - start < 30000) begin
+      @(posedge clk);
+    end
+    if (!mbist_done) begin
+      fail("mbist_done not reached within 30,000 cycles");
+    end else begin
+      $display("FIGURE mbist_cycles %0d", cycle - start);
+    end
+    for (int i = 0; i < 49; i++) begin
+      $display("bench: macro %0d %s %s", i, macro_names[i], mbist_fail[i] ? "FAIL" : "pass");
+    end
+    if (mbist_fail !== expected) begin
+      fail($sformatf("mbist_fail %h, expected %h", mbist_fail, expected));
+    end
+    read_register(MBIST_STATUS, low);
+    if (low[0] != 1'b1) begin
+      fail("MBIST_STATUS does not show done");
+    end
+    read_register(MBIST_FAIL_LO, low);
+    read_register(MBIST_FAIL_HI, high);
+    if ({high[16:0], low} !== expected) begin
+      fail($sformatf("MBIST_FAIL registers %h, expected %h", {high[16:0], low}, expected));
+    end
+    repeat (20) @(posedge clk);
+    if (!mbist_done || mbist_fail !== expected) begin
+      fail("mbist_done or the fail bits did not hold");
+    end
+  endtask
+
+  // run selection
+  initial begin
+    cycle = 0;
+    errors = 0;
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    phase = -1;
+    drivers_enabled = 1'b0;
+    gap_percent = 0;
+    rec_ready_percent = 100;
+    rec_hold_until = 0;
+    memory_mode = 0;
+    core_reset_cycle = -1;
+    records_total = 0;
+    last_record_cycle = 0;
+    switch_cycles_sum = 0;
+    switch_cycles_max = 0;
+    switch_count = 0;
+    core_reset_age = 0;
+    lite_reset_age = 0;
+    core_run_age = 0;
+    unknown_seen = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_mode = 1'b0;
+    mbist_start = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      in_valid[port] = 1'b0;
+      in_data[port] = '0;
+      in_keep[port] = '0;
+      in_sid[port] = '0;
+      in_last[port] = 1'b0;
+      next_packet[port] = 0;
+      current_packet[port] = -1;
+      current_offset[port] = 0;
+      previous_life[port] = -1;
+      offered_at[port] = 0;
+      switch_pending[port] = 1'b0;
+      switch_beats[port] = 0;
+      port_bytes[port] = 0;
+      port_first_beat[port] = -1;
+      port_last_beat[port] = -1;
+    end
+    for (int sid = 0; sid < 64; sid++) begin
+      sid_life[sid] = -1;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $display("bench: run %s, clk period %0.4f ns", test, period_ns);
+    case (test)
+      "workload": run_workload();
+      "switches": run_switches();
+      "memory": run_memory();
+      "dense": run_dense();
+      "edges": run_edges();
+      "reuse": run_reuse();
+      "reset_ctrl": run_reset_ctrl();
+      "reset_core": run_reset_core();
+      "mbist": run_mbist(1'b0);
+      "mbist_fault": run_mbist(1'b1);
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
