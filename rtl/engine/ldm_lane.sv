@@ -22,6 +22,8 @@ module ldm_lane #(
 
   output logic [ENTRIES-1:0][1:0]       req_valid,
   output logic [ENTRIES-1:0][1:0][8:0]  req_line,
+  output logic [ENTRIES-1:0][1:0][8:0]  req_line_new,
+  output logic [ENTRIES-1:0][1:0]       req_line_step,
   output logic [ENTRIES-1:0][1:0]       req_next_valid,
   output logic [ENTRIES-1:0][1:0][8:0]  req_next_line,
   input  logic [ENTRIES-1:0][1:0]       req_taken,
@@ -36,6 +38,7 @@ module ldm_lane #(
 
   localparam int QUEUE = 4;
   localparam int ENTRY_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
+  localparam int WINDOW_BYTES = 35;
 
   logic [ENTRIES-1:0]        busy;
   logic [ENTRIES-1:0]        ready_high;
@@ -71,6 +74,8 @@ module ldm_lane #(
       .beat_data(beat_data),
       .req_valid(req_valid[e]),
       .req_line(req_line[e]),
+      .req_line_new(req_line_new[e]),
+      .req_line_step(req_line_step[e]),
       .req_next_valid(req_next_valid[e]),
       .req_next_line(req_next_line[e]),
       .req_taken(req_taken[e]),
@@ -102,6 +107,7 @@ module ldm_lane #(
   logic [0:0][ENTRY_BITS-1:0] next_index;
   logic                       issue_high;
   logic                       decide;
+  logic                       room;
 
   assign eligible = ready_soon & ~((low || high) ? current : '0);
 
@@ -119,7 +125,7 @@ module ldm_lane #(
 
   assign issue_high = high && |(ready_high & current);
   assign entry_retire = issue_high ? current : '0;
-  assign decide = next_found[0] && !low && (!high || issue_high) && ((in_flight + queued) < 3'(QUEUE));
+  assign decide = next_found[0] && !low && (!high || issue_high) && room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,8 +141,8 @@ module ldm_lane #(
     end
   end
 
-  // rotation for the next align: the entry's own for the low half, with bit 5 flipped for the high half
-  logic [5:0] amount;
+  // rotation for the next align: the entry's own for the low half, with the 32-byte step flipped for the high half
+  logic [1:0] amount;
   logic [5:0] next_rotate;
 
   always_comb begin
@@ -148,12 +154,51 @@ module ldm_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
+  // The issue registers load through their own clock gate, so the late decision reaches an enable and no data
+  // input. Each select of the align and compare stages is copied per group of bytes and the copies load alike,
+  // to keep every select bit under about 64 multiplexer inputs. Synthesis must keep the copies apart.
+  logic                         gclk_issue;
+  logic [7:0][ENTRIES-1:0]      anchor_owner;
+  logic [3:0][ENTRIES-1:0][1:0] candidate_pick;
+  logic [7:0]                   shift_eight;
+  logic [7:0]                   shift_sixteen;
+  logic [4:0]                   shift_thirty_two;
+  logic [4:0]                   shift_four;
+
+  ldm_clock_gate u_gate_issue (
+    .clk(clk),
+    .enable(decide || low),
+    .test_enable(scan_en),
+    .gclk(gclk_issue)
+  );
+
+  always_ff @(posedge gclk_issue) begin
+    if (low) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          candidate_pick[g][e] <= {candidate_pick[g][e][0], 1'b0};
+        end
+      end
+      for (int g = 0; g < 5; g++) begin
+        shift_thirty_two[g] <= !shift_thirty_two[g];
+      end
+    end else begin
       current <= next_grant[0];
-      amount <= next_rotate;
-    end else if (low) begin
-      amount <= amount ^ 6'd32;
+      amount <= next_rotate[1:0];
+      for (int g = 0; g < 8; g++) begin
+        anchor_owner[g] <= next_grant[0];
+        shift_eight[g] <= next_rotate[3];
+        shift_sixteen[g] <= next_rotate[4];
+      end
+      for (int g = 0; g < 4; g++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          candidate_pick[g][e] <= {1'b0, next_grant[0][e]};
+        end
+      end
+      for (int g = 0; g < 5; g++) begin
+        shift_thirty_two[g] <= next_rotate[5];
+        shift_four[g] <= next_rotate[2];
+      end
     end
   end
 
@@ -173,15 +218,19 @@ module ldm_lane #(
   logic [6:0]    select_limit;
   logic [511:0]  select_anchor;
   logic [255:0]  select_candidate;
-  logic [1023:0] doubled;
-  logic [311:0]  window;
+  logic [511:0]  rotated_eight;
+  logic [511:0]  rotated_sixteen;
+  logic [311:0]  rotated_thirty_two;
+  logic [279:0]  window;
   logic          align_valid;
   logic          align_half;
   logic [5:0]    align_slot;
   logic [4:0]    align_offset;
-  logic [6:0]    align_limit;
-  logic [311:0]  align_window;
-  logic [2:0]    align_fine;
+  logic [31:0]   align_below;
+  logic [31:0]   align_beyond;
+  logic [279:0]  align_window;
+  logic [8:0]    fine_two;
+  logic [7:0]    fine_one;
   logic [255:0]  align_candidate;
   logic          gclk_align;
 
@@ -191,22 +240,52 @@ module ldm_lane #(
     select_slot = '0;
     select_offset = '0;
     select_limit = '0;
-    select_anchor = '0;
-    select_candidate = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (current[e]) begin
         select_slot = select_slot | entry_slot[e];
         select_offset = select_offset | entry_offset[e];
         select_limit = select_limit | entry_limit[e];
-        select_anchor = select_anchor | entry_anchor[e];
-        select_candidate = select_candidate | (half ? entry_high[e] : entry_low[e]);
       end
     end
   end
 
-  // the rotation is split: whole 8-byte steps here, the last 0..7 bytes in the compare stage
-  assign doubled = {select_anchor, select_anchor};
-  assign window = doubled[{1'b0, amount[5:3], 6'd0} +: 312];
+  always_comb begin
+    select_anchor = '0;
+    select_candidate = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int j = 0; j < 64; j++) begin
+        if (anchor_owner[j/8][e]) begin
+          select_anchor[8*j +: 8] = select_anchor[8*j +: 8] | entry_anchor[e][8*j +: 8];
+        end
+      end
+      for (int x = 0; x < 32; x++) begin
+        if (candidate_pick[x/8][e][0]) begin
+          select_candidate[8*x +: 8] = select_candidate[8*x +: 8] | entry_low[e][8*x +: 8];
+        end
+        if (candidate_pick[x/8][e][1]) begin
+          select_candidate[8*x +: 8] = select_candidate[8*x +: 8] | entry_high[e][8*x +: 8];
+        end
+      end
+    end
+  end
+
+  // the rotation is split: whole 4-byte steps here, the last 0..3 bytes in the compare stage
+
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      rotated_eight[8*j +: 8] = shift_eight[j/8] ? select_anchor[8*((j + 8) % 64) +: 8] : select_anchor[8*j +: 8];
+    end
+    for (int j = 0; j < 64; j++) begin
+      rotated_sixteen[8*j +: 8] = shift_sixteen[j/8] ? rotated_eight[8*((j + 16) % 64) +: 8] : rotated_eight[8*j +: 8];
+    end
+    for (int w = 0; w < WINDOW_BYTES + 4; w++) begin
+      rotated_thirty_two[8*w +: 8] = shift_thirty_two[w/8] ? rotated_sixteen[8*((w + 32) % 64) +: 8]
+                                                           : rotated_sixteen[8*w +: 8];
+    end
+    for (int w = 0; w < WINDOW_BYTES; w++) begin
+      window[8*w +: 8] = shift_four[w/8] ? rotated_thirty_two[8*(w + 4) +: 8] : rotated_thirty_two[8*w +: 8];
+    end
+  end
 
   ldm_clock_gate u_gate_align (
     .clk(clk),
@@ -230,34 +309,43 @@ module ldm_lane #(
 
   always_ff @(posedge clk) begin
     align_half <= half;
-    align_fine <= amount[2:0];
+    fine_two <= {9{amount[1]}};
+    fine_one <= {8{amount[0]}};
     align_slot <= select_slot;
     align_offset <= select_offset;
-    align_limit <= select_limit;
+  end
+
+  // positions below the offset count as equal, those at or above the limit as different
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 32; x++) begin
+      align_below[x] <= !half && (5'(x) < select_offset);
+      align_beyond[x] <= {1'b0, half, 5'(x)} >= select_limit;
+    end
   end
 
   // compare
   logic [255:0] aligned;
   logic [31:0]  equal;
-  logic [5:0]   position;
   logic        compare_valid;
   logic        compare_half;
   logic [5:0]  compare_slot;
   logic [4:0]  compare_offset;
   logic [31:0] compare_equal;
 
-  assign aligned = align_window[{3'd0, align_fine, 3'd0} +: 256];
+  logic [263:0] shifted_two;
+
+  always_comb begin
+    for (int j = 0; j < 33; j++) begin
+      shifted_two[8*j +: 8] = fine_two[j/4] ? align_window[8*(j + 2) +: 8] : align_window[8*j +: 8];
+    end
+    for (int x = 0; x < 32; x++) begin
+      aligned[8*x +: 8] = fine_one[x/4] ? shifted_two[8*(x + 1) +: 8] : shifted_two[8*x +: 8];
+    end
+  end
 
   always_comb begin
     for (int x = 0; x < 32; x++) begin
-      position = {align_half, 5'(x)};
-      if (!align_half && (5'(x) < align_offset)) begin
-        equal[x] = 1'b1;
-      end else if (7'(position) >= align_limit) begin
-        equal[x] = 1'b0;
-      end else begin
-        equal[x] = aligned[8*x +: 8] == align_candidate[8*x +: 8];
-      end
+      equal[x] = align_below[x] || (!align_beyond[x] && (aligned[8*x +: 8] == align_candidate[8*x +: 8]));
     end
   end
 
@@ -284,11 +372,22 @@ module ldm_lane #(
   logic [5:0] total_slot;
   logic [4:0] total_offset;
 
+  // leading ones by groups of four bits, so the depth stays logarithmic
+  logic [7:0]      group_full;
+  logic [7:0]      group_first;
+  logic [7:0][1:0] group_zero;
+
   always_comb begin
-    ones = 6'd32;
-    for (int x = 31; x >= 0; x--) begin
-      if (!compare_equal[x]) begin
-        ones = 6'(x);
+    for (int g = 0; g < 8; g++) begin
+      group_full[g] = &compare_equal[4*g +: 4];
+      group_zero[g] = !compare_equal[4*g] ? 2'd0
+                    : (!compare_equal[4*g+1] ? 2'd1 : (!compare_equal[4*g+2] ? 2'd2 : 2'd3));
+      group_first[g] = !group_full[g] && ((group_full | ~((8'd1 << g) - 8'd1)) == 8'hFF);
+    end
+    ones = (&group_full) ? 6'd32 : 6'd0;
+    for (int g = 0; g < 8; g++) begin
+      if (group_first[g]) begin
+        ones = ones | {1'b0, 3'(g), group_zero[g]};
       end
     end
   end
@@ -315,6 +414,11 @@ module ldm_lane #(
   logic [QUEUE-1:0][6:0] queue_length;
   logic [1:0]            head;
   logic [1:0]            tail;
+  logic [2:0]            flight_kept;
+  logic [2:0]            committed_kept;
+
+  assign flight_kept = in_flight - 3'(total_valid);
+  assign committed_kept = in_flight + queued - 3'(res_pop);
 
   always_ff @(posedge clk) begin
     if (total_valid) begin
@@ -337,7 +441,16 @@ module ldm_lane #(
         head <= head + 2'd1;
       end
       queued <= queued + 3'(total_valid) - 3'(res_pop);
-      in_flight <= in_flight + 3'(decide) - 3'(total_valid);
+      in_flight <= decide ? flight_kept + 3'd1 : flight_kept;
+    end
+  end
+
+  // credit check of the next decision, with this decision applied last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= decide ? (committed_kept < 3'(QUEUE - 1)) : (committed_kept < 3'(QUEUE));
     end
   end
 

@@ -3,17 +3,17 @@ module ldm_lane_choose #(
   parameter int BITS = 9,
   parameter int INDEX_BITS = (WIDTH > 1) ? $clog2(WIDTH) : 1
 ) (
-  input  logic [WIDTH-1:0]            request,
-  input  logic [WIDTH-1:0][BITS-1:0]  data,
-  input  logic [INDEX_BITS-1:0]       last,
-  output logic                        found,
-  output logic [BITS-1:0]             choice,
-  output logic [INDEX_BITS-1:0]       index
+  input  logic [WIDTH-1:0]                 request,
+  input  logic [WIDTH-1:0]                 above,
+  input  logic [WIDTH-1:0][BITS-1:0]       data,
+  output logic [1:0]                       found,
+  output logic [1:0][BITS-1:0]             choice,
+  output logic [1:0][INDEX_BITS-1:0]       index
 );
 
   localparam int LEAVES = 1 << INDEX_BITS;
 
-  // two tournament trees, one over the requests above the last winner and one over all of them
+  // two tournament trees, lowest index first: tree 0 over the requests above the last winner, tree 1 over all
   logic [1:0][2*LEAVES-1:1]                 valid;
   logic [1:0][2*LEAVES-1:1][BITS-1:0]       value;
   logic [1:0][2*LEAVES-1:1][INDEX_BITS-1:0] place;
@@ -23,7 +23,7 @@ module ldm_lane_choose #(
     value = '0;
     place = '0;
     for (int i = 0; i < WIDTH; i++) begin
-      valid[0][LEAVES+i] = request[i] && (INDEX_BITS'(i) > last);
+      valid[0][LEAVES+i] = request[i] && above[i];
       valid[1][LEAVES+i] = request[i];
       for (int t = 0; t < 2; t++) begin
         value[t][LEAVES+i] = data[i];
@@ -37,10 +37,11 @@ module ldm_lane_choose #(
         place[t][n] = valid[t][2*n] ? place[t][2*n] : place[t][2*n+1];
       end
     end
+    for (int t = 0; t < 2; t++) begin
+      found[t] = valid[t][1];
+      choice[t] = value[t][1];
+      index[t] = place[t][1];
+    end
   end
-
-  assign found = valid[1][1];
-  assign choice = valid[0][1] ? value[0][1] : value[1][1];
-  assign index = valid[0][1] ? place[0][1] : place[1][1];
 
 endmodule

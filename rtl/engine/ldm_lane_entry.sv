@@ -21,6 +21,8 @@ module ldm_lane_entry #(
 
   output logic [1:0]              req_valid,
   output logic [1:0][8:0]         req_line,
+  output logic [1:0][8:0]         req_line_new,
+  output logic [1:0]              req_line_step,
   output logic [1:0]              req_next_valid,
   output logic [1:0][8:0]         req_next_line,
   input  logic [1:0]              req_taken,
@@ -121,13 +123,16 @@ module ldm_lane_entry #(
   assign got_k[1] = rsp_taken[!parity];
 
   // each port's line: line 0 or line 1 at the start, line 0 steps to line 2 once it is requested
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      req_line_new[p] = alloc ? ((int'(alloc_line[0]) == p) ? alloc_line : alloc_line + 9'd1) : port_line[p];
+      req_line_step[p] = take_k[0] && (int'(parity) == p);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (alloc) begin
-        port_line[p] <= (int'(alloc_line[0]) == p) ? alloc_line : alloc_line + 9'd1;
-      end else if (take_k[0] && (int'(parity) == p)) begin
-        port_line[p] <= far_line;
-      end
+      port_line[p] <= req_line_step[p] ? far_line : req_line_new[p];
     end
   end
 
@@ -201,7 +206,11 @@ module ldm_lane_entry #(
   // byte has its own gate, so the partial write needs no hold multiplexers.
   logic [31:0] below;
 
-  assign below = (32'd1 << first_byte) - 32'd1;
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      below[b] = 5'(b) < first_byte;
+    end
+  end
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic partial;

@@ -161,6 +161,8 @@ module ldm_lanes #(
   // lanes
   logic [LANES-1:0][ENTRIES-1:0][1:0]      lane_req_valid;
   logic [LANES-1:0][ENTRIES-1:0][1:0][8:0] lane_req_line;
+  logic [LANES-1:0][ENTRIES-1:0][1:0][8:0] lane_req_line_new;
+  logic [LANES-1:0][ENTRIES-1:0][1:0]      lane_req_line_step;
   logic [LANES-1:0][ENTRIES-1:0][1:0]      lane_req_next_valid;
   logic [LANES-1:0][ENTRIES-1:0][1:0][8:0] lane_req_next_line;
   logic [LANES-1:0][ENTRIES-1:0][1:0]      lane_req_taken;
@@ -192,6 +194,8 @@ module ldm_lanes #(
       .beat_data(beat_held_data),
       .req_valid(lane_req_valid[l]),
       .req_line(lane_req_line[l]),
+      .req_line_new(lane_req_line_new[l]),
+      .req_line_step(lane_req_line_step[l]),
       .req_next_valid(lane_req_next_valid[l]),
       .req_next_line(lane_req_next_line[l]),
       .req_taken(lane_req_taken[l]),
@@ -211,27 +215,51 @@ module ldm_lanes #(
   localparam int CHOICES = TOTAL + PORTS;
   localparam int CHOICE_BITS = $clog2(CHOICES);
 
+  localparam int START_BITS = (PORTS > 1) ? $clog2(PORTS) : 1;
+  localparam int ENTRY_INDEX_BITS = (TOTAL > 1) ? $clog2(TOTAL) : 1;
+
   for (genvar p = 0; p < 2; p++) begin : g_hist
-    logic [TOTAL-1:0]              want;
-    logic [TOTAL-1:0]              same;
-    logic [TOTAL-1:0]              share;
-    logic [CHOICES-1:0]            choice;
-    logic [CHOICES-1:0][8:0]       choice_line;
-    logic                          win_found;
-    logic [CHOICE_BITS-1:0]        win_index;
-    logic [CHOICE_BITS-1:0]        last_winner;
-    logic [8:0]                    win_line;
-    logic                          accept;
-    logic                          pop;
-    logic                          load;
-    logic [2:0]                    count_after;
-    logic [DEPTH-1:0][TOTAL-1:0]   pending;
-    logic [TOTAL-1:0]              head_mask;
-    logic [1:0]                    head;
-    logic [1:0]                    tail;
-    logic [2:0]                    count;
-    logic                          offer_valid;
-    logic [8:0]                    offer_line;
+    logic [TOTAL-1:0]                    want;
+    logic [TOTAL-1:0]                    same;
+    logic [TOTAL-1:0]                    share;
+    logic [TOTAL-1:0]                    choice;
+    logic [TOTAL-1:0][8:0]               choice_line;
+    logic [TOTAL-1:0]                    choice_above;
+    logic [PORTS-1:0]                    start_choice;
+    logic [PORTS-1:0][8:0]               start_choice_line;
+    logic [PORTS-1:0]                    start_above;
+    logic [1:0]                          entry_found;
+    logic [1:0][8:0]                     entry_line;
+    logic [1:0][ENTRY_INDEX_BITS-1:0]    entry_index;
+    logic [1:0][TOTAL-1:0]               entry_grant;
+    logic [1:0][PORTS-1:0]               start_won_grant;
+    logic [TOTAL-1:0]                    win_entries;
+    logic [PORTS-1:0]                    win_starts;
+    logic [TOTAL-1:0][8:0]               line_new;
+    logic [TOTAL-1:0]                    line_step;
+    logic [TOTAL-1:0][8:0]               line_far;
+    logic [TOTAL-1:0][TOTAL-1:0]         match_entry;
+    logic [TOTAL-1:0][PORTS-1:0]         match_start;
+    logic                                offer_valid_next;
+    logic [TOTAL-1:0]                    same_next;
+    logic [1:0]                          start_found;
+    logic [1:0][8:0]                     start_won_line;
+    logic [1:0][START_BITS-1:0]          start_won_index;
+    logic                                win_found;
+    logic [CHOICE_BITS-1:0]              win_index;
+    logic [CHOICE_BITS-1:0]              last_winner;
+    logic [8:0]                          win_line;
+    logic                                accept;
+    logic                                pop;
+    logic                                load;
+    logic [2:0]                          count_after;
+    logic [DEPTH-1:0][TOTAL-1:0]         pending;
+    logic [TOTAL-1:0]                    head_mask;
+    logic [1:0]                          head;
+    logic [1:0]                          tail;
+    logic [2:0]                          count;
+    logic                                offer_valid;
+    logic [8:0]                          offer_line;
 
     assign hist_req_valid[p] = offer_valid;
     assign hist_req_line[p] = offer_line;
@@ -242,31 +270,110 @@ module ldm_lanes #(
       for (int l = 0; l < LANES; l++) begin
         for (int e = 0; e < ENTRIES; e++) begin
           want[l*ENTRIES+e] = lane_req_valid[l][e][p];
-          same[l*ENTRIES+e] = offer_valid && (lane_req_line[l][e][p] == offer_line);
+          line_new[l*ENTRIES+e] = lane_req_line_new[l][e][p];
+          line_step[l*ENTRIES+e] = lane_req_line_step[l][e][p];
+          line_far[l*ENTRIES+e] = lane_req_next_line[l][e][p];
           choice[l*ENTRIES+e] = same[l*ENTRIES+e] ? lane_req_next_valid[l][e][p] : lane_req_valid[l][e][p];
           choice_line[l*ENTRIES+e] = same[l*ENTRIES+e] ? lane_req_next_line[l][e][p] : lane_req_line[l][e][p];
         end
       end
+      for (int i = 0; i < TOTAL; i++) begin
+        choice_above[i] = CHOICE_BITS'(i) > last_winner;
+      end
       for (int k = 0; k < PORTS; k++) begin
-        choice[TOTAL+k] = start_valid[k] && start_ready[k] && ((int'(start_line[k][0]) == p) || start_middle[k]);
-        choice_line[TOTAL+k] = (int'(start_line[k][0]) == p) ? start_line[k] : start_line[k] + 9'd1;
+        start_choice[k] = start_valid[k] && start_ready[k] && ((int'(start_line[k][0]) == p) || start_middle[k]);
+        start_choice_line[k] = (int'(start_line[k][0]) == p) ? start_line[k] : start_line[k] + 9'd1;
+        start_above[k] = CHOICE_BITS'(TOTAL + k) > last_winner;
       end
     end
 
     assign share = want & same;
 
     ldm_lane_choose #(
-      .WIDTH(CHOICES),
+      .WIDTH(TOTAL),
       .BITS(9),
-      .INDEX_BITS(CHOICE_BITS)
+      .INDEX_BITS(ENTRY_INDEX_BITS)
     ) u_choose (
       .request(choice),
+      .above(choice_above),
       .data(choice_line),
-      .last(last_winner),
-      .found(win_found),
-      .choice(win_line),
-      .index(win_index)
+      .found(entry_found),
+      .choice(entry_line),
+      .index(entry_index)
     );
+
+    ldm_lane_choose #(
+      .WIDTH(PORTS),
+      .BITS(9),
+      .INDEX_BITS(START_BITS)
+    ) u_choose_start (
+      .request(start_choice),
+      .above(start_above),
+      .data(start_choice_line),
+      .found(start_found),
+      .choice(start_won_line),
+      .index(start_won_index)
+    );
+
+    // the same pick as one-hot winners, each from its own lower requests, for the compares below
+    always_comb begin
+      for (int i = 0; i < TOTAL; i++) begin
+        entry_grant[0][i] = choice[i] && choice_above[i]
+                            && !(|(choice & choice_above & ((TOTAL'(1) << i) - TOTAL'(1))));
+        entry_grant[1][i] = choice[i] && !(|(choice & ((TOTAL'(1) << i) - TOTAL'(1))));
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        start_won_grant[0][k] = start_choice[k] && start_above[k]
+                                && !(|(start_choice & start_above & ((PORTS'(1) << k) - PORTS'(1))));
+        start_won_grant[1][k] = start_choice[k] && !(|(start_choice & ((PORTS'(1) << k) - PORTS'(1))));
+      end
+    end
+
+    // the starts have the highest indexes, so they join the round robin at its root, where their late
+    // fields (an adder on the inputs) pass the fewest gates
+    always_comb begin
+      win_found = entry_found[1] || start_found[1];
+      win_entries = '0;
+      win_starts = '0;
+      if (entry_found[0]) begin
+        win_line = entry_line[0];
+        win_index = CHOICE_BITS'(entry_index[0]);
+        win_entries = entry_grant[0];
+      end else if (start_found[0]) begin
+        win_line = start_won_line[0];
+        win_index = CHOICE_BITS'(TOTAL) + CHOICE_BITS'(start_won_index[0]);
+        win_starts = start_won_grant[0];
+      end else if (entry_found[1]) begin
+        win_line = entry_line[1];
+        win_index = CHOICE_BITS'(entry_index[1]);
+        win_entries = entry_grant[1];
+      end else begin
+        win_line = start_won_line[1];
+        win_index = CHOICE_BITS'(TOTAL) + CHOICE_BITS'(start_won_index[1]);
+        win_starts = start_won_grant[1];
+      end
+    end
+
+    // same marks the entries whose line is on offer. It is registered from the compares of each entry's next
+    // line with every leaf of the pick, selected by the one-hot winner, so no compare stands in front of the pick.
+    assign offer_valid_next = win_found && (count_after < 3'(DEPTH));
+
+    always_comb begin
+      for (int i = 0; i < TOTAL; i++) begin
+        for (int j = 0; j < TOTAL; j++) begin
+          match_entry[i][j] = line_step[i] ? (line_far[i] == choice_line[j]) : (line_new[i] == choice_line[j]);
+        end
+        for (int k = 0; k < PORTS; k++) begin
+          match_start[i][k] = line_step[i] ? (line_far[i] == start_choice_line[k])
+                                           : (line_new[i] == start_choice_line[k]);
+        end
+        if (load) begin
+          same_next[i] = offer_valid_next && (|(win_entries & match_entry[i]) || |(win_starts & match_start[i]));
+        end else begin
+          same_next[i] = offer_valid && (line_new[i] == offer_line);
+        end
+      end
+    end
 
     assign count_after = count + 3'(accept) - 3'(pop);
     assign load = !offer_valid || hist_req_ready[p];
@@ -281,13 +388,15 @@ module ldm_lanes #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         offer_valid <= 1'b0;
+        same <= '0;
         last_winner <= '0;
         head <= '0;
         tail <= '0;
         count <= '0;
       end else begin
+        same <= same_next;
         if (load) begin
-          offer_valid <= win_found && (count_after < 3'(DEPTH));
+          offer_valid <= offer_valid_next;
           if (win_found) begin
             last_winner <= win_index;
           end

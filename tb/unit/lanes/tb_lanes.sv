@@ -1,5 +1,6 @@
 module tb_lanes #(
   parameter int LANES = 4,
+  parameter int ENTRIES = 3,
   parameter int PORTS = 1
 );
 
@@ -33,6 +34,7 @@ module tb_lanes #(
 
   ldm_lanes #(
     .LANES(LANES),
+    .ENTRIES(ENTRIES),
     .PORTS(PORTS)
   ) dut (
     .clk(clk),
@@ -504,7 +506,7 @@ module tb_lanes #(
       errors++;
     end
     $display("%s run: LANES=%0d ENTRIES=%0d PORTS=%0d, %0d candidates checked in %0d cycles, %0d errors",
-             mode, LANES, dut.ENTRIES, PORTS, finished, cycle, errors);
+             mode, LANES, ENTRIES, PORTS, finished, cycle, errors);
     if (errors != 0) begin
       $display("FAIL");
       $fatal(1);
