@@ -648,10 +648,11 @@ module ldm_engine #(
   );
 
   // verifier lanes
-  // two entries a lane keep every lane busy behind the single beat port; a third would only serve a wider port
+  // one entry a lane: the memory port, not the lanes, sets the engine's rate, and a second entry costs 2,100 flops
+  // that the scan chains cannot hold
   ldm_lanes #(
     .LANES(LANES),
-    .ENTRIES(2)
+    .ENTRIES(1)
   ) u_lanes (
     .clk(clk),
     .rst_n(rst_n),
