@@ -61,7 +61,9 @@ set slot 0
 foreach name $srams {
   set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation
-  set x [expr {$x + $macro_width + ($slot % 2 == 0 ? $channel : 0.0)}]
+  # the next macro starts at this one's placed edge, so that rounding to the grid never makes a pair overlap
+  set right [ord::dbu_to_microns [[[$block findInst $name] getBBox] xMax]]
+  set x [expr {$right + ($slot % 2 == 0 ? $channel : 0.0)}]
   incr slot
 }
 
