@@ -26,7 +26,7 @@ run_name() {
   echo "$1" | sed 's/^+//; s/ +/,/g'
 }
 
-verilator --binary --timing -j 4 --threads 1 \
+verilator --binary --timing --assert -j 4 --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY \
   --top-module skerry_ldm_tb -f tb/bench.f \
   -Mdir "$build/obj" -o skerry_ldm_tb > "$build/build.log" 2>&1 || {

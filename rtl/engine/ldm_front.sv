@@ -179,6 +179,11 @@ module ldm_front (
     end
   end
 
+  // a history write never reaches the line of the oldest anchor not yet retired, which its lanes still read
+  window_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    (beat_valid && (line_complete || beat_last) && (oldest_valid || queue_head_valid))
+      |-> (10'(beat_position[14:5] + 10'(beat_last && line_wraps)) - (oldest_valid ? oldest_line : queue_head_line)) < 10'd512);
+
   always_comb begin
     commit_after = commit;
     if (beat_valid && beat_last) begin

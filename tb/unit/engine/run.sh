@@ -14,7 +14,7 @@ for file in "$root"/rtl/engine/*.sv; do
   fi
   sources="$sources $file"
 done
-verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
   -GLANES="$lanes" --top-module ldm_engine_tb -Mdir "$build" \
   "$root"/tb/macros/fakeram_256x128.v "$root"/tb/macros/fakeregfile_64x64.v "$root"/tb/cells/ICGx1_ASAP7_75t_R.v \
   "$root"/rtl/common/ldm_collar_sp.sv "$root"/rtl/common/ldm_collar_rf.sv "$root"/rtl/common/ldm_clock_gate.sv \
