@@ -1,0 +1,42 @@
+Runs
+====
+
+Placement runs are at the SS corner with scan flops, clock gates, 5% OCV derates and the specification's uncertainty,
+with ideal clocks and placement wire estimates. Cells are synthesized cells; the placed count adds port buffers,
+repair and taps. No run has reached the clock tree, routing or DRC yet, so hold, overflow and DRC are not measured.
+
+==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
+run                  level      stage       cells    flops           WNS ps   TNS ps    hold   overflow DRC   area um2
+==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
+07:16                ldm_engine placement   137,870  38,298          -7.9     -38       --     --       --    37,312
+07:24                ldm_engine placement   112,077  33,940          -240.0   -160,057  --     --       --    35,891
+07:43                ldm_engine placement   111,710  34,214          +17.0    0         --     --       --    33,668
+08:29 (LANES = 2)    ldm_engine placement   90,662   25,697          +18.8    0         --     --       --    28,694
+08:53                ldm_engine placement   90,006   25,709          +23.2    0         --     --       --    28,726
+09:11 (clean build)  ldm_engine placement   89,644   24,111          +28.0    0         --     --       --    28,202
+09:22                ldm_engine placement   90,870   23,575          +30.2    0         --     --       --    28,070
+run2 (9f32c43)       ldm_engine placement   83,825   21,846          +24.3    0         --     --       --    --
+07:31                skerry_ldm placement   53,707   14,678          -292.1   -36,862   --     --       --    227,975
+07:36                skerry_ldm placement   53,707   14,678          -142.6   -14,342   --     --       --    227,779
+07:48                skerry_ldm placement   43,244   11,529          -107.1   -12,711   --     --       --    228,046
+08:02                skerry_ldm placement   43,244   11,529          -90.4    -974      --     --       --    227,803
+08:29                skerry_ldm placement   40,972   10,350          -64.6    -673      --     --       --    195,912
+08:43                skerry_ldm placement   40,880   10,352          +11.1    0         --     --       --    195,742
+08:57                skerry_ldm placement   40,621   10,352          -34.7    -34.7     --     --       --    195,731
+09:11 (clean build)  skerry_ldm placement   40,947   10,352          -25.1    -85.2     --     --       --    192,903
+09:22                skerry_ldm placement   41,497   10,352          +7.2     0         --     --       --    191,844
+run2 (9f32c43)       skerry_ldm placement   41,542   10,352          +20.6    0         --     --       --    --
+==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
+
+The area of the top is its core's area; the engine's is the placed cell area. Timed runs were made on the working
+tree of the day of the first trial netlist, before its commits; run2 is ``make place-top`` on commit 9f32c43, whose
+placed counts are 94,345 cells in the engine and 54,677 at the top (taps and macros left out), 432,057 in all levels.
+
+Records
+-------
+
+- ``first_synthesis.rst``: the first cell counts and the choice of ``LANES``.
+- ``placement_engine.rst``: the engine from -240 ps to +30 ps at placement.
+- ``placement_top.rst``: the top from -292 ps to +7 ps at placement.
+- ``mutants_first.rst``: the first mutant run, stopped by a difference between the RTL in simulation and as synthesis
+  reads it.
