@@ -1,0 +1,222 @@
+Skerry-LDM design review
+========================
+
+The architecture was reviewed against the statement of work before any design work. Each row gives a case that failed on the plan as it then stood, the fix now in the specification, and the test or
+run that covers it. The bench runs are runs of the top-level testbench (``make bench``). The ordering models run under
+``make model``. The status is that of the latest run on the RTL as it stands, with the bench built by Verilator.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - The read-return bus had no ready. With lanes busy on anchors 1 to 4, AXI returns anchor 7's candidate first,
+       and the beat is lost. One shared ready would block all four engines behind one.
+     - serious
+     - ``rd_ready`` for each engine and the read-return buffer as four queues of 32 beats. Any free lane takes a
+       candidate at its first beat. RREADY still falls for every engine while one queue is nearly full, so a slow
+       engine delays the others but no beat is lost.
+     - bench run ``memory``
+     - pass
+   * - DR2
+     - 64 probes fill every tracker slot. The oldest returns with three check hits, no slot is free for its
+       candidates, and it never retires.
+     - serious
+     - Each anchor keeps its own slot from lookup to retirement, so the oldest anchor always owns the slot its
+       candidates need. A lookup is selected only while a slot is left for every lookup in flight.
+     - model ``ldm_pipeline``, bench run ``dense`` with ``+long_latency`` (reads at 200 to 400 cycles)
+     - model pass, bench pass
+   * - DR3
+     - Slice tags and dirty bits held in flops stayed behind at a switch, so a row was written back into another
+       stream's bucket or never written back.
+     - serious
+     - Tag, valid and dirty bits live in the slice row, so the 32 KB context is the whole slice state.
+     - bench runs ``switches`` and ``memory`` (saved slice rows equal to the model's)
+     - pass
+   * - DR4
+     - A stream left resident in engine 1 arrives on ``in0_`` and engine 0 waits forever. A swap between two engines
+       hangs the one mover.
+     - serious
+     - A switch is a save job and a restore job. Saves never wait, a waiting restore never holds the mover, and a
+       release moves a stream off its engine at a packet boundary or when idle.
+     - model ``ldm_messages``, bench run ``switches``
+     - model pass, bench pass
+   * - DR5
+     - An anchor waits for its candidate while restores hold R, input runs on, and the window line it needs is
+       overwritten before it is compared.
+     - serious
+     - Input stops while the oldest unretired anchor's 64 bytes would be overwritten. R is granted by beats.
+     - bench run ``memory`` (exact records under long restore latency)
+     - pass
+   * - DR6
+     - A core reset in the middle of a save burst leaves AXI owed beats and responses. The next burst completes the
+       old one, reused IDs take stale data, and the table still says saving.
+     - serious
+     - The quiesce stage finishes the burst at WSTRB = 0, takes stale R and B, and holds the core in reset until
+       nothing is owed. Stream state is in flops cleared by the core reset.
+     - bench run ``reset_core``
+     - pass
+   * - DR7
+     - A control reset alone clears the configuration, the anchor mask becomes 0, and every byte becomes an anchor.
+     - serious
+     - The configuration registers are cleared only when both domains are in reset.
+     - bench run ``reset_ctrl``
+     - pass
+   * - DR8
+     - At H = 400 um the south leg cannot hold a 170 um engine under the band, and three 210 um engines need 654 um
+       of a 640 um width.
+     - serious
+     - The band lies wholly below H/2, and H and W are derived from the synthesized engine.
+     - top floorplan and placement, floorplan check in CI (``scripts/check_floorplan``)
+     - pass (every floorplan check, latest placement)
+   * - DR9
+     - At the band's west end four read-return macros fill a 40 um band that 720 wires must pass, and the memory
+       port's pins need 35 um of edge on one layer.
+     - serious
+     - The band takes the height below ``u_engine3`` west of the notch (about 90 um), with the buffer in its upper
+       half and the pins spread over that height on M4 and M6.
+     - top global route and its congestion map
+     - not yet run
+   * - DR10
+     - Fetching every check hit costs up to 10 beats per anchor, 1.25 beats a cycle against one.
+     - serious
+     - Candidates are fetched one at a time, the next only when the previous falls short, about four beats per
+       anchor.
+     - bench run ``workload`` (``in_bytes_per_cycle``, read port use)
+     - pass (``in_bytes_per_cycle`` 31.97)
+   * - DR11
+     - Save then restore at half the R port takes at least 3,072 cycles, so 16 KB runs give 3.2 of the 8 bytes a
+       cycle.
+     - serious
+     - Save and restore overlap row by row with restores first on R. The specification states the run length for
+       8 bytes a cycle.
+     - bench run ``switches`` (switch time)
+     - pass (``switch_cycles_mean`` 3,149)
+   * - DR12
+     - One anchor per 16 bytes needs 128 bytes a cycle of candidate data for four engines, and the port gives 32.
+     - serious
+     - None within the statement's memories. The lanes have the statement's capacity, and the dense rate is measured
+       on one engine against the port's bound. It stays open.
+     - lane unit test (``lane_candidates_per_cycle``), bench run ``dense``
+     - runs pass, finding open
+   * - DR13
+     - Records of a stream still in the old engine's path can leave after the new engine's.
+     - moderate
+     - A switch completes only when the old engine's record path and ordering queue are empty.
+     - model ``ldm_messages``, bench run ``switches`` (``rec_ready`` low across a switch)
+     - model pass, bench pass
+   * - DR14
+     - A probe passes an earlier write-back of the same bucket in the NoC and reads the old bucket.
+     - moderate
+     - The scheduler holds a probe to a bucket whose write-back has no B response yet.
+     - model ``ldm_messages``, bench run ``memory`` (AR ahead of AW)
+     - model pass, bench pass
+   * - DR15
+     - A partial history line at a switch was lost, and a stream whose length is not a multiple of 8 could not be
+       sent.
+     - moderate
+     - The partial line is written before the save, and the input ports carry ``keep``.
+     - bench run ``switches`` (odd packet lengths)
+     - pass
+   * - DR16
+     - An anchor near its packet's end was compared with stale window bytes.
+     - moderate
+     - An anchor is verified only up to 64 bytes or its packet's end, once those bytes are in.
+     - bench run ``edges``
+     - pass
+   * - DR17
+     - Candidate reads had no address, and stale entries gave positions at or after the anchor.
+     - moderate
+     - The table entry holds the data address and match distance. Only earlier positions inside the distance are
+       candidates, and first use clears the state.
+     - bench run ``reuse``
+     - pass
+   * - DR18
+     - A repeated-byte region meets the mask at every byte and fills the anchor queue.
+     - moderate
+     - An anchor that finds the queue full is dropped and counted.
+     - bench run ``edges`` (repeated-byte region)
+     - pass
+   * - DR19
+     - Two anchors to one row inside the lookup pipeline lose an insert.
+     - moderate
+     - An insert that follows a lookup of the same row is bypassed.
+     - model ``ldm_pipeline``, bench runs ``workload`` and ``edges`` (three anchors of one bucket in consecutive
+       beats)
+     - model pass, bench pass
+   * - DR20
+     - The reference load unit's burst limit gives 8 KB bursts, which cross 4 KB.
+     - moderate
+     - Bursts are at most 128 beats, aligned, and never cross 4 KB. Candidate reads never cross one either.
+     - bench run ``switches`` (save areas at 16-byte offsets), AXI checks of the bench's memory model in every run
+     - pass
+   * - DR21
+     - The size table left out the hold buffers on about 2,500 SRAM inputs and took a lane at 9,000 cells.
+     - moderate
+     - A lane is taken at 13,750 cells, placement adds about a tenth, and ``LANES`` is set on the placed count. The
+       first synthesis gave 111,710 engine cells at four lanes, so ``LANES`` is 2.
+     - first synthesis and placement of both levels
+     - pass (``LANES`` = 2, engine 90,662 cells, both levels placed)
+
+Second review
+-------------
+
+The plan with the fixes above was reviewed again in the same way. Its cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Input stops for the oldest anchor's window while younger anchors hold every lane, waiting for bytes that
+       cannot arrive. The oldest anchor never gets a lane.
+     - serious
+     - A candidate read is issued only once the anchor's 64 bytes, or its packet's end, are in the window, so a lane
+       never waits for input.
+     - model ``ldm_pipeline``, bench run ``memory`` (long latency, anchors late in a packet)
+     - model pass, bench pass
+   * - 2
+     - A candidate pair at 32 bytes below a 4 KB boundary crosses it, which AXI forbids.
+     - serious
+     - The scheduler splits the pair into two one-beat bursts with the same ID, and the engine counts two beats per
+       tag.
+     - bench run ``edges`` (candidate lines across a 4 KB page), AXI checks of the bench's memory model
+     - pass
+   * - 3
+     - A stream ID reused for a new stream restores the old stream's context, position and table rows.
+     - serious
+     - A commit, allowed only while the stream is free (neither resident, loading nor being saved), clears its
+       position and hash, discards its context unsaved, and marks it enabled and at first use.
+     - bench run ``reuse``
+     - pass
+   * - 4
+     - After a core reset the stream flops restart at position 0 while the DMA continues mid-stream, and stale save
+       areas are restored.
+     - serious
+     - After a core reset every stream is disabled until software commits it again. Packets of a disabled stream are
+       accepted, dropped and counted.
+     - bench run ``reset_core``
+     - pass
+   * - 5
+     - The top's IR-drop analysis takes the engines as hardened blocks, and unless their power is counted at their
+       pins the top's 2% share is judged on a fraction of its load.
+     - serious
+     - The top's analysis counts each engine's total power at workload activity, SRAMs, logic and clock, drawn at
+       its M6 supply pins, and the top's sign-off configuration states it.
+     - top sign-off IR-drop check
+     - not yet run
