@@ -362,7 +362,13 @@ module ldm_slice (
 
   always_comb begin
     row_new = row_base;
-    row_new[48*pointer +: 48] = {op3.check, op3.position};
+    // write the way at constant offsets: Yosys turns a write at 48*pointer into a part-select with a
+    // negative base, which Verilator gets wrong for every way but way 0 when it runs the Yosys netlist
+    for (int w = 0; w < 8; w++) begin
+      if (3'(w) == pointer) begin
+        row_new[48*w +: 48] = {op3.check, op3.position};
+      end
+    end
     row_new[VALID_LSB + 32'(pointer)] = 1'b1;
     row_new[POINTER_LSB +: 3] = pointer + 3'd1;
     row_new[DIRTY] = 1'b1;
