@@ -38,5 +38,4 @@ Records
 - ``first_synthesis.rst``: the first cell counts and the choice of ``LANES``.
 - ``placement_engine.rst``: the engine from -240 ps to +30 ps at placement.
 - ``placement_top.rst``: the top from -292 ps to +7 ps at placement.
-- ``mutants_first.rst``: the first mutant run, stopped by a difference between the RTL in simulation and as synthesis
-  reads it.
+- ``mutants_first.rst``: the first mutant run, stopped by a part-select that Verilator reads differently from Yosys.
