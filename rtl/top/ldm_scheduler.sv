@@ -244,7 +244,7 @@ module ldm_scheduler (
   // beat at once, so a lone write-back loses no cycle.
   logic [1:0] new_engine;
 
-  assign grant_used = w_grant[head_engine];
+  assign grant_used = steer_count != 3'd0 && w_grant[head_engine];
   assign grant_more = {1'b0, steer_beat} + 9'(grant_used) <= {1'b0, steer_len[steer_head]};
   assign grant_room = 3'(w_count) + 3'(grant_used) - 3'(w_pop) <= 3'd1;
   assign new_engine = grant_write ? req_engine : save_engine;
