@@ -170,7 +170,7 @@ First review
 Second review
 -------------
 
-The plan with the fixes above was reviewed again in the same way. Its cases follow.
+A second review of the plan with the fixes above found the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +217,7 @@ The plan with the fixes above was reviewed again in the same way. Its cases foll
        pins the top's 2% share is judged on a fraction of its load.
      - serious
      - The top's analysis counts each engine's total power at workload activity, SRAMs, logic and clock, drawn at
-       its M6 supply pins, and the top's sign-off configuration states it.
+       its M6 supply pins. The top's sign-off configuration takes it from the engine's own sign-off run, the
+       command's default for a hardened block.
      - top sign-off IR-drop check
      - not yet run

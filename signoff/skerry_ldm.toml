@@ -18,7 +18,8 @@ sdc = ["constraints/skerry_ldm_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/skerry_ldm_mbist.sdc"]
 
-# the hardened engine, placed four times
+# the hardened engine, placed four times; its power in the top's IR-drop analysis is the total of its own sign-off
+# run at workload activity (SRAMs, logic and clock), the command's default for a hardened block
 [[macro]]
 name = "ldm_engine"
 lef = "build/ldm_engine/ldm_engine.lef"
