@@ -108,16 +108,35 @@ module ldm_engine #(
     end
   end
 
+  // switch results taken at the pins every cycle, so that cx_done drives one flop and not 182 load enables
+  logic [31:0] pin_position;
+  logic [31:0] pin_hash;
+  logic [39:0] pin_data_address;
+  logic [39:0] pin_table_address;
+  logic [4:0]  pin_table_bits;
+  logic [31:0] pin_distance;
+  logic        pin_discard;
+
+  always_ff @(posedge clk) begin
+    pin_position <= cx_pos;
+    pin_hash <= cx_hash;
+    pin_data_address <= cx_data_addr;
+    pin_table_address <= cx_table_addr;
+    pin_table_bits <= cx_table_bits;
+    pin_distance <= cx_distance;
+    pin_discard <= cx_discard;
+  end
+
   // the stream's addresses, size and distance are used from these registers until the next switch
   always_ff @(posedge clk) begin
-    if (cx_done) begin
-      done_position <= cx_pos;
-      done_hash <= cx_hash;
-      done_data_address <= cx_data_addr;
-      done_table_address <= cx_table_addr;
-      done_table_bits <= cx_table_bits;
-      done_distance <= cx_distance;
-      done_discard <= cx_discard;
+    if (done_pulse) begin
+      done_position <= pin_position;
+      done_hash <= pin_hash;
+      done_data_address <= pin_data_address;
+      done_table_address <= pin_table_address;
+      done_table_bits <= pin_table_bits;
+      done_distance <= pin_distance;
+      done_discard <= pin_discard;
     end
   end
 
