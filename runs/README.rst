@@ -16,6 +16,8 @@ run                  level      stage       cells    flops           WNS ps   TN
 09:11 (clean build)  ldm_engine placement   89,644   24,111          +28.0    0         --     --       --    28,202
 09:22                ldm_engine placement   90,870   23,575          +30.2    0         --     --       --    28,070
 run2 (9f32c43)       ldm_engine placement   83,825   21,846          +24.3    0         --     --       --    --
+ci dry run (c625a1a) ldm_engine placement   --       --              --       --        --     --       --    --
+run3 (3bb8c07)       ldm_engine placement   83,522   22,028          +32.0    0         --     --       --    --
 07:31                skerry_ldm placement   53,707   14,678          -292.1   -36,862   --     --       --    227,975
 07:36                skerry_ldm placement   53,707   14,678          -142.6   -14,342   --     --       --    227,779
 07:48                skerry_ldm placement   43,244   11,529          -107.1   -12,711   --     --       --    228,046
@@ -26,11 +28,14 @@ run2 (9f32c43)       ldm_engine placement   83,825   21,846          +24.3    0 
 09:11 (clean build)  skerry_ldm placement   40,947   10,352          -25.1    -85.2     --     --       --    192,903
 09:22                skerry_ldm placement   41,497   10,352          +7.2     0         --     --       --    191,844
 run2 (9f32c43)       skerry_ldm placement   41,542   10,352          +20.6    0         --     --       --    --
+ci dry run (c625a1a) skerry_ldm placement   --       --              -23.6    --        --     --       --    --
+run3 (3bb8c07)       skerry_ldm placement   41,389   10,352          +24.2    0         --     --       --    --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The area of the top is its core's area; the engine's is the placed cell area. Timed runs were made on the working
-tree of the day of the first trial netlist, before its commits; run2 is ``make place-top`` on commit 9f32c43, whose
-placed counts are 94,345 cells in the engine and 54,677 at the top (taps and macros left out), 432,057 in all levels.
+tree of the day of the first trial netlist, before its commits. run2 and run3 are ``make place-top`` on the commits
+named, at six and eight threads; the CI dry run is the whole CI script on a fresh clone at eight threads. run3's placed
+counts are 94,656 cells in the engine and 54,849 at the top (taps and macros left out), 433,473 in all levels.
 
 Records
 -------
@@ -38,4 +43,5 @@ Records
 - ``first_synthesis.rst``: the first cell counts and the choice of ``LANES``.
 - ``placement_engine.rst``: the engine from -240 ps to +30 ps at placement.
 - ``placement_top.rst``: the top from -292 ps to +7 ps at placement.
+- ``ci_dry_run.rst``: the first run of the CI script on a fresh clone, and the top's miss at eight threads.
 - ``mutants_first.rst``: the first mutant run, stopped by a part-select that Verilator reads differently from Yosys.
