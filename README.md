@@ -11,7 +11,7 @@ BIST sequencer. The outline is an L whose north-east quarter belongs to the sequ
 
 ![skerry_ldm placed](doc/images/skerry_ldm_placed.png)
 
-The picture is the placed top of run2 at commit 9f32c43 (cell density in blue, SRAMs in orange, the four engines as
+The picture is the placed top of run3 at commit 3bb8c07 (cell density in blue, SRAMs in orange, the four engines as
 blocks), drawn by `flow/picture.py`; [doc/images/ldm_engine_placed.png](doc/images/ldm_engine_placed.png) is the engine
 of the same run.
 
@@ -19,26 +19,26 @@ Status
 ------
 
 The design is **not signed off**. Both levels are placed at full size and meet setup at placement; clock trees,
-routing, GDS and a whole sign-off run are the next work. Placement figures come from run2 (`make place-top` at commit
-9f32c43, see [runs/README.rst](runs/README.rst)), bench figures from `signoff run signoff/skerry_ldm.toml --only
+routing, GDS and a whole sign-off run are the next work. Placement figures come from run3 (`make place-top` at commit
+3bb8c07, eight threads, see [runs/README.rst](runs/README.rst)), bench figures from `signoff run signoff/skerry_ldm.toml --only
 lock,design,bench` at commit c625a1a; the RTL changes after them (a constant-offset rewrite of one slice write and a
 scheduler grant that was unknown in four-state simulation) change no two-state behaviour.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 740.7 ps, no negative slack | +24.3 ps engine, +20.6 ps top, at placement with ideal clocks | run2; sign-off timing not run |
+| core clock, setup at SS with OCV | 740.7 ps, no negative slack | +32.0 ps engine, +24.2 ps top, at placement with ideal clocks | run3; sign-off timing not run |
 | constraints in all three modes | func, shift, mbist, 22 ps / 8 ps uncertainty | early sign-off PARTIAL with sdc 29 of 29 (engine) and 30 of 30 (top) | `signoff run --early` on the 09:22 layouts |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,495 cycles; a faulty macro raises its own bit alone | bench runs `mbist`, `mbist_fault` |
 | collar logic | at most one collar gate per macro pin | pass, 10 and 9 macros | `make check-collar` |
-| SLVT share | at most 25% of cells | 6.7% engine, 7.2% all levels | `scripts/check_vt_share`, run2 |
-| scan chains | 72 chains of at most 1,500 flops | 16 x at most 1,366 per engine, top 7 x at most 1,426 and a lite_clk chain of 371 | `make check-floorplan-*`, run2 |
-| partition utilization | 62% | 62.0% at the floorplan, 63.8% placed | run2 |
-| channels between engines | at most 12 um, plain | 11.99 um, no cells | run2 |
-| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box, W/H 1.600, notch from (371.95, 232.47) um; engine 235.55 x 181.44 um | run2 |
+| SLVT share | at most 25% of cells | 8.2% engine, 8.7% all levels | `scripts/check_vt_share`, run3 |
+| scan chains | 72 chains of at most 1,500 flops | 16 x at most 1,377 per engine, top 7 x at most 1,426 and a lite_clk chain of 371 | `make check-floorplan-*`, run3 |
+| partition utilization | 62% | 62.0% at the floorplan, 63.9% placed | run3 |
+| channels between engines | at most 12 um, plain | 11.99 um, no cells | run3 |
+| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box, W/H 1.600, notch from (371.95, 232.47) um; engine 235.98 x 181.44 um | run3 |
 | routing layers | engine M1-M6, top M1-M7, power to M9 | set in the flow; not yet routed | flow settings |
 | static IR drop | 1% engine, 2% top | not yet analysed | |
-| size | about 320,000 cells as placed | 432,057 placed cells at LANES = 2 (engine 94,345, top 54,677) | run2 |
+| size | about 320,000 cells as placed | 433,473 placed cells at LANES = 2 (engine 94,656, top 54,849) | run3 |
 | dense rate of one engine | one anchor per 16 bytes (statement's figure) | 351 anchors looked up, the rest dropped on the full anchor queue; 122 of the model's 713 records | bench run `dense`; bounded by the slice's in-order miss handling and the memory port |
 | sign-off | SIGNOFF PASS at both levels, three modes | not run whole; function checks (lock, design, bench) pass at both levels | CI |
 
@@ -61,7 +61,7 @@ Open:
 - Mutants: the first draw at the top caught 24 of 30 (26 needed) and 15 of 20 in control logic; better tests for the
   survivors are in progress, so mutants are not yet in CI.
 - Coverage and gate-level simulation: not yet run.
-- The placed count is 432,057 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
+- The placed count is 433,473 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
   engine's logic outside the lanes came to about 60,000 cells against the plan's 17,000.
 - The dense rate of one engine (DR12) stays far below the statement's figure of one anchor per 16 bytes: a lookup
   whose slice row has a fill outstanding holds every later lookup, so most anchors at that density are dropped on the
