@@ -9,7 +9,7 @@ ENGINE_SDC := $(wildcard constraints/ldm_engine_*.sdc) constraints/derates.sdc
 TOP_SDC := $(wildcard constraints/skerry_ldm_*.sdc) constraints/derates.sdc
 
 .PHONY: synth-engine synth-top floorplan-engine floorplan-top place-engine place-top views-engine early-engine early-top \
-	check-floorplan-engine check-floorplan-top
+	check-floorplan-engine check-floorplan-top cts-engine cts-top route-engine route-top gds-engine gds-top
 
 synth-engine: $(ENGINE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
@@ -18,6 +18,12 @@ floorplan-top: $(TOP_DIR)/floorplan.odb
 place-engine: $(ENGINE_DIR)/place.def
 place-top: $(TOP_DIR)/place.def
 views-engine: $(ENGINE_DIR)/ldm_engine.lef
+cts-engine: $(ENGINE_DIR)/cts.odb
+cts-top: $(TOP_DIR)/cts.odb
+route-engine: $(ENGINE_DIR)/final.def
+route-top: $(TOP_DIR)/final.def
+gds-engine: $(ENGINE_DIR)/final.gds
+gds-top: $(TOP_DIR)/final.gds
 
 # synthesis
 $(ENGINE_DIR)/synth.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl
@@ -40,10 +46,38 @@ $(ENGINE_DIR)/pdn.odb: $(ENGINE_DIR)/floorplan.odb flow/pdn_engine.tcl flow/sett
 $(ENGINE_DIR)/place.def: $(ENGINE_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/settings/ldm_engine.tcl $(PLACE_HOOK)
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/place.tcl > $(ENGINE_DIR)/place.log 2>&1
 
-$(ENGINE_DIR)/ldm_engine.lef: $(ENGINE_DIR)/place.def flow/views.tcl $(ENGINE_SDC)
+# clock tree, global route, detailed route, fill; each stage starts from the database of the one before
+ROUTE_SCRIPTS := flow/route.tcl flow/macro_hold.tcl
+
+$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/place.def flow/cts.tcl flow/macro_hold.tcl flow/settings/ldm_engine.tcl
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/cts.tcl > $(ENGINE_DIR)/cts.log 2>&1
+
+$(ENGINE_DIR)/grt.odb: $(ENGINE_DIR)/cts.odb $(ROUTE_SCRIPTS) flow/settings/ldm_engine.tcl
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) ROUTE_STAGE=global $(PNR) flow/route.tcl > $(ENGINE_DIR)/grt.log 2>&1
+
+$(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/grt.odb
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) ROUTE_STAGE=detailed $(PNR) flow/route.tcl > $(ENGINE_DIR)/route.log 2>&1
+
+$(ENGINE_DIR)/final.def: $(ENGINE_DIR)/route.odb
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) ROUTE_STAGE=final $(PNR) flow/route.tcl > $(ENGINE_DIR)/final.log 2>&1
+
+# the top's views of the engine, from the routed engine, one corner a session
+$(ENGINE_DIR)/ldm_engine.lef: $(ENGINE_DIR)/final.def flow/views.tcl $(ENGINE_SDC)
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=slow $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_slow.log 2>&1
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=fast $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_fast.log 2>&1
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=typical $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_typical.log 2>&1
+
+# GDS: the kit's cells from its GDS, the SRAMs as their LEF views, the engine as its own GDS at the top
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM)/lef/$(sram).lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEF_VIEWS := fake.*
+MERGE_GDS = klayout -b -r flow/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lef_views='$(GDS_LEF_VIEWS)'
+
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def flow/gds.py
+	$(MERGE_GDS) -rd lefs='$(KIT_LEFS)' -rd cells='$(KIT_GDS)' -rd def_file=$< -rd top=ldm_engine -rd out=$@ \
+		> $(ENGINE_DIR)/gds.log 2>&1
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(ENGINE_DIR)/ldm_engine.lef flow/floorplan_top.tcl flow/scan_swap.tcl \
 		flow/settings/skerry_ldm.tcl flow/settings/outline.tcl flow/libraries.tcl
@@ -54,6 +88,23 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/pdn_top.tcl flow/settings/sker
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/settings/skerry_ldm.tcl $(PLACE_HOOK)
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/place.tcl > $(TOP_DIR)/place.log 2>&1
+
+# the top's clock tree, routes and GDS, with the engine as its routed views and GDS
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.def flow/cts.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/cts.tcl > $(TOP_DIR)/cts.log 2>&1
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(ROUTE_SCRIPTS) flow/settings/skerry_ldm.tcl
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=global $(PNR) flow/route.tcl > $(TOP_DIR)/grt.log 2>&1
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=detailed $(PNR) flow/route.tcl > $(TOP_DIR)/route.log 2>&1
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/route.odb
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=final $(PNR) flow/route.tcl > $(TOP_DIR)/final.log 2>&1
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ENGINE_DIR)/final.gds flow/gds.py
+	$(MERGE_GDS) -rd lefs='$(KIT_LEFS) $(ENGINE_DIR)/ldm_engine.lef' -rd cells='$(KIT_GDS) $(ENGINE_DIR)/final.gds' \
+		-rd def_file=$< -rd top=skerry_ldm -rd out=$@ > $(TOP_DIR)/gds.log 2>&1
 
 # constraints and taps on the placed layouts
 early-engine: $(ENGINE_DIR)/place.def

@@ -37,3 +37,20 @@ set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# clock tree; the engines' clock pins are sinks with the insertion delay of their views
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 50
+set macro_clock_ports {clk wclk rclk}
+
+# repair after the tree, in ps
+set cts_setup_margin 10
+set hold_margin 6
+set hold_uncertainty 8
+set macro_hold_margin 10
+
+# routing
+set layer_adjustments {M2-M7 0.25}
+set route_setup_margin 5
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

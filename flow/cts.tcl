@@ -1,0 +1,137 @@
+source flow/settings/$::env(DESIGN).tcl
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+read_db $build/place.odb
+read_sdc constraints/${design}_flow.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+}
+
+# SRAM clock pins leave the net while the tree is built, because the tree builder would otherwise give the macros
+# a branch of their own and clock them well before the registers around them
+set block [ord::get_db_block]
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_ports} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "[llength $detached] macro clock pins taken off the clock"
+
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# each SRAM clock pin joins the leaf of its own clock's register tree whose driver is nearest, found by tracing
+# buffers back to the clock port, so that no leaf behind a clock gate is taken
+proc root_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net $input
+  }
+  return [$net getName]
+}
+
+proc leaf_nets {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || !$registers} continue
+    if {![string match *BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaves [list $net [root_net $net] {*}[$driver getAvgXY]]
+  }
+  return $leaves
+}
+
+set leaves [leaf_nets $block]
+puts "[llength $leaves] ungated leaf nets of the register trees"
+foreach pin $detached {
+  lassign $pin iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root ok leaf_x leaf_y
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
+}
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc constraints/${design}_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $build/cts_skew.txt
+report_worst_slack -max
+report_worst_slack -min
+
+source flow/macro_hold.tcl
+
+# electrical repair, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# scan_en is held constant in every mode, so its tree is judged on slew and load alone
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+puts "scan_en drives [llength [get_pins -of_objects $scan_enable -filter {direction == input}]] pins from its port"
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.txt
+report_clock_skew >> $build/cts_skew.txt
+
+write_db $build/cts.odb
+write_def $build/cts.def
