@@ -9,7 +9,8 @@ ENGINE_SDC := $(wildcard constraints/ldm_engine_*.sdc) constraints/derates.sdc
 TOP_SDC := $(wildcard constraints/skerry_ldm_*.sdc) constraints/derates.sdc
 
 .PHONY: synth-engine synth-top floorplan-engine floorplan-top place-engine place-top views-engine early-engine early-top \
-	check-floorplan-engine check-floorplan-top cts-engine cts-top route-engine route-top gds-engine gds-top
+	check-floorplan-engine check-floorplan-top cts-engine cts-top route-engine route-top gds-engine gds-top \
+	final-checks-engine final-checks-top bumps
 
 synth-engine: $(ENGINE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
@@ -24,6 +25,8 @@ route-engine: $(ENGINE_DIR)/final.def
 route-top: $(TOP_DIR)/final.def
 gds-engine: $(ENGINE_DIR)/final.gds
 gds-top: $(TOP_DIR)/final.gds
+final-checks-engine: $(ENGINE_DIR)/final_checks.log
+final-checks-top: $(TOP_DIR)/final_checks.log
 
 # synthesis
 $(ENGINE_DIR)/synth.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl
@@ -60,6 +63,11 @@ $(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/grt.odb
 
 $(ENGINE_DIR)/final.def: $(ENGINE_DIR)/route.odb
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) ROUTE_STAGE=final $(PNR) flow/route.tcl > $(ENGINE_DIR)/final.log 2>&1
+
+# constraints, endpoints and wires of the routed layout, for scripts/check_flow --routed
+$(ENGINE_DIR)/final_checks.log: $(ENGINE_DIR)/final.def flow/final_checks.tcl $(ENGINE_SDC)
+	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/final_checks.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
 
 # the top's views of the engine, from the routed engine, one corner a session
 $(ENGINE_DIR)/ldm_engine.lef: $(ENGINE_DIR)/final.def flow/views.tcl $(ENGINE_SDC)
@@ -105,6 +113,14 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/route.odb
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ENGINE_DIR)/final.gds flow/gds.py
 	$(MERGE_GDS) -rd lefs='$(KIT_LEFS) $(ENGINE_DIR)/ldm_engine.lef' -rd cells='$(KIT_GDS) $(ENGINE_DIR)/final.gds' \
 		-rd def_file=$< -rd top=skerry_ldm -rd out=$@ > $(TOP_DIR)/gds.log 2>&1
+
+$(TOP_DIR)/final_checks.log: $(TOP_DIR)/final.def flow/final_checks.tcl $(TOP_SDC)
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/final_checks.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+
+# the top's supply feed points under the bumps, for the sign-off's IR analysis; the generated file is committed
+bumps: $(TOP_DIR)/pdn.odb flow/bumps.tcl
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) BUMPS_OUT=signoff/skerry_ldm.bumps.toml $(PNR) flow/bumps.tcl
 
 # constraints and taps on the placed layouts
 early-engine: $(ENGINE_DIR)/place.def
