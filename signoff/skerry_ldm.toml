@@ -1,4 +1,4 @@
-include = "signoff/skerry_ldm.limits.toml"
+include = ["signoff/skerry_ldm.limits.toml", "signoff/skerry_ldm.bumps.toml"]
 design = "designs/skerry_ldm.json"
 
 [files]
