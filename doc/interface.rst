@@ -229,7 +229,7 @@ not acted on.
    * - ``m_axi_rvalid``, ``m_axi_rready``
      - in, out
      - 1, 1
-     - a register, low in the cycle after any read-return queue holds more than 30 of its 32 beats, high otherwise
+     - a register, low in the cycle after any read-return queue holds more than 29 of its 32 beats, high otherwise
        and during the quiesce hold
    * - ``m_axi_rid``
      - in

@@ -320,7 +320,8 @@ Top
      - none
    * - read-return buffer
      - 128 beats of 256 bits as four queues of 32 beats, one per engine, each drained while its engine raises
-       ``rd_ready``. RREADY falls while any queue is nearly full
+       ``rd_ready``. R beats are registered at the pins before they are counted, and RREADY falls while any queue
+       has room for fewer than three beats
      - four ``fakeregfile_128x64`` side by side
    * - stream scheduler
      - arbitrates the engines' and the mover's requests onto AR and AW by beats, gives restores the first place on

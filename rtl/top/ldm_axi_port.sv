@@ -121,13 +121,20 @@ module ldm_axi_port (
   assign w_push_data = active ? '0 : w_data;
   assign w_push_strb = active ? '0 : w_strb_half;
 
-  // R beats go from the pins straight into the read-return buffer's write registers, and stale
-  // returns are absorbed while the core is held
+  // R beats are registered at the pins before the read-return buffer counts them, because the pins' budget
+  // leaves too little of the period for the queue choice; stale returns are absorbed while the core is held
   assign r_take = m_axi_rvalid && m_axi_rready;
-  assign r_valid = r_take && !active;
-  assign r_id = m_axi_rid;
-  assign r_data = m_axi_rdata;
-  assign r_last = m_axi_rlast;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= r_take && !active;
+    end
+    r_id <= m_axi_rid;
+    r_data <= m_axi_rdata;
+    r_last <= m_axi_rlast;
+  end
 
   always_ff @(posedge clk) begin
     m_axi_rready <= port_early_rst_n && (active || r_room);

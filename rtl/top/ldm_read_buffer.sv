@@ -3,7 +3,7 @@ module ldm_read_buffer (
   input  logic               rst_n,
   input  logic               mbist_mode,
 
-  // R beats taken at the pins, and room for one more beat in every queue next cycle
+  // R beats registered at the pins, and room in every queue for the beats that may still come
   input  logic               r_valid,
   output logic               r_room,
   input  logic [7:0]         r_id,
@@ -51,14 +51,15 @@ module ldm_read_buffer (
   logic [6:0]   write_info_q;
   logic [127:0][6:0] beat_info;
 
-  // rready is a register, so it allows a beat only while every queue has room for two
+  // rready is a register and each beat waits in the pins' register before it is counted, so a beat is
+  // allowed only while every queue has room for three
   assign write_queue = r_id[7:6];
   assign accept = r_valid;
 
   always_comb begin
     r_room = 1'b1;
     for (int e = 0; e < 4; e++) begin
-      if (occupancy[e] > 6'd30) begin
+      if (occupancy[e] > 6'd29) begin
         r_room = 1'b0;
       end
     end
