@@ -36,9 +36,10 @@ set test_budget [expr {$test_share * $core_period}]
 interface_budget scan_* $core_outside $test_budget $test_budget
 interface_budget mbist_* $core_outside $test_budget $test_budget
 
-# resets
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$control_outside 0 [get_ports lite_rst_n]
+# resets count from the clock edge at the port, not from the registers' mean arrival, because a reference pin's
+# arrival would stay in the path that -ignore_clock_latency bounds
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock lite_clk 0 [get_ports lite_rst_n]
 # rst_n is asynchronous and enters a two-flop synchronizer, so it keeps a bound of one core period and no hold check
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

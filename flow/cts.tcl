@@ -28,7 +28,11 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $detached] macro clock pins taken off the clock"
 
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+set tree_cells {}
+if {[info exists clock_root_buffer]} {
+  lappend tree_cells -root_buf $clock_root_buffer -buf_list $clock_buffers
+}
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_cells
 
 # each SRAM clock pin joins the leaf of its own clock's register tree whose driver is nearest, found by tracing
 # buffers back to the clock port, so that no leaf behind a clock gate is taken
@@ -105,6 +109,58 @@ set ::clock_tree_built 1
 read_sdc constraints/${design}_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# a clock that is edge-aligned with another at the ports gets a delay chain at its root, since the tree builder
+# balances each clock alone and the paths between them are timed synchronously
+# the gap is the mean of the slow and the fast corner's, because the chain's buffers and the other tree's wires
+# scale differently between corners and hold is judged at the fast one
+proc clock_gap {early late} {
+  set slow [expr {[mean_clock_arrival $late slow] - [mean_clock_arrival $early slow]}]
+  set fast [expr {[mean_clock_arrival $late fast] - [mean_clock_arrival $early fast]}]
+  return [list [expr {($slow + $fast) / 2.0}] $slow $fast]
+}
+
+proc balance_clock {early late} {
+  global clock_delay_cell
+  set port_net [get_nets -of_objects [get_ports $early]]
+  set roots [get_pins -of_objects $port_net -filter "direction == input"]
+  if {[llength $roots] != 1} {
+    error "$early drives [llength $roots] pins from its port, not one root buffer"
+  }
+  set root [lindex $roots 0]
+  set root_inst [[ord::get_db_block] findInst [get_name [get_cells -of_objects $root]]]
+  lassign [$root_inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+  # the chain grows in front of the root buffer, where each cell adds its own delay and little wire
+  set cells 0
+  while 1 {
+    lassign [clock_gap $early $late] gap slow fast
+    if {$cells > 0 && $gap < $step / 2.0} break
+    if {$cells >= 64} {
+      error "$early is still $gap ps before $late after $cells delay cells"
+    }
+    insert_buffer -load_pins $root -buffer_cell $clock_delay_cell -location $location \
+      -buffer_name ${early}_delay_$cells -net_name ${early}_delay_net_$cells
+    incr cells
+    estimate_parasitics -placement
+    set step [expr {$gap - [lindex [clock_gap $early $late] 0]}]
+    if {$step <= 0} {
+      error "a $clock_delay_cell in front of the root of $early added no delay"
+    }
+  }
+  puts "$early: $cells delay cells; mean register arrival [format %.1f $slow] ps before $late at the slow corner,\
+    [format %.1f $fast] ps at the fast corner"
+}
+
+if {[info exists balanced_clocks]} {
+  foreach {early late} $balanced_clocks {
+    balance_clock $early $late
+  }
+  detailed_placement
+  read_sdc constraints/${design}_flow.sdc
+  estimate_parasitics -placement
+}
 report_clock_skew > $build/cts_skew.txt
 report_worst_slack -max
 report_worst_slack -min

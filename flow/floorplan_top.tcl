@@ -37,13 +37,17 @@ set engines [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ldm_engine"} continue
   $inst getName
 }]]
+# each engine's x stands on the grid of both the sites and the M5 tracks, so that its M5 pins lie on the top's
+# tracks; the west engines round up to keep the margin, the others round down to keep the channels
 set column 0
 foreach name $engines {
   if {$column < 3} {
-    set x [expr {floor(($top_margin + $column * ($engine_width + $channel)) / $site_width + 1e-9) * $site_width}]
+    set x [expr {($top_margin + $column * ($engine_width + $channel)) / $engine_x_grid}]
+    set x [expr {($column == 0 ? ceil($x - 1e-9) : floor($x + 1e-9)) * $engine_x_grid}]
     place_macro -macro_name $name -location [list $x $top_margin] -orientation R0 -exact
   } else {
-    place_macro -macro_name $name -location [list $top_margin [expr {$height - $top_margin - $engine_height}]] -orientation MX -exact
+    set x [expr {ceil($top_margin / $engine_x_grid - 1e-9) * $engine_x_grid}]
+    place_macro -macro_name $name -location [list $x [expr {$height - $top_margin - $engine_height}]] -orientation MX -exact
   }
   incr column
 }

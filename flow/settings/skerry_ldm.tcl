@@ -15,6 +15,8 @@ set context_table_gap 25.0
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical M5
 set notch_pin_pitch 0.192
+# least common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um)
+set engine_x_grid 0.432
 set tap_distance 25
 
 # power grid
@@ -43,6 +45,11 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 50
 set macro_clock_ports {clk wclk rclk}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# the delay chain uses the tree's own kind of buffer, so that it scales with the tree from corner to corner
+set balanced_clocks {lite_clk clk}
+set clock_delay_cell BUFx4_ASAP7_75t_R
 
 # repair after the tree, in ps
 set cts_setup_margin 10
