@@ -10,7 +10,7 @@ TOP_SDC := $(wildcard constraints/skerry_ldm_*.sdc) constraints/derates.sdc
 
 .PHONY: synth-engine synth-top floorplan-engine floorplan-top place-engine place-top views-engine early-engine early-top \
 	check-floorplan-engine check-floorplan-top cts-engine cts-top route-engine route-top gds-engine gds-top \
-	final-checks-engine final-checks-top bumps
+	final-checks-engine final-checks-top bumps check-flow-routed
 
 synth-engine: $(ENGINE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
@@ -117,6 +117,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ENGINE_DIR)/final.gds flow/gds.py
 $(TOP_DIR)/final_checks.log: $(TOP_DIR)/final.def flow/final_checks.tcl $(TOP_SDC)
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/final_checks.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
+
+check-flow-routed: $(ENGINE_DIR)/final_checks.log $(TOP_DIR)/final_checks.log
+	scripts/check_flow ldm_engine $(ENGINE_DIR) --routed
+	scripts/check_flow skerry_ldm $(TOP_DIR) --routed
 
 # the top's supply feed points under the bumps, for the sign-off's IR analysis; the generated file is committed
 bumps: $(TOP_DIR)/pdn.odb flow/bumps.tcl

@@ -40,6 +40,26 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# the record's bits outside its fields are zero by the record format
+[[allow]]
+what = "constant_output"
+names = [
+  "rec_data[71]", "rec_data[78]", "rec_data[79]", "rec_data[80]", "rec_data[81]", "rec_data[82]", "rec_data[83]", "rec_data[84]",
+  "rec_data[85]", "rec_data[86]", "rec_data[87]", "rec_data[88]", "rec_data[89]", "rec_data[90]", "rec_data[91]", "rec_data[92]",
+  "rec_data[93]", "rec_data[94]", "rec_data[95]", "rec_data[96]", "rec_data[97]", "rec_data[98]", "rec_data[99]", "rec_data[100]",
+  "rec_data[101]", "rec_data[102]", "rec_data[103]", "rec_data[104]", "rec_data[105]", "rec_data[106]", "rec_data[107]", "rec_data[108]",
+  "rec_data[109]", "rec_data[110]", "rec_data[111]", "rec_data[112]", "rec_data[113]", "rec_data[114]", "rec_data[115]", "rec_data[116]",
+  "rec_data[117]", "rec_data[118]", "rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]",
+  "rec_data[125]", "rec_data[126]", "rec_data[127]",
+]
+reason = "bits 71 and 127 to 78 of a match record are zero by the record format"
+
+# beats are counted by tag, two for every candidate read, because a pair that crosses 4 KB returns as two bursts
+[[allow]]
+what = "unread_input"
+names = ["rd_last"]
+reason = "the tracker counts two beats a tag, so the burst's last flag carries nothing it needs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
