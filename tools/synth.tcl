@@ -47,7 +47,9 @@ if {$top eq "ldm_engine"} {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# inner stages guide the equivalence checker through the placed and routed netlists; they leave the netlist as it is
+file delete -force $out/stages
+synthesize -stages $out/stages
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt
 report_cell_usage > $out/synth_cells.txt

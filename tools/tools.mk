@@ -9,3 +9,19 @@ PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
 # router-specific steps that the layout scripts call by hook
 export PLACE_HOOK := tools/place_hook.tcl
+
+# equivalence of a level's netlist with its RTL; EQUIV_STAGE is synth, place or final
+EQUIV_STAGE ?= synth
+EQUIV = BUILD=$(BUILD) THREADS=$(THREADS) tools/equiv.sh
+
+# scan flops come in with the floorplan: shift is held off and the chains' outputs, which the RTL ties low, are left out
+EQUIV_SCAN = $(if $(filter synth,$(EQUIV_STAGE)),,--hold scan_en=0 --drop scan_out)
+
+.PHONY: equiv-engine equiv-top
+
+equiv-engine:
+	$(EQUIV) --clock clk $(EQUIV_SCAN) ldm_engine $(EQUIV_STAGE) $(ENGINE_RTL)
+
+equiv-top:
+	$(EQUIV) --clock clk --clock lite_clk --blackbox ldm_engine --lib $(ENGINE_DIR)/ldm_engine_slow.lib \
+		$(EQUIV_SCAN) skerry_ldm $(EQUIV_STAGE) $(TOP_RTL)
