@@ -12,6 +12,27 @@ if {[info exists ::env(PLACE_HOOK)]} {
   source $::env(PLACE_HOOK)
 }
 
+# the gates next to each SRAM's pins stay as synthesized, because logic rebuilding in timing repair once split a
+# collar mux into two gates and broke the rule of one collar gate between a macro pin and its register
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[[$iterm getMTerm] getName] in $macro_clock_ports} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] isSequential]} continue
+      if {[$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]} {
+        $cell setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+}
+puts "$kept gates beside the SRAMs' pins kept as synthesized"
+
 # first placement, then the chains by location
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl

@@ -17,6 +17,9 @@ source flow/settings/outline.tcl
 # power grid
 set supply_pin_layer M6
 set strap_pitch 4.32
+# M5 straps at half the M6 pitch, because a 64x64 register file's M4 supply pins met only one M5 strap of a net
+# at 4.32 um and drew its 1.5 mW through those few vias
+set m5_strap_pitch 2.16
 
 # scan
 set scan_chains 16
