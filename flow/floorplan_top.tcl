@@ -135,21 +135,24 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 set_io_pin_constraint -pin_names [port_names {s_axil_* scan_en mbist_* rst_n lite_rst_n}] -region bottom:*
 set_io_pin_constraint -pin_names [port_names m_axi_*] -region left:$band_bottom-$band_top
 
-# match records on the notch's two inner edges, from the corner outwards; a pin is centred on its location, so each
-# stands half its length inside the edge, or its outer half lies in the notch and the router shorts it there
+# match records on the notch's two inner edges, from the corner outwards, each on an M5 or M4 track; a pin is
+# centred on its location, so each stands inside the edge by more than half its length, or the wire's end reaches
+# into the notch and the router shorts it there
 set records_out [lsort -dictionary [port_names rec_*]]
+set notch_first_x [expr {$notch_track_offset + ceil(($half_width - $notch_track_offset) / $notch_track_pitch) * $notch_track_pitch}]
+set notch_first_y [expr {$notch_track_offset + ceil(($half_height - $notch_track_offset) / $notch_track_pitch) * $notch_track_pitch}]
 set split [expr {[llength $records_out] / 2}]
 set step 0
 foreach name [lrange $records_out 0 [expr {$split - 1}]] {
   incr step
   place_pin -pin_name $name -layer $pin_layer_vertical \
-    -location [list [expr {$half_width + $step * $notch_pin_pitch}] [expr {$half_height - $notch_pin_inset}]]
+    -location [list [expr {$notch_first_x + $step * $notch_pin_pitch}] [expr {$half_height - $notch_pin_inset}]]
 }
 set step 0
 foreach name [lrange $records_out $split end] {
   incr step
   place_pin -pin_name $name -layer [lindex $pin_layer_horizontal 0] \
-    -location [list [expr {$half_width - $notch_pin_inset}] [expr {$half_height + $step * $notch_pin_pitch}]]
+    -location [list [expr {$half_width - $notch_pin_inset}] [expr {$notch_first_y + $step * $notch_pin_pitch}]]
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -48,6 +48,22 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# inputs that the interface specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[5]", "m_axi_bid[6]", "m_axi_bid[7]"]
+reason = "write IDs are 8'h00 + e and 8'h10 + e, so a B response's ID carries only bits 0, 1 and 4"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp", "m_axi_rresp"]
+reason = "RRESP and BRESP are taken but not acted on, as the memory port's interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the control registers are 32-bit words, so the byte address's bits 1 and 0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,10 +14,13 @@ set return_buffer_gap 20.0
 set context_table_gap 25.0
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical M5
-# record pins 16 tracks apart: at 0.192 um, 600 spacing violations stayed where their wires crowd the corner
-set notch_pin_pitch 0.768
-# half the length of a placed pin shape
-set notch_pin_inset 0.042
+# record pins 12 tracks apart and within 40 um of the corner; at 0.192 um, 600 spacing violations stayed where their
+# wires crowd the corner
+set notch_pin_pitch 0.576
+set notch_track_offset 0.012
+set notch_track_pitch 0.048
+# a placed pin shape is 0.084 um long, and the wire's end goes a little beyond it
+set notch_pin_inset 0.1
 # least common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um)
 set engine_x_grid 0.432
 set tap_distance 25
