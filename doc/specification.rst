@@ -862,7 +862,8 @@ removes every row below the band, so the south leg holds the engines and plain c
    * - ``m_axi_``
      - west, over the band west of the notch (``y`` = 190.9 to 282.2 um), on M4 and M6
    * - ``rec_``
-     - the notch's two inner edges from the corner outwards, half on each, at a 0.192 um pitch on M5 and M4
+     - the notch's two inner edges from the corner outwards, half on each, on every twelfth M5 or M4 track
+       (0.576 um), 0.1 um inside the edge
 
 The south edge's ports reach the band over the engines on M7.
 
@@ -870,15 +871,24 @@ Clocking
 ~~~~~~~~
 
 ``clk`` enters on the south edge at the channel between ``u_engine0`` and ``u_engine1``. The top's tree drives each
-engine's ``clk`` pin and the band's registers, and the engine's own tree is built inside the partition. ``lite_clk``
-enters beside ``clk`` and drives only the control registers.
+engine's ``clk`` pin and the band's registers, and the engine's own tree is built inside the partition. The top's
+registers are balanced against the engines' registers, whose insertion (370 to 490 ps at SS) the engine's timing
+view gives at its ``clk`` pin, so the top's tree is about twice as deep as the engine's. ``lite_clk`` enters beside
+``clk`` and drives only the control registers. Because the paths between the two clocks are timed synchronously,
+``lite_clk``'s tree has a chain of the tree's own buffers in front of its root that brings its mean register arrival
+to that of ``clk``, balanced over the slow and fast corners.
+
+The SRAM clock pins are taken off the clock while the trees are built and then join the nearest ungated leaf of
+their clock's register tree, so that each SRAM is clocked with its registers. Each engine stands on a 0.432 um grid
+in x (sites and M5 tracks), so that its M5 pins lie on the top's tracks.
 
 Power
 -----
 
-The engine's grid has M1 and M2 rails and straps every 4.32 um on M5 (0.12 um wide) and M6 (0.288 um wide), with its
-supply pins on M6. The SRAMs' M4 supply pins are met by the M5 straps that cross them, so the straps run over the
-SRAMs. The top adds M7 straps of 0.544 um every 10.8 um, which also meet each engine's M6 pins, and a mesh of 1.6 um
+The engine's grid has M1 and M2 rails, straps every 2.16 um on M5 (0.12 um wide) and every 4.32 um on M6 (0.288 um
+wide), with its supply pins on M6. The SRAMs' M4 supply pins are met by the M5 straps that cross them, so the straps
+run over the SRAMs. A 64x64 register file is 8.36 um wide, so the M5 pitch is half the M6 pitch: at 4.32 um its pins
+met one M5 strap of each net, and the drop there was 1.16%. The top adds M7 straps of 0.544 um every 10.8 um, which also meet each engine's M6 pins, and a mesh of 1.6 um
 straps every 25 um on M8 and M9, with block pins on M9 where the bumps land.
 
 The bump plan takes one VDD and one VSS bump every 50 um in each direction, with 16 um pads. The L's area of
