@@ -10,7 +10,7 @@ TOP_SDC := $(wildcard constraints/skerry_ldm_*.sdc) constraints/derates.sdc
 
 .PHONY: synth-engine synth-top floorplan-engine floorplan-top place-engine place-top views-engine early-engine early-top \
 	check-floorplan-engine check-floorplan-top cts-engine cts-top route-engine route-top gds-engine gds-top \
-	final-checks-engine final-checks-top bumps check-flow-routed
+	final-checks-engine final-checks-top bumps check-flow-routed pictures
 
 synth-engine: $(ENGINE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
@@ -139,3 +139,10 @@ check-floorplan-engine:
 
 check-floorplan-top:
 	ENGINE_LEF=$(ENGINE_DIR)/ldm_engine.lef scripts/check_floorplan skerry_ldm $(TOP_DIR)
+
+# the committed layout pictures, drawn from each level's GDS
+pictures: $(ENGINE_DIR)/final.gds $(TOP_DIR)/final.gds flow/gds_picture.py
+	for level in ldm_engine skerry_ldm; do \
+	  QT_QPA_PLATFORM=offscreen klayout -b -r flow/gds_picture.py -rd gds=$(BUILD)/$$level/final.gds \
+	    -rd out=doc/images/$${level}_routed.png -rd layers=$(PLATFORM)/KLayout/asap7.lyp -rd width=1400 || exit 1; \
+	done
