@@ -3,7 +3,9 @@ Runs
 
 Placement runs are at the SS corner with scan flops, clock gates, 5% OCV derates and the specification's uncertainty,
 with ideal clocks and placement wire estimates. Cells are synthesized cells; the placed count adds port buffers,
-repair and taps. No run has reached the clock tree, routing or DRC yet, so hold, overflow and DRC are not measured.
+repair and taps. Routed rows (run4) are on extracted wires with propagated clocks, setup at SS and hold at the worse
+of SS and FF, after fill; their cells are the routed count without fill, taps and macros. Overflow is global routing's
+beyond the real tracks (its adjusted capacity was exceeded on some edges, all with free tracks).
 
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 run                  level      stage       cells    flops           WNS ps   TNS ps    hold   overflow DRC   area um2
@@ -30,6 +32,12 @@ run3 (3bb8c07)       ldm_engine placement   83,522   22,028          +32.0    0 
 run2 (9f32c43)       skerry_ldm placement   41,542   10,352          +20.6    0         --     --       --    --
 ci dry run (c625a1a) skerry_ldm placement   --       --              -23.6    --        --     --       --    --
 run3 (3bb8c07)       skerry_ldm placement   41,389   10,352          +24.2    0         --     --       --    --
+run4 (d5ccaa9)       ldm_engine routed      --       22,028          +32.4    0         +8.5   0        0     27,844
+run4 (edc3e02)       ldm_engine routed      101,817  22,028          +11.9    0         +8.2   0        0     27,885
+run4 a (d5ccaa9)     skerry_ldm routed      --       10,352          -662.1   -342,086  -21.8  0        1,235 185,806
+run4 b (8b5a29c)     skerry_ldm routed      --       10,618          -302.2   -249,982  -51.8  0        602   --
+run4 d (edc3e02)     skerry_ldm routed      --       10,618          -511.7   -472,998  -105.1 0        593   --
+run4 e (d7c175a)     skerry_ldm routed      78,320   10,618          -332.8   -189,249  -11.3  0        136   186,787
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The area of the top is its core's area; the engine's is the placed cell area. Timed runs were made on the working
@@ -45,3 +53,6 @@ Records
 - ``placement_top.rst``: the top from -292 ps to +7 ps at placement.
 - ``ci_dry_run.rst``: the first run of the CI script on a fresh clone, and the top's miss at eight threads.
 - ``mutants_first.rst``: the first mutant run, stopped by a part-select that Verilator reads differently from Yosys.
+- ``route_first.rst``: the first clock trees, routes and GDS of both levels, and the top's classes of violation.
+- ``own_checks.rst``: each of the project's own target scripts on a good and on a bad input.
+

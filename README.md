@@ -9,69 +9,80 @@ AXI4 memory port, the read-return buffer, the stream scheduler, the context move
 32 KB on a stream switch, the stream context table, the record ordering, the AXI4-Lite control registers and the memory
 BIST sequencer. The outline is an L whose north-east quarter belongs to the sequence encoder.
 
-![skerry_ldm placed](doc/images/skerry_ldm_placed.png)
+![skerry_ldm routed](doc/images/skerry_ldm_routed.png)
 
-The picture is the placed top of run3 at commit 3bb8c07 (cell density in blue, SRAMs in orange, the four engines as
-blocks), drawn by `flow/picture.py`; [doc/images/ldm_engine_placed.png](doc/images/ldm_engine_placed.png) is the engine
-of the same run.
+The picture is the routed top's GDS from run4 (top pass e at commit d7c175a, the engines as their own GDS), drawn by
+`flow/gds_picture.py` (`make pictures`); [doc/images/ldm_engine_routed.png](doc/images/ldm_engine_routed.png) is the
+engine of the same run, and the placed pictures of run3 are beside them.
 
 Status
 ------
 
-The design is **not signed off**. Both levels are placed at full size and meet setup at placement; clock trees,
-routing, GDS and a whole sign-off run are the next work. Placement figures come from run3 (`make place-top` at commit
-3bb8c07, eight threads, see [runs/README.rst](runs/README.rst)), bench figures from `signoff run signoff/skerry_ldm.toml --only
-lock,design,bench` at commit c625a1a; the RTL changes after them (a constant-offset rewrite of one slice write and a
-scheduler grant that was unknown in four-state simulation) change no two-state behaviour.
+The design is **not signed off**. Both levels now go from RTL to GDS at full size. The engine routes clean and meets
+timing in all three modes; the top routes with setup, hold and DRC misses that stand in
+[signoff/pending](signoff/pending). Layout figures come from run4 (eight threads, engine at commit edc3e02, top
+pass e at d7c175a, see [runs/README.rst](runs/README.rst) and [runs/route_first.rst](runs/route_first.rst)); bench
+figures from `signoff run --only lock,design,bench` at commit 8b5a29c.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 740.7 ps, no negative slack | +32.0 ps engine, +24.2 ps top, at placement with ideal clocks | run3; sign-off timing not run |
-| constraints in all three modes | func, shift, mbist, 22 ps / 8 ps uncertainty | early sign-off PARTIAL with sdc 29 of 29 (engine) and 30 of 30 (top) | `signoff run --early` on the 09:22 layouts |
+| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +11.9 ps routed, extracted; top -332.8 ps (TNS -189.2 ns) | run4, flow reports |
+| hold at FF | no negative slack | engine +8.2 ps; top -11.3 ps | run4, flow reports |
+| sign-off timing, engine | setup and hold in func, shift and mbist at SS, FF and TT | SIGNOFF_ENGINE_TIMING | SIGNOFF_ENGINE_SOURCE |
+| routing | no DRC marker | engine 0; top 136 (metal spacing at the notch's corner) | run4 |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,495 cycles; a faulty macro raises its own bit alone | bench runs `mbist`, `mbist_fault` |
-| collar logic | at most one collar gate per macro pin | pass, 10 and 9 macros | `make check-collar` |
-| SLVT share | at most 25% of cells | 8.2% engine, 8.7% all levels | `scripts/check_vt_share`, run3 |
-| scan chains | 72 chains of at most 1,500 flops | 16 x at most 1,377 per engine, top 7 x at most 1,426 and a lite_clk chain of 371 | `make check-floorplan-*`, run3 |
-| partition utilization | 62% | 62.0% at the floorplan, 63.9% placed | run3 |
-| channels between engines | at most 12 um, plain | 11.99 um, no cells | run3 |
-| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box, W/H 1.600, notch from (371.95, 232.47) um; engine 235.98 x 181.44 um | run3 |
-| routing layers | engine M1-M6, top M1-M7, power to M9 | set in the flow; not yet routed | flow settings |
-| static IR drop | 1% engine, 2% top | not yet analysed | |
-| size | about 320,000 cells as placed | 433,473 placed cells at LANES = 2 (engine 94,656, top 54,849) | run3 |
-| dense rate of one engine | one anchor per 16 bytes (statement's figure) | 351 anchors looked up, the rest dropped on the full anchor queue; 122 of the model's 713 records | bench run `dense`; bounded by the slice's in-order miss handling and the memory port |
-| sign-off | SIGNOFF PASS at both levels, three modes | not run whole; function checks (lock, design, bench) pass at both levels | CI |
+| static IR drop | 1% engine, 2% top | engine within 1% (power 116.7 mW); top not yet analysed | `signoff --only power,ir` on the engine of edc3e02 |
+| collar logic | at most one collar gate per macro pin | pass on the routed engine (1,388 inputs, 1,152 outputs) | `make check-collar` |
+| SLVT share | at most 25% of cells | 3.5% engine, 6.3% all levels, routed | `make check-vt`, run4 |
+| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,426; 18,682 bits shifted through all 72 chains of run4's first routed layouts | `make check-scan` |
+| partition utilization | 62% | 62.0% at the floorplan, 67% routed with tree and repair | run4 |
+| channels between engines | at most 12 um, plain | 11.56 and 11.99 um, no cells | run4 |
+| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (box area 345,873 um2, L 259,405 um2); engine 235.98 x 181.44 um | run4 |
+| coverage | 90% of lines and branches | top 99.8% and 98.9%, engine 99.6% and 98.8% | `signoff --only coverage` at 0ddcbb9 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top passes; engine 23 of 30 | `signoff --only mutants` |
+| equivalence | every netlist proved equal to the RTL | engine synthesized, placed and routed; top synthesized and placed | `make equiv-engine`, `equiv-top` |
+| size | about 320,000 cells as placed | 485,588 routed cells (engine 101,817, top 78,320) at LANES = 2 | run4 |
+| dense rate of one engine | one anchor per 16 bytes (statement's figure) | 370 anchors looked up, the rest dropped on the full anchor queue; 139 of the model's 713 records | bench run `dense` |
+| sign-off | SIGNOFF PASS at both levels, three modes | SIGNOFF_ENGINE_VERDICT; top not run whole | SIGNOFF_ENGINE_SOURCE |
 
 Closed:
 
 - The full RTL of both levels with all 49 macros behind collars, `LANES` = 2 chosen from the first synthesis.
-- The top-level testbench's eleven runs pass on the RTL in Verilator and in the four-state simulator, with records and
-  hash-table contents checked against the reference model; the engine's own bench (13 runs) and the lanes' unit bench
-  pass, and the lanes' capacity of 2.0 candidates a cycle at four lanes is shown there.
+- The top-level testbench's twelve runs pass on the RTL in Verilator and in the four-state simulator, with records and
+  hash-table contents checked against the reference model; coverage passes at both levels, and the top's mutants.
 - Both Murphi ordering models pass (`make model`), and each of 20 planted faults is caught.
-- Both levels are synthesized, floorplanned, gridded, scan-stitched and placed at full size with positive setup
-  slack at placement, and the early sign-off passes at both levels.
-- The collar rule, the SLVT share, the scan chain count and length, utilization, channels, pin sides and macro
-  orientation hold on the placed design, and no control output is unknown after reset.
+- Both levels go from RTL to GDS in `make gds-top`: synthesis, floorplan, grid, scan, placement, clock trees, global
+  and detailed routing, fill and GDS, with the engine's LEF and one-corner Liberty views written from its routed
+  layout. The engine routes with no DRC marker and positive setup and hold slack.
+- The equivalence checker proves the engine's synthesized, placed and routed netlists and the top's synthesized and
+  placed netlists equal to the RTL.
+- The project's own target scripts (collar, SLVT share, scan chains with a shift simulation, floorplan, routed flow
+  reports, four-state check, flat timing, clock figures) each fail on a bad input
+  ([runs/own_checks.rst](runs/own_checks.rst)).
 
 Open:
 
-- Clock trees, routing, GDS, the engine's views from a routed layout, flat timing, IR drop, DRC and LVS, and a whole
-  sign-off run at each level: not yet run.
-- Mutants: the first draw at the top caught 24 of 30 (26 needed) and 15 of 20 in control logic; better tests for the
-  survivors are in progress, so mutants are not yet in CI.
-- Coverage and gate-level simulation: not yet run.
-- The placed count is 433,473 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
-  engine's logic outside the lanes came to about 60,000 cells against the plan's 17,000.
+- The top's timing: setup -332.8 ps and hold -11.3 ps routed. The worst paths cross from `lite_clk` to `clk`, whose
+  trees share no cell, so 5% OCV on about 900 ps of each costs hold buffers that setup then lacks. Next come the
+  band's long nets from the units at its west end to the far engines: `mw_`, `cx_` and `mq_` have no register beside
+  each engine, and repair buffers them on the lower layers. The top's tree is 487 to 912 ps deep because its
+  registers are balanced against the engines' own insertion (370 to 490 ps).
+- The top's 136 DRC markers around the record pins at the notch's corner and at the record SRAMs' supply pins.
+- A whole sign-off run of the top, its IR analysis and flat timing on the latest layouts: not yet run.
+- The top's routed netlist has not been proved equal to the RTL after the R channel's register (its earlier route was
+  proved against the RTL it was built from).
+- The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row).
+- The engine's mutants: 23 of 30 caught (26 needed); the survivors are listed in the pending row.
+- The placed count is 485,588 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
+  engine's logic outside the lanes came to about 60,000 cells against the plan's 17,000, and the top's tree and hold
+  repair add about 20,000.
 - The dense rate of one engine (DR12) stays far below the statement's figure of one anchor per 16 bytes: a lookup
   whose slice row has a fill outstanding holds every later lookup, so most anchors at that density are dropped on the
   full anchor queue. The memory port bounds the figure in any case (two beats for each candidate).
-- Some engine inputs (`mw_ready`, `rec_ready`, `mq_ready`, `cx_req_ready`, `cx_done`) pass one level of logic before
-  a register, and `mw_`, `cx_req_` and the `cx_` inputs have no register beside each engine at the top; their paths
-  meet the partition budgets at placement.
 - With random start values the bench's `switches` run can fail: the memory model and record checker accept bus
   activity before the reset has acted.
-- The equivalence checker has not yet been run on a netlist.
+- RTL freeze is not declared.
 
 Building and testing
 --------------------
@@ -80,18 +91,26 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, at both levels, the sign-off command's function checks (`signoff run signoff/NAME.toml --only
-lock,design,bench`), synthesis and the flow through placement at full size, the early sign-off of each placed level,
-the floorplan and scan targets, the collar rule, the SLVT share and a four-state run after reset, and ends with a
-`N passed, N failed` line. Other targets:
+It runs, at both levels, the sign-off command's function checks and mutants (`signoff run signoff/NAME.toml --only
+lock,design,bench,mutants`) beside the flow at full size through detailed routing, then the routed-layout checks
+(`scripts/check_flow --routed`: no unconstrained endpoint, unmatched constraint, unrouted net, router DRC marker or
+negative slack that [signoff/pending](signoff/pending) does not list), the early sign-off of each placed level, the
+floorplan and scan targets, the collar rule, the SLVT share, a four-state run after reset and the equivalence of each
+routed netlist with the RTL, and ends with a `N passed, N failed` line. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make cases` | rewrites `tests/cases/` from the reference model (`model/`) |
 | `make model` | the two Murphi ordering models (outside CI; needs the Debian package rumur) |
-| `make place-top` | synthesis, floorplan, power grid, scan and placement of both levels into `build/` |
+| `make gds-top` | both levels from RTL to GDS into `build/`, the engine's views on the way |
+| `make signoff` | `make gds-top`, then the whole sign-off of each level and every target script below |
 | `make checks` | the collar, SLVT, scan chain (with a shift simulation) and four-state checks |
+| `make flat-timing` | setup and hold across both levels' routed netlists and SPEF, each mode and corner |
+| `make clock-report-engine`, `clock-report-top` | each clock's insertion delay and skew |
+| `make equiv-engine`, `equiv-top` | the equivalence of a level's netlist (`EQUIV_STAGE` = synth, place or final) with the RTL |
+| `make bumps` | rewrites the top's supply feed points under the bumps (`signoff/skerry_ldm.bumps.toml`) |
+| `make pictures` | the layout pictures in `doc/images/` from both levels' GDS |
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as sign-off), Verilator,
 Yosys, OpenROAD, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis
