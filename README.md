@@ -28,7 +28,7 @@ figures from `signoff run --only lock,design,bench` at commit 8b5a29c.
 |---|---|---|---|
 | core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +11.9 ps routed, extracted; top -332.8 ps (TNS -189.2 ns) | run4, flow reports |
 | hold at FF | no negative slack | engine +8.2 ps; top -11.3 ps | run4, flow reports |
-| sign-off timing, engine | setup and hold in func, shift and mbist at SS, FF and TT | SIGNOFF_ENGINE_TIMING | SIGNOFF_ENGINE_SOURCE |
+| sign-off timing, engine | setup and hold in func, shift and mbist at SS, FF and TT | +43.4 ps setup at SS, +8.1 ps hold at FF, every mode (engine before its M5 strap change) | `signoff --only layout,timing` at d5ccaa9 |
 | routing | no DRC marker | engine 0; top 136 (metal spacing at the notch's corner) | run4 |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,495 cycles; a faulty macro raises its own bit alone | bench runs `mbist`, `mbist_fault` |
@@ -44,7 +44,7 @@ figures from `signoff run --only lock,design,bench` at commit 8b5a29c.
 | equivalence | every netlist proved equal to the RTL | engine synthesized, placed and routed; top synthesized and placed | `make equiv-engine`, `equiv-top` |
 | size | about 320,000 cells as placed | 485,588 routed cells (engine 101,817, top 78,320) at LANES = 2 | run4 |
 | dense rate of one engine | one anchor per 16 bytes (statement's figure) | 370 anchors looked up, the rest dropped on the full anchor queue; 139 of the model's 713 records | bench run `dense` |
-| sign-off | SIGNOFF PASS at both levels, three modes | SIGNOFF_ENGINE_VERDICT; top not run whole | SIGNOFF_ENGINE_SOURCE |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine: whole run not yet finished; top: not run whole | |
 
 Closed:
 
