@@ -54,6 +54,7 @@ module ldm_tb_memory (
   localparam int unsigned SLOW_BURSTS = 1 << 4;
   localparam int unsigned LATE_WRITES = 1 << 5;
   localparam int unsigned SLOW = 1 << 6;
+  localparam int unsigned HOLD_DATA = 1 << 7;
 
   localparam longint RESET_SEEN = 8;
   localparam longint unsigned SAVE_BASE = 64'h30_0000_0000;
@@ -93,6 +94,24 @@ module ldm_tb_memory (
       end while (beats.next(key));
     end
     return count;
+  endfunction
+
+  // HOLD_DATA keeps back the reads inside these ranges, the streams' own bytes, while the table reads go on
+  longint unsigned hold_base [4];
+  longint unsigned hold_limit [4];
+
+  function automatic void hold_range(int index, longint unsigned base, longint unsigned limit);
+    hold_base[index] = base;
+    hold_limit[index] = limit;
+  endfunction
+
+  function automatic bit data_held(longint unsigned address);
+    for (int i = 0; i < 4; i++) begin
+      if (address >= hold_base[i] && address < hold_limit[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic void expect_bucket(longint unsigned address);
@@ -182,6 +201,9 @@ module ldm_tb_memory (
     last_w <= {wdata, wstrb, wlast};
   end
 
+  int ar_stall;
+  int aw_stall;
+
   logic [7:0]      previous_arid;
   longint unsigned previous_araddr;
   logic            previous_ar_single;
@@ -224,6 +246,12 @@ module ldm_tb_memory (
     reads_outstanding = 0;
     writes_outstanding = 0;
     save_burst_open = 1'b0;
+    ar_stall = 0;
+    aw_stall = 0;
+    for (int i = 0; i < 4; i++) begin
+      hold_base[i] = 0;
+      hold_limit[i] = 0;
+    end
   end
 
   always @(posedge clk) begin
@@ -400,14 +428,27 @@ module ldm_tb_memory (
       end
     end
 
-    // ready signals
+    // ready signals. A stall now and then, and after every long read burst, lasts 16 to 48 cycles, so
+    // that the design's own request slices fill up behind a low ARREADY or AWREADY.
+    if (ar_stall > 0) begin
+      ar_stall <= ar_stall - 1;
+    end else if ((mode & (STALL | SLOW_BURSTS)) != 0 && arvalid && arready && arlen > 8'd1) begin
+      ar_stall <= $urandom_range(16, 48);
+    end else if ((mode & STALL) != 0 && $urandom_range(0, 299) == 0) begin
+      ar_stall <= $urandom_range(16, 48);
+    end
+    if (aw_stall > 0) begin
+      aw_stall <= aw_stall - 1;
+    end else if ((mode & STALL) != 0 && $urandom_range(0, 299) == 0) begin
+      aw_stall <= $urandom_range(16, 48);
+    end
     if ((mode & STALL) != 0) begin
-      arready <= $urandom_range(0, 3) != 0;
-      awready <= $urandom_range(0, 3) != 0;
+      arready <= ar_stall == 0 && $urandom_range(0, 3) != 0;
+      awready <= aw_stall == 0 && $urandom_range(0, 3) != 0;
       wready <= $urandom_range(0, 4) != 0;
     end else begin
-      arready <= 1'b1;
-      awready <= 1'b1;
+      arready <= ar_stall == 0;
+      awready <= aw_stall == 0;
       wready <= 1'b1;
     end
   end
@@ -431,7 +472,8 @@ module ldm_tb_memory (
     end
     favoured = int'((cycle / 1600) % 4);
     foreach (reads[i]) begin
-      if (reads[i].ready_at <= cycle && reads[i].done == 0 && first_of_id(reads, i)) begin
+      if (reads[i].ready_at <= cycle && reads[i].done == 0 && first_of_id(reads, i)
+          && ((mode & HOLD_DATA) == 0 || !data_held(reads[i].address))) begin
         candidates.push_back(i);
       end
     end

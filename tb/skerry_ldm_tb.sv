@@ -54,6 +54,7 @@ module skerry_ldm_tb;
   localparam int unsigned SLOW_BURSTS = 1 << 4;
   localparam int unsigned LATE_WRITES = 1 << 5;
   localparam int unsigned SLOW = 1 << 6;
+  localparam int unsigned HOLD_DATA = 1 << 7;
 
   // clocks and resets
   real  period_ns;
@@ -392,6 +393,7 @@ module skerry_ldm_tb;
   int  phase;
   bit  drivers_enabled;
   int  gap_percent;
+  bit  gaps_in_switches;
   int  next_packet [4];
   int  current_packet [4];
   int  current_offset [4];
@@ -506,7 +508,8 @@ module skerry_ldm_tb;
           end
         end
         if (current_packet[port] >= 0 && (gap_percent == 0 || $urandom_range(0, 99) >= gap_percent
-                                          || current_offset[port] == 0 || switch_pending[port])) begin
+                                          || current_offset[port] == 0
+                                          || (switch_pending[port] && !gaps_in_switches))) begin
           present_beat(port);
         end else begin
           in_valid[port] <= 1'b0;
@@ -1066,16 +1069,27 @@ module skerry_ldm_tb;
     end
   endtask
 
+  // the memory is drained once nothing is open and no request has come for 500 cycles, which outlasts the
+  // model's longest latency, so that a write-back of the last anchors' inserts is not missed
+  longint last_request_cycle;
+
+  always @(posedge clk) begin
+    if ((m_axi_arvalid && m_axi_arready) || (m_axi_awvalid && m_axi_awready)) begin
+      last_request_cycle <= cycle;
+    end
+  end
+
   task automatic drain_memory(int limit);
     int waited;
     waited = 0;
-    while ((reads_outstanding != 0 || writes_outstanding != 0) && waited < limit) begin
+    while ((reads_outstanding != 0 || writes_outstanding != 0 || cycle - last_request_cycle < 500)
+           && waited < limit) begin
       @(posedge clk);
       waited++;
     end
-    if (reads_outstanding != 0 || writes_outstanding != 0) begin
-      fail($sformatf("%0d reads and %0d writes still open at the memory", reads_outstanding,
-                     writes_outstanding));
+    if (reads_outstanding != 0 || writes_outstanding != 0 || cycle - last_request_cycle < 500) begin
+      fail($sformatf("%0d reads and %0d writes still open at the memory, the last request %0d cycles ago",
+                     reads_outstanding, writes_outstanding, cycle - last_request_cycle));
     end
   endtask
 
@@ -1149,7 +1163,25 @@ module skerry_ldm_tb;
     anchor_drops = int'(drops);
   endtask
 
+  // the memory can be idle between the save and the restore of a switch, so the end of a run also waits
+  // until no engine shows a switch in progress
+  task automatic wait_switches(int limit);
+    logic [31:0] state;
+    longint start;
+    start = cycle;
+    read_register(ENGINE_STATE, state);
+    while ((state & 32'h8080_8080) != 0 && cycle - start < limit) begin
+      repeat (100) @(posedge clk);
+      read_register(ENGINE_STATE, state);
+    end
+    if ((state & 32'h8080_8080) != 0) begin
+      fail($sformatf("engine state %h: a switch still in progress after %0d cycles", state, limit));
+    end
+  endtask
+
   task automatic finish_data_run(int limit);
+    drain_memory(limit);
+    wait_switches(20000);
     drain_memory(limit);
     report_lives();
     check_complete();
@@ -1206,24 +1238,40 @@ module skerry_ldm_tb;
 
   task automatic run_switches();
     logic [31:0] state;
+    logic [31:0] expected_state;
+    int waited;
     logic [31:0] switches;
     memory_mode = SHUFFLE;
     gap_percent = 10;
     start_data_run("switches");
-    run_phase(0, 45000);
+
+    // read-backs of every stream in turn, so that some meet a save's update of the stream table
+    fork
+      begin
+        logic [31:0] status;
+        logic [31:0] position;
+        logic [31:0] hash;
+        for (int life = 0; !(phase_sent(0) && phase_recorded(0)) && cycle < run_limit;
+             life = (life + 1) % life_count) begin
+          read_back(life, status, position, hash);
+          if (!status[1] || longint'(position) > longint'(life_bytes(life))) begin
+            fail($sformatf("sid %0d reads back in mid-run with status %h position %0d", life_sid(life), status,
+                           position));
+          end
+        end
+      end
+      run_phase(0, 45000);
+    join
     finish_data_run(5000);
     expect_counts(records_total, 0);
     if (switch_count > 0) begin
       $display("FIGURE switch_cycles_max %0d", switch_cycles_max);
       $display("FIGURE switch_cycles_mean %0d", switch_cycles_sum / switch_count);
     end
-    read_register(SWITCH_COUNT, switches);
-    if (int'(switches) < expected_load_switches()) begin
-      fail($sformatf("%0d switches counted, the packets need at least %0d", switches, expected_load_switches()));
-    end
 
-    // the last stream of each port stays resident
-    read_register(ENGINE_STATE, state);
+    // the last stream of each port becomes resident and stays so. Its packet can be in the engine's input
+    // buffer before the switch to it starts, so the state is polled.
+    expected_state = '0;
     for (int port = 0; port < 4; port++) begin
       int last;
       last = -1;
@@ -1232,10 +1280,25 @@ module skerry_ldm_tb;
           last = packet_life(i);
         end
       end
-      if (last >= 0 && (!state[8 * port + 6] || int'(state[8 * port +: 6]) != life_sid(last))) begin
-        fail($sformatf("engine %0d state %h, expected sid %0d resident", port, state[8 * port +: 8],
-                       life_sid(last)));
+      if (last >= 0) begin
+        expected_state[8 * port +: 8] = {2'b01, 6'(life_sid(last))};
       end
+    end
+    waited = 0;
+    read_register(ENGINE_STATE, state);
+    while (state != expected_state && waited < 20000) begin
+      repeat (100) @(posedge clk);
+      waited += 100;
+      read_register(ENGINE_STATE, state);
+    end
+    if (state != expected_state) begin
+      fail($sformatf("engine state %h, expected %h with the last stream of each port resident", state,
+                     expected_state));
+    end
+    drain_memory(5000);
+    read_register(SWITCH_COUNT, switches);
+    if (int'(switches) < expected_load_switches()) begin
+      fail($sformatf("%0d switches counted, the packets need at least %0d", switches, expected_load_switches()));
     end
     check_saved_state();
   endtask
@@ -1251,9 +1314,9 @@ module skerry_ldm_tb;
       begin
         // each behaviour in turn while the traffic runs
         int unsigned modes [5];
-        modes[0] = NEWEST | HOLD;
+        modes[0] = NEWEST | STALL | HOLD;
         modes[1] = SHUFFLE | STALL;
-        modes[2] = SHUFFLE | SLOW_BURSTS | HOLD;
+        modes[2] = SHUFFLE | STALL | SLOW_BURSTS | HOLD;
         modes[3] = SHUFFLE | LATE_WRITES;
         modes[4] = NEWEST | STALL | SLOW_BURSTS | LATE_WRITES | HOLD;
         for (int step = 0; !(phase_sent(0) && phase_recorded(0)) && cycle < run_limit; step++) begin
@@ -1336,10 +1399,11 @@ module skerry_ldm_tb;
     logic [31:0] status;
     logic [31:0] position;
     logic [31:0] hash;
-    // one anchor per 64 bytes: the input is held near a quarter of its rate so
-    // that the stale-entry checks do not rest on the dense rate
+    // one anchor per 64 bytes: the input is held near a quarter of its rate, the first packet of each stream
+    // included, so that the stale-entry checks do not rest on the dense rate
     memory_mode = SHUFFLE;
     gap_percent = 75;
+    gaps_in_switches = 1'b1;
     start_data_run("reuse");
     run_phase(0, 30000);
     commit_phase(1);
@@ -1362,6 +1426,8 @@ module skerry_ldm_tb;
   task automatic check_register_map();
     logic [1:0] response;
     logic [31:0] value;
+    write_register(ENTRY_DATA_LO, 32'hA5C3_0F1E);
+    expect_register(ENTRY_DATA_LO, 32'hA5C3_0F1E, "data address low word");
     write_register(ENTRY_SAVE_LO, 32'hFFFF_FFFF);
     expect_register(ENTRY_SAVE_LO, 32'hFFFF_FFF0, "save address low bits");
     write_register(ENTRY_TABLE_LO, 32'hFFFF_FFFF);
@@ -1438,7 +1504,11 @@ module skerry_ldm_tb;
     longint records_mark;
     logic [31:0] value;
     logic [1:0] response;
+    // a quarter of the cycles without input: at the full rate a cluster of anchors can meet a full anchor
+    // queue, which drops one now and then, and the records are checked against the model without drops
     memory_mode = SHUFFLE;
+    gap_percent = 25;
+    gaps_in_switches = 1'b1;
     load_case("reset_ctrl");
     reset_all();
     check_register_map();
@@ -1446,6 +1516,25 @@ module skerry_ldm_tb;
     commit_phase(0);
     phase = 0;
     drivers_enabled = 1'b1;
+
+
+    // candidate reads wait while the input goes on, until the oldest anchor in each tracker stops its input.
+    // Once they are let go the records wait for 2,000 cycles, so that every engine's ordering queue fills.
+    for (int life = 0; life < life_count && life < 4; life++) begin
+      u_memory.hold_range(life, longint'(life_data_addr(life)) & ~longint'(31),
+                          longint'(life_data_addr(life)) + longint'(life_bytes(life)) + 64);
+    end
+    fork
+      begin
+        while (port_bytes[0] < 2048 && cycle < run_limit) begin
+          @(posedge clk);
+        end
+        memory_mode = SHUFFLE | HOLD_DATA;
+        repeat (4000) @(posedge clk);
+        memory_mode = SHUFFLE;
+        rec_hold_until = cycle + 2000;
+      end
+    join_none
     total_bytes = 0;
     for (int life = 0; life < life_count; life++) begin
       total_bytes += life_bytes(life);
@@ -1574,20 +1663,28 @@ module skerry_ldm_tb;
     logic [31:0] low;
     logic [31:0] high;
     string pattern;
+    string bit_text;
     expected = '0;
     if (faulty) begin
-      if (!$value$plusargs("mbist_fault=%s", pattern) || !$value$plusargs("fault_bit=%d", expected_bit)) begin
-        fail("mbist_fault needs +mbist_fault=INSTANCE and +fault_bit=INDEX");
+      if (!$value$plusargs("mbist_fault=%s", pattern) || !$value$plusargs("fault_bit=%s", bit_text)) begin
+        fail("mbist_fault needs +mbist_fault=INSTANCE and +fault_bit=INDEX or all");
         finish_run();
       end
-      expected[expected_bit] = 1'b1;
-      $display("bench: fault in %s, fail bit %0d (%s) expected", pattern, expected_bit,
-               macro_names[expected_bit]);
+      // +fault_bit=all: a pattern that names every macro must set every fail bit
+      if (bit_text == "all") begin
+        expected = '1;
+        $display("bench: fault in every %s, all fail bits expected", pattern);
+      end else begin
+        expected_bit = bit_text.atoi();
+        expected[expected_bit] = 1'b1;
+        $display("bench: fault in %s, fail bit %0d (%s) expected", pattern, expected_bit,
+                 macro_names[expected_bit]);
+      end
     end
     mbist_mode = 1'b1;
     reset_all();
     if (mbist_done) begin
-      fail("mbist_done high records_mark the first start");
+      fail("mbist_done high before the first start");
     end
     @(negedge clk);
     mbist_start = 1'b1;
@@ -1633,12 +1730,14 @@ module skerry_ldm_tb;
     phase = -1;
     drivers_enabled = 1'b0;
     gap_percent = 0;
+    gaps_in_switches = 1'b0;
     rec_ready_percent = 100;
     rec_hold_until = 0;
     memory_mode = 0;
     core_reset_cycle = -1;
     records_total = 0;
     last_record_cycle = 0;
+    last_request_cycle = 0;
     switch_cycles_sum = 0;
     switch_cycles_max = 0;
     switch_count = 0;
