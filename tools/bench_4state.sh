@@ -15,6 +15,7 @@ runs=(
   "+test=workload"
   "+test=mbist"
   "+test=mbist_fault +mbist_fault=u_engine2.u_slice.g_bank[1] +fault_bit=25"
+  "+test=mbist_fault +mbist_fault=u_macro +fault_bit=all"
   "+test=reset_core"
   "+test=reset_ctrl"
   "+test=switches"
