@@ -55,4 +55,5 @@ Records
 - ``mutants_first.rst``: the first mutant run, stopped by a part-select that Verilator reads differently from Yosys.
 - ``route_first.rst``: the first clock trees, routes and GDS of both levels, and the top's classes of violation.
 - ``own_checks.rst``: each of the project's own target scripts on a good and on a bad input.
+- ``mutants_second.rst``: the bench made seed-independent and the mutants it now catches at both levels.
 
