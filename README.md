@@ -22,7 +22,8 @@ The design is **not signed off**. Both levels now go from RTL to GDS at full siz
 timing in all three modes; the top routes with setup, hold and DRC misses that stand in
 [signoff/pending](signoff/pending). Layout figures come from run4 (eight threads, engine at commit edc3e02, top
 pass e at d7c175a, see [runs/README.rst](runs/README.rst) and [runs/route_first.rst](runs/route_first.rst)); bench
-figures from `signoff run --only lock,design,bench` at commit 8b5a29c.
+and mutant figures from `signoff run --only lock,design,bench,mutants` at commit ab0c7b8. A CI run on a fresh clone of
+d7c175a reproduced run4's layouts to the picosecond.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -40,17 +41,18 @@ figures from `signoff run --only lock,design,bench` at commit 8b5a29c.
 | channels between engines | at most 12 um, plain | 11.56 and 11.99 um, no cells | run4 |
 | outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (box area 345,873 um2, L 259,405 um2); engine 235.98 x 181.44 um | run4 |
 | coverage | 90% of lines and branches | top 99.8% and 98.9%, engine 99.6% and 98.8% | `signoff --only coverage` at 0ddcbb9 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top passes; engine 23 of 30 | `signoff --only mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20; engine 25 of 30 and 15 of 20 | `signoff --only mutants` at ab0c7b8 |
 | equivalence | every netlist proved equal to the RTL | engine synthesized, placed and routed; top synthesized and placed | `make equiv-engine`, `equiv-top` |
 | size | about 320,000 cells as placed | 485,588 routed cells (engine 101,817, top 78,320) at LANES = 2 | run4 |
-| dense rate of one engine | one anchor per 16 bytes (statement's figure) | 370 anchors looked up, the rest dropped on the full anchor queue; 139 of the model's 713 records | bench run `dense` |
+| dense rate of one engine | one anchor per 16 bytes (statement's figure) | 398 anchors looked up, the rest dropped on the full anchor queue; 141 of the model's 713 records | bench run `dense` |
 | sign-off | SIGNOFF PASS at both levels, three modes | engine: whole run not yet finished; top: not run whole | |
 
 Closed:
 
 - The full RTL of both levels with all 49 macros behind collars, `LANES` = 2 chosen from the first synthesis.
-- The top-level testbench's twelve runs pass on the RTL in Verilator and in the four-state simulator, with records and
-  hash-table contents checked against the reference model; coverage passes at both levels, and the top's mutants.
+- The top-level testbench's twelve runs pass on the RTL in Verilator at every seed from 1 to 32 and in the four-state
+  simulator, with records and hash-table contents checked against the reference model; coverage passes at both
+  levels, and so do the top's mutants.
 - Both Murphi ordering models pass (`make model`), and each of 20 planted faults is caught.
 - Both levels go from RTL to GDS in `make gds-top`: synthesis, floorplan, grid, scan, placement, clock trees, global
   and detailed routing, fill and GDS, with the engine's LEF and one-corner Liberty views written from its routed
@@ -73,7 +75,8 @@ Open:
 - The top's routed netlist has not been proved equal to the RTL after the R channel's register (its earlier route was
   proved against the RTL it was built from).
 - The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row).
-- The engine's mutants: 23 of 30 caught (26 needed); the survivors are listed in the pending row.
+- The engine's mutants: 25 of 30 caught (26 needed); the survivors and why no short run reaches them are in the
+  pending row and [runs/mutants_second.rst](runs/mutants_second.rst).
 - The placed count is 485,588 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
   engine's logic outside the lanes came to about 60,000 cells against the plan's 17,000, and the top's tree and hold
   repair add about 20,000.
