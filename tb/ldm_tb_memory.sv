@@ -4,6 +4,7 @@ module ldm_tb_memory (
   input  logic         clk,
   input  int unsigned  mode,
   input  longint       core_reset_cycle,
+  input  logic         system_reset,
 
   input  logic         awvalid,
   output logic         awready,
@@ -183,22 +184,29 @@ module ldm_tb_memory (
   logic [55:0] last_aw, last_ar;
   logic [288:0] last_w;
 
+  // while both resets are held the interconnect is in reset too, so nothing on the bus is taken or checked
   always @(posedge clk) begin
-    if (hold_aw && (!awvalid || {awid, awaddr, awlen} != last_aw)) begin
-      fail("AWVALID or its payload changed before AWREADY");
+    if (system_reset) begin
+      hold_aw <= 1'b0;
+      hold_ar <= 1'b0;
+      hold_w <= 1'b0;
+    end else begin
+      if (hold_aw && (!awvalid || {awid, awaddr, awlen} != last_aw)) begin
+        fail("AWVALID or its payload changed before AWREADY");
+      end
+      if (hold_ar && (!arvalid || {arid, araddr, arlen} != last_ar)) begin
+        fail("ARVALID or its payload changed before ARREADY");
+      end
+      if (hold_w && (!wvalid || {wdata, wstrb, wlast} != last_w)) begin
+        fail("WVALID or its payload changed before WREADY");
+      end
+      hold_aw <= awvalid && !awready;
+      hold_ar <= arvalid && !arready;
+      hold_w <= wvalid && !wready;
+      last_aw <= {awid, awaddr, awlen};
+      last_ar <= {arid, araddr, arlen};
+      last_w <= {wdata, wstrb, wlast};
     end
-    if (hold_ar && (!arvalid || {arid, araddr, arlen} != last_ar)) begin
-      fail("ARVALID or its payload changed before ARREADY");
-    end
-    if (hold_w && (!wvalid || {wdata, wstrb, wlast} != last_w)) begin
-      fail("WVALID or its payload changed before WREADY");
-    end
-    hold_aw <= awvalid && !awready;
-    hold_ar <= arvalid && !arready;
-    hold_w <= wvalid && !wready;
-    last_aw <= {awid, awaddr, awlen};
-    last_ar <= {arid, araddr, arlen};
-    last_w <= {wdata, wstrb, wlast};
   end
 
   int ar_stall;
@@ -442,7 +450,11 @@ module ldm_tb_memory (
     end else if ((mode & STALL) != 0 && $urandom_range(0, 299) == 0) begin
       aw_stall <= $urandom_range(16, 48);
     end
-    if ((mode & STALL) != 0) begin
+    if (system_reset) begin
+      arready <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
+    end else if ((mode & STALL) != 0) begin
       arready <= ar_stall == 0 && $urandom_range(0, 3) != 0;
       awready <= aw_stall == 0 && $urandom_range(0, 3) != 0;
       wready <= $urandom_range(0, 4) != 0;

@@ -62,6 +62,9 @@ module skerry_ldm_tb;
   logic lite_clk;
   logic rst_n;
   logic lite_rst_n;
+  // both resets held, from time 0: the interconnect and the record sink are in reset too, so their monitors
+  // ignore the outputs, which a netlist with random start values drives before the reset has acted
+  bit   system_reset = 1'b1;
   longint cycle;
 
   initial begin
@@ -200,6 +203,7 @@ module skerry_ldm_tb;
     .clk(clk),
     .mode(memory_mode),
     .core_reset_cycle(core_reset_cycle),
+    .system_reset(system_reset),
     .awvalid(m_axi_awvalid), .awready(m_axi_awready), .awid(m_axi_awid), .awaddr(m_axi_awaddr),
     .awlen(m_axi_awlen), .awsize(m_axi_awsize), .awburst(m_axi_awburst),
     .wvalid(m_axi_wvalid), .wready(m_axi_wready), .wdata(m_axi_wdata), .wstrb(m_axi_wstrb),
@@ -608,7 +612,7 @@ module skerry_ldm_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rec_valid && rec_ready) begin
+    if (rec_valid && rec_ready && !system_reset) begin
       int sid;
       int life;
       sid = int'(rec_data[77:72]);
@@ -845,12 +849,14 @@ module skerry_ldm_tb;
   endtask
 
   task automatic reset_all();
+    system_reset = 1'b1;
     rst_n = 1'b0;
     lite_rst_n = 1'b0;
     repeat (16) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
+    system_reset = 1'b0;
     repeat (8) @(posedge clk);
   endtask
 
