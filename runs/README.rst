@@ -56,4 +56,5 @@ Records
 - ``route_first.rst``: the first clock trees, routes and GDS of both levels, and the top's classes of violation.
 - ``own_checks.rst``: each of the project's own target scripts on a good and on a bad input.
 - ``mutants_second.rst``: the bench made seed-independent and the mutants it now catches at both levels.
+- ``signoff_engine_first.rst``: the engine's first whole sign-off run, its gate-level and DRC failures.
 

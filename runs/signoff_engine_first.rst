@@ -1,0 +1,47 @@
+First whole sign-off run of the engine
+======================================
+
+``signoff run signoff/ldm_engine.toml -j 4 --record`` ran on a clean checkout of commit 0ddcbb9 with the engine of
+run4 (edc3e02's flow: M5 straps at 2.16 um, collar gates kept through repair), at four jobs beside other work. Its
+checks ended as follows (seconds from the start of the run):
+
+::
+
+    PASS  lock  design  size  structure  placement  grid  crossings  lvs  equiv  bench  coverage  macros  rtl
+    PASS  electrical  parasitics  slack (54 of 54)  corners  power  ir  routing
+    FAIL  gatesim      0 of 22 items passed, 7833 s
+    FAIL  drc          3 of 4 items passed, 8904 s
+          fail rule/M4.S.2: 64 of 'Min. horizontal spacing between M4 : 40nm' at (193.12, 76.04) in ldm_engine,
+          (193.14, 76.04) in ldm_engine, (193.12, 74.89) in ldm_engine and 61 more; stock blocks have none
+          note: the deck ran on 92 of the die's 456 windows; --seed draws others
+
+An earlier run on the engine before its strap change (``--only layout,timing``) had failed only ``ir`` (1.16%), and
+passed slack with +43.4 ps of setup at SS and +8.1 ps of hold at FF in every mode. At the time of this record the
+checks ``mutants``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``record``, ``levels`` and
+``faults`` had not reported yet, because the timing audits were still running.
+
+Gate-level simulation
+---------------------
+
+Every run failed on the synthesized and on the routed netlist, from each of the three random starts and from all
+ones. The workload run on the synthesized netlist shows the cause in its first cycle::
+
+    bench error: record 14d6161d3fe4036ca0fd68d487a05f46 has bits set outside its fields (cycle 1)
+    memory error: AR address 000000fa7e55c7c7 not aligned to 32 bytes (cycle 1)
+    memory error: AW address 0000009635da5884 not aligned to 32 bytes (cycle 1)
+    ...
+    bench error: watchdog: run still going after 60000 cycles (cycle 60000)
+    bench: memory has 0 reads and 4 writes open, 48 R beats and 9 W beats so far
+
+Before the synchronous reset has acted, the netlist's AR, AW and record outputs carry random valid beats. The
+memory model took and checked them, the record checker counted them, and the runs then hung on the writes they had
+opened. The design is not at fault: both resets are held, so the interconnect and the record sink are in reset too.
+The bench now holds the memory model's ready signals low and checks nothing while both resets are held, and the
+record checker ignores the port then (2ef6c5b). A gate-level run of that bench was started but had not finished at
+the time of this record.
+
+DRC
+---
+
+The deck's 64 markers of M4.S.2 lie near (193, 75), where the router's own check finds nothing. They are not yet diagnosed; the deck ran on 92 of the die's 456 windows, so other windows
+may hold more.
