@@ -29,11 +29,11 @@ d7c175a reproduced run4's layouts to the picosecond.
 |---|---|---|---|
 | core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +11.9 ps routed, extracted; top -332.8 ps (TNS -189.2 ns) | run4, flow reports |
 | hold at FF | no negative slack | engine +8.2 ps; top -11.3 ps | run4, flow reports |
-| sign-off timing, engine | setup and hold in func, shift and mbist at SS, FF and TT | +43.4 ps setup at SS, +8.1 ps hold at FF, every mode (engine before its M5 strap change) | `signoff --only layout,timing` at d5ccaa9 |
+| sign-off timing, engine | setup and hold in func, shift and mbist at SS, FF and TT | +19.0 ps setup at SS, +7.7 ps hold at FF, every mode; slack 54 of 54 items | whole run at 0ddcbb9 |
 | routing | no DRC marker | engine 0; top 136 (metal spacing at the notch's corner) | run4 |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,495 cycles; a faulty macro raises its own bit alone | bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine within 1% (power 116.7 mW); top not yet analysed | `signoff --only power,ir` on the engine of edc3e02 |
+| static IR drop | 1% engine, 2% top | engine passes (power 116.7 mW); top not yet analysed | engine's whole run at 0ddcbb9 |
 | collar logic | at most one collar gate per macro pin | pass on the routed engine (1,388 inputs, 1,152 outputs) | `make check-collar` |
 | SLVT share | at most 25% of cells | 3.5% engine, 6.3% all levels, routed | `make check-vt`, run4 |
 | scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,426; 18,682 bits shifted through all 72 chains of run4's first routed layouts | `make check-scan` |
@@ -45,7 +45,7 @@ d7c175a reproduced run4's layouts to the picosecond.
 | equivalence | every netlist proved equal to the RTL | engine synthesized, placed and routed; top synthesized and placed | `make equiv-engine`, `equiv-top` |
 | size | about 320,000 cells as placed | 485,588 routed cells (engine 101,817, top 78,320) at LANES = 2 | run4 |
 | dense rate of one engine | one anchor per 16 bytes (statement's figure) | 398 anchors looked up, the rest dropped on the full anchor queue; 141 of the model's 713 records | bench run `dense` |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine: whole run not yet finished; top: not run whole | |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine: every layout and timing check, equivalence, LVS, bench and coverage pass; gatesim failed on a bench fault fixed in 2ef6c5b, and DRC on 64 M4 spacing markers; top: not run whole | [runs/signoff_engine_first.rst](runs/signoff_engine_first.rst) |
 
 Closed:
 
@@ -71,6 +71,10 @@ Open:
   each engine, and repair buffers them on the lower layers. The top's tree is 487 to 912 ps deep because its
   registers are balanced against the engines' own insertion (370 to 490 ps).
 - The top's 136 DRC markers around the record pins at the notch's corner and at the record SRAMs' supply pins.
+- The engine's whole sign-off run at 0ddcbb9 failed gatesim and drc. The gate-level runs failed on bus activity
+  before reset, which the bench now ignores (2ef6c5b; the workload and BIST runs then pass on both netlists from
+  every start); the 64 M4 spacing markers near (193, 75) are not yet diagnosed. Its mutant and timing-audit checks
+  had not reported when this README was written.
 - A whole sign-off run of the top, its IR analysis and flat timing on the latest layouts: not yet run.
 - The top's routed netlist has not been proved equal to the RTL after the R channel's register (its earlier route was
   proved against the RTL it was built from).
