@@ -42,7 +42,7 @@ d7c175a reproduced run4's layouts to the picosecond.
 | outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (box area 345,873 um2, L 259,405 um2); engine 235.98 x 181.44 um | run4 |
 | coverage | 90% of lines and branches | top 99.8% and 98.9%, engine 99.6% and 98.8% | `signoff --only coverage` at 0ddcbb9 |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 17 of 20; engine 25 of 30 and 15 of 20 | `signoff --only mutants` at ab0c7b8 |
-| equivalence | every netlist proved equal to the RTL | engine synthesized, placed and routed; top synthesized and placed | `make equiv-engine`, `equiv-top` |
+| equivalence | every netlist proved equal to the RTL | synthesized, placed and routed netlists of both levels | `make equiv-engine`, `equiv-top`; routed ones in the CI run of d7c175a |
 | size | about 320,000 cells as placed | 485,588 routed cells (engine 101,817, top 78,320) at LANES = 2 | run4 |
 | dense rate of one engine | one anchor per 16 bytes (statement's figure) | 398 anchors looked up, the rest dropped on the full anchor queue; 141 of the model's 713 records | bench run `dense` |
 | sign-off | SIGNOFF PASS at both levels, three modes | engine: every layout and timing check, equivalence, LVS, bench and coverage pass; gatesim failed on a bench fault fixed in 2ef6c5b, and DRC on 64 M4 spacing markers; top: not run whole | [runs/signoff_engine_first.rst](runs/signoff_engine_first.rst) |
@@ -57,8 +57,7 @@ Closed:
 - Both levels go from RTL to GDS in `make gds-top`: synthesis, floorplan, grid, scan, placement, clock trees, global
   and detailed routing, fill and GDS, with the engine's LEF and one-corner Liberty views written from its routed
   layout. The engine routes with no DRC marker and positive setup and hold slack.
-- The equivalence checker proves the engine's synthesized, placed and routed netlists and the top's synthesized and
-  placed netlists equal to the RTL.
+- The equivalence checker proves the synthesized, placed and routed netlists of both levels equal to the RTL.
 - The project's own target scripts (collar, SLVT share, scan chains with a shift simulation, floorplan, routed flow
   reports, four-state check, flat timing, clock figures) each fail on a bad input
   ([runs/own_checks.rst](runs/own_checks.rst)).
@@ -76,8 +75,6 @@ Open:
   every start); the 64 M4 spacing markers near (193, 75) are not yet diagnosed. Its mutant and timing-audit checks
   had not reported when this README was written.
 - A whole sign-off run of the top, its IR analysis and flat timing on the latest layouts: not yet run.
-- The top's routed netlist has not been proved equal to the RTL after the R channel's register (its earlier route was
-  proved against the RTL it was built from).
 - The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row).
 - The engine's mutants: 25 of 30 caught (26 needed); the survivors and why no short run reaches them are in the
   pending row and [runs/mutants_second.rst](runs/mutants_second.rst).
@@ -87,8 +84,6 @@ Open:
 - The dense rate of one engine (DR12) stays far below the statement's figure of one anchor per 16 bytes: a lookup
   whose slice row has a fill outstanding holds every later lookup, so most anchors at that density are dropped on the
   full anchor queue. The memory port bounds the figure in any case (two beats for each candidate).
-- With random start values the bench's `switches` run can fail: the memory model and record checker accept bus
-  activity before the reset has acted.
 - RTL freeze is not declared.
 
 Building and testing
