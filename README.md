@@ -30,6 +30,7 @@ d7c175a reproduced run4's layouts to the picosecond.
 | core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +11.9 ps routed, extracted; top -332.8 ps (TNS -189.2 ns) | run4, flow reports |
 | hold at FF | no negative slack | engine +8.2 ps; top -11.3 ps | run4, flow reports |
 | sign-off timing, engine | setup and hold in func, shift and mbist at SS, FF and TT | +19.0 ps setup at SS, +7.7 ps hold at FF, every mode; slack 54 of 54 items | whole run at 0ddcbb9 |
+| clock trees | insertion and skew measured at each level | engine 390.8 to 433.3 ps, skew 42.5 ps; top 861.3 to 981.5 ps, skew 120.2 ps (79.5 ps over registers) | `make clock-report-*` on run4's first routed layouts |
 | routing | no DRC marker | engine 0; top 136 (metal spacing at the notch's corner) | run4 |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,495 cycles; a faulty macro raises its own bit alone | bench runs `mbist`, `mbist_fault` |
