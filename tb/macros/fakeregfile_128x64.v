@@ -25,6 +25,12 @@ module fakeregfile_128x64 (
     fault_word = 5;
     fault_bit = 0;
     instance_name = $sformatf("%m");
+    // a flattened netlist names the instance with escaped identifiers, so backslashes and spaces are dropped
+    for (int i = instance_name.len() - 1; i >= 0; i--) begin
+      if (instance_name[i] == "\\" || instance_name[i] == " ") begin
+        instance_name = {instance_name.substr(0, i - 1), instance_name.substr(i + 1, instance_name.len() - 1)};
+      end
+    end
     if ($value$plusargs("mbist_fault=%s", fault_pattern) && fault_pattern.len() > 0) begin
       for (int i = 0; i + fault_pattern.len() <= instance_name.len(); i++) begin
         if (instance_name.substr(i, i + fault_pattern.len() - 1) == fault_pattern) begin
