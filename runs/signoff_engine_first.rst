@@ -41,9 +41,11 @@ memory model took and checked them, the record checker counted them, and the run
 opened. The design is not at fault: both resets are held, so the interconnect and the record sink are in reset too.
 The bench now holds the memory model's ready signals low and checks nothing while both resets are held, and the
 record checker ignores the port then (2ef6c5b). With that bench, 22 of the 24 gate-level items passed
-(``--only gatesim`` at 2ef6c5b). The one-macro fault run still failed on both netlists: a flattened netlist names
-the SRAM with an escaped identifier, so its name held a backslash and never contained the fault pattern. The macro
-models now drop escape characters before they match (93b5539).
+(``--only gatesim`` at 2ef6c5b). The one-macro fault run still failed on both netlists: the sign-off's flattened
+netlist names the SRAM ``\u_u_slice.g_bank[1].u_collar.g_256x128.u_macro``, an escaped identifier with a prefix of
+its own, so the name never contained the pattern ``u_engine2.u_slice.g_bank[1]`` and no fault was injected.
+Dropping the escape characters (93b5539) was not enough, and the rerun failed the same way; the macro models now
+look for the pattern's dot-separated parts in order.
 
 DRC
 ---

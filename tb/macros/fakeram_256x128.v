@@ -28,10 +28,28 @@ module fakeram_256x128 (
         instance_name = {instance_name.substr(0, i - 1), instance_name.substr(i + 1, instance_name.len() - 1)};
       end
     end
+    // the pattern's dot-separated parts must appear in the name in order, because the sign-off's flattened
+    // netlist gives each escaped instance name a prefix of its own
     if ($value$plusargs("mbist_fault=%s", fault_pattern) && fault_pattern.len() > 0) begin
-      for (int i = 0; i + fault_pattern.len() <= instance_name.len(); i++) begin
-        if (instance_name.substr(i, i + fault_pattern.len() - 1) == fault_pattern) begin
-          fault = 1'b1;
+      int from;
+      int part_start;
+      fault = 1'b1;
+      from = 0;
+      part_start = 0;
+      for (int end_at = 0; end_at <= fault_pattern.len(); end_at++) begin
+        if (end_at == fault_pattern.len() || fault_pattern[end_at] == ".") begin
+          string part;
+          bit found;
+          part = fault_pattern.substr(part_start, end_at - 1);
+          found = 1'b0;
+          for (int i = from; !found && i + part.len() <= instance_name.len(); i++) begin
+            if (instance_name.substr(i, i + part.len() - 1) == part) begin
+              found = 1'b1;
+              from = i + part.len();
+            end
+          end
+          fault = fault && found;
+          part_start = end_at + 1;
         end
       end
     end
