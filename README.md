@@ -73,7 +73,8 @@ Open:
 - The top's 136 DRC markers around the record pins at the notch's corner and at the record SRAMs' supply pins.
 - The engine's whole sign-off run at 0ddcbb9 ended SIGNOFF FAIL on mutants, gatesim, drc and clocks. The gate-level
   runs failed on bus activity before reset, which the bench now ignores (2ef6c5b, after which 22 of 24 gate-level
-  items passed), and on a fault pattern that missed the netlist's escaped SRAM names (93b5539). The 64 M4 spacing
+  items passed), and on a fault pattern that missed the netlist's escaped SRAM names (f01966b; its gate-level rerun
+  had not finished when this README was written). The 64 M4 spacing
   markers near (193, 75) and the clock slew of 81.9 ps at TT (limit 60 ps) on 106 pins are not yet diagnosed.
 - A whole sign-off run of the top, its IR analysis and flat timing on the latest layouts: not yet run.
 - The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row).
