@@ -45,7 +45,9 @@ record checker ignores the port then (2ef6c5b). With that bench, 22 of the 24 ga
 netlist names the SRAM ``\u_u_slice.g_bank[1].u_collar.g_256x128.u_macro``, an escaped identifier with a prefix of
 its own, so the name never contained the pattern ``u_engine2.u_slice.g_bank[1]`` and no fault was injected.
 Dropping the escape characters (93b5539) was not enough, and the rerun failed the same way; the macro models now
-look for the pattern's dot-separated parts in order.
+look for the pattern's dot-separated parts in order. With that (f01966b) the gate-level check passes::
+
+    PASS  gatesim      24 of 24 items passed, 986 s
 
 DRC
 ---
