@@ -57,4 +57,5 @@ Records
 - ``own_checks.rst``: each of the project's own target scripts on a good and on a bad input.
 - ``mutants_second.rst``: the bench made seed-independent and the mutants it now catches at both levels.
 - ``signoff_engine_first.rst``: the engine's first whole sign-off run, its gate-level and DRC failures.
+- ``signoff_top_first.rst``: the top's first layout and timing sign-off run.
 

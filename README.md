@@ -46,7 +46,7 @@ d7c175a reproduced run4's layouts to the picosecond.
 | equivalence | every netlist proved equal to the RTL | synthesized, placed and routed netlists of both levels | `make equiv-engine`, `equiv-top`; routed ones in the CI run of d7c175a |
 | size | about 320,000 cells as placed | 485,588 routed cells (engine 101,817, top 78,320) at LANES = 2 | run4 |
 | dense rate of one engine | one anchor per 16 bytes (statement's figure) | 398 anchors looked up, the rest dropped on the full anchor queue; 141 of the model's 713 records | bench run `dense` |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine: SIGNOFF FAIL, 23 checks passed (every layout and timing check but clocks, equivalence, LVS, bench, coverage); failed mutants (23 of 30 with that bench), gatesim (a bench fault, fixed: 24 of 24 at f01966b), drc (64 M4 spacing markers) and clocks (TT slew on 106 pins); top: not run whole | [runs/signoff_engine_first.rst](runs/signoff_engine_first.rst) |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine: SIGNOFF FAIL, 23 checks passed (every layout and timing check but clocks, equivalence, LVS, bench, coverage); failed mutants (23 of 30 with that bench), gatesim (a bench fault, fixed: 24 of 24 at f01966b), drc (64 M4 spacing markers) and clocks (TT slew on 106 pins); top: layout and timing groups only, slack (-310.6 ps setup, -2.8 ps hold) and electrical (165 slew misses) fail, [runs/signoff_top_first.rst](runs/signoff_top_first.rst) | [runs/signoff_engine_first.rst](runs/signoff_engine_first.rst) |
 
 Closed:
 
@@ -76,7 +76,9 @@ Open:
   items passed), and on a fault pattern that missed the netlist's escaped SRAM names (f01966b, after which
   `--only gatesim` passes 24 of 24). The 64 M4 spacing
   markers near (193, 75) and the clock slew of 81.9 ps at TT (limit 60 ps) on 106 pins are not yet diagnosed.
-- A whole sign-off run of the top, its IR analysis and flat timing on the latest layouts: not yet run.
+- A whole sign-off run of the top and flat timing on the latest layouts: not yet run. The top's layout and timing
+  groups ran at a984eb1: slack and electrical fail as above, and its IR check had not reported when this README was
+  written.
 - The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row).
 - The engine's mutants: 25 of 30 caught (26 needed); the survivors and why no short run reaches them are in the
   pending row and [runs/mutants_second.rst](runs/mutants_second.rst).
