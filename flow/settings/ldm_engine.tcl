@@ -25,9 +25,8 @@ set m5_strap_pitch 2.16
 set scan_chains 16
 set scan_first_port 0
 set scan_max_length 1500
-# the engine keeps the stitch of its signed-off layout, which leaves the buffer after each scan_out tie floating;
-# removing those 16 buffers moves every later stage of the engine's flow
-set scan_tie_buffers 0
+# the buffers that synthesis put after each scan_out tie go with the tie, so that none is left floating
+set scan_tie_buffers 1
 set scan_exclude_inputs {}
 set scan_domain_chains {}
 set scan_port_edge top
@@ -43,10 +42,9 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 50
 set macro_clock_ports {clk wclk rclk}
-# a buffer of its own for each macro clock pin, beside its leaf's buffer: on a trial layout it took the worst clock
-# slew at TT from 81.9 to 41.2 ps; it stays off until the engine is rebuilt and signed off again, so that the flow
-# still rebuilds the engine of its whole sign-off run
-set macro_clock_buffers 0
+# a buffer of its own for each macro clock pin, beside its leaf's buffer: with the SRAMs' 25 fF clock pins on the
+# leaves themselves, the worst clock slew at TT was 81.9 ps on the leaves' registers (at most 60)
+set macro_clock_buffers 1
 
 # repair after the tree, in ps
 set cts_setup_margin 10
