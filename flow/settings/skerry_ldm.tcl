@@ -28,6 +28,9 @@ set tap_distance 25
 
 # power grid
 set strap_pitch 4.32
+# M5 straps at half the M6 pitch, as in the engine: a 128x64 register file is 8.36 um wide, and at 4.32 um its M4
+# supply pins met only two M5 straps of each net, which put the top's static drop at 5.15% on VDD
+set m5_strap_pitch 2.16
 set m7_pitch 10.8
 set mesh_pitch 25.0
 
@@ -73,7 +76,10 @@ set route_setup_margin 5
 set route_hold_repair 0
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# engineering change on the routed layout, in ps
+# engineering change on the routed layout, which at the top is the flow's last stage, in ps
+# hold buffers on the paths that miss setup come out and hold is repaired again on extracted wires: on the layout of
+# 1a1457d that took setup from -310.4 to -183.9 ps and hold from -32.3 to -20.4 ps
+set eco_hold_rebalance 1
 set eco_setup_margin 0
 set eco_setup_reach 50
 set eco_hold_margin 5
