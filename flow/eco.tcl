@@ -1,7 +1,16 @@
 source flow/settings/$::env(DESIGN).tcl
 source flow/libraries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/final.odb
+# the routed layout that the change starts from (ECO_IN) and the name of what it writes (ECO_OUT)
+set in final
+set out eco
+if {[info exists ::env(ECO_IN)]} {
+  set in $::env(ECO_IN)
+}
+if {[info exists ::env(ECO_OUT)]} {
+  set out $::env(ECO_OUT)
+}
+read_db $build/$in.odb
 set ::clock_tree_built 1
 read_sdc constraints/${design}_flow.sdc
 set_propagated_clock [all_clocks]
@@ -14,9 +23,9 @@ if {[info exists ::env(PLACE_HOOK)]} {
   source $::env(PLACE_HOOK)
 }
 
-# extracted wires of the final stage, at each corner
+# extracted wires of the routed layout, at each corner
 foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/$in.spef
 }
 
 proc report_limits {label} {
@@ -85,6 +94,32 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# hold buffers on the paths that miss setup (eco_hold_rebalance): at the top, global-route wires time the clock tree
+# later at the fast corner than extraction does, so the repairs there padded ends that extraction finds far from
+# missing hold; they come out, and the hold repair below puts back what the extracted wires call for. Nets that a
+# removal joins are estimated from the placement, as the repairs' other new nets are.
+if {[info exists eco_hold_rebalance] && $eco_hold_rebalance} {
+  set hold_buffers [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      if {$slash < 0} continue
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      if {![string match hold* $inst_name]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+      dict set hold_buffers $inst_name 1
+    }
+  }
+  puts "[dict size $hold_buffers] hold buffers on paths that miss setup"
+  # remove_buffers without names takes out every buffer, so it runs only with some
+  if {[dict size $hold_buffers] > 0} {
+    remove_buffers {*}[dict keys $hold_buffers]
+  }
+  report_limits "hold buffers out"
+}
 repair_design
 
 # setup is repaired only where sizing and a few buffers can close it; a larger miss goes back to placement
@@ -147,29 +182,29 @@ foreach net [$block getNets] {
 }
 puts "$touched_nets nets to route again, $touched_clock_nets of them clock nets"
 
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-detailed_route -output_drc $build/eco_route_drc.rpt -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+global_route -end_incremental -congestion_report_file $build/${out}_congestion.rpt
+detailed_route -output_drc $build/${out}_route_drc.rpt -bottom_routing_layer [lindex [split $routing_layers -] 0] \
   -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 
 # fill and supplies as in the final stage
 filler_placement $filler_cells
 global_connect
 check_placement
-drt::check_drc -output_file $build/eco_drc.rpt
-write_db $build/eco.odb
-write_def $build/eco.def
-write_verilog $build/eco.v
+drt::check_drc -output_file $build/${out}_drc.rpt
+write_db $build/$out.odb
+write_def $build/$out.def
+write_verilog $build/$out.v
 
 # timing on extracted wires, slow and fast
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/$out.spef
 report_design_area
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/eco_paths.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.txt
-report_clock_skew > $build/eco_skew.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/${out}_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/${out}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${out}_electrical.txt
+report_clock_skew > $build/${out}_skew.txt
 report_limits after

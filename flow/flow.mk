@@ -10,7 +10,7 @@ TOP_SDC := $(wildcard constraints/skerry_ldm_*.sdc) constraints/derates.sdc
 
 .PHONY: synth-engine synth-top floorplan-engine floorplan-top place-engine place-top views-engine early-engine early-top \
 	check-floorplan-engine check-floorplan-top cts-engine cts-top route-engine route-top gds-engine gds-top \
-	final-checks-engine final-checks-top bumps check-flow-routed pictures eco-engine eco-top
+	final-checks-engine final-checks-top bumps check-flow-routed pictures eco-engine
 
 synth-engine: $(ENGINE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
@@ -28,7 +28,6 @@ gds-top: $(TOP_DIR)/final.gds
 final-checks-engine: $(ENGINE_DIR)/final_checks.log
 final-checks-top: $(TOP_DIR)/final_checks.log
 eco-engine: $(ENGINE_DIR)/eco.def
-eco-top: $(TOP_DIR)/eco.def
 
 # synthesis
 $(ENGINE_DIR)/synth.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl
@@ -77,7 +76,7 @@ $(ENGINE_DIR)/ldm_engine.lef: $(ENGINE_DIR)/final.def flow/views.tcl $(ENGINE_SD
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=fast $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_fast.log 2>&1
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) CORNER=typical $(PNR) flow/views.tcl > $(ENGINE_DIR)/views_typical.log 2>&1
 
-# GDS: the kit's cells from its GDS, the SRAMs as their LEF views, the engine as its own GDS at the top
+# GDS: the kit's cells from its GDS, the SRAMs as empty black boxes, the engine as its own GDS at the top
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM)/lef/$(sram).lef)
@@ -109,8 +108,14 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(ROUTE_SCRIPTS) flow/settings/skerry_ldm
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=detailed $(PNR) flow/route.tcl > $(TOP_DIR)/route.log 2>&1
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/route.odb
-	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=final $(PNR) flow/route.tcl > $(TOP_DIR)/final.log 2>&1
+# the top's routed layout is named routed, and the engineering change on its extracted wires writes final
+$(TOP_DIR)/routed.def: $(TOP_DIR)/route.odb
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=final ROUTE_OUT=routed $(PNR) flow/route.tcl \
+		> $(TOP_DIR)/routed.log 2>&1
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/routed.def flow/eco.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=routed ECO_OUT=final $(PNR) flow/eco.tcl \
+		> $(TOP_DIR)/final.log 2>&1
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ENGINE_DIR)/final.gds flow/gds.py
 	$(MERGE_GDS) -rd lefs='$(KIT_LEFS) $(ENGINE_DIR)/ldm_engine.lef' -rd cells='$(KIT_GDS) $(ENGINE_DIR)/final.gds' \
@@ -123,9 +128,6 @@ $(TOP_DIR)/final_checks.log: $(TOP_DIR)/final.def flow/final_checks.tcl $(TOP_SD
 # engineering change on the routed layout: electrical, setup and hold repair, and the changed nets routed again
 $(ENGINE_DIR)/eco.def: $(ENGINE_DIR)/final.def flow/eco.tcl flow/macro_hold.tcl flow/settings/ldm_engine.tcl
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/eco.tcl > $(ENGINE_DIR)/eco.log 2>&1
-
-$(TOP_DIR)/eco.def: $(TOP_DIR)/final.def flow/eco.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl
-	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/eco.tcl > $(TOP_DIR)/eco.log 2>&1
 
 check-flow-routed: $(ENGINE_DIR)/final_checks.log $(TOP_DIR)/final_checks.log
 	scripts/check_flow ldm_engine $(ENGINE_DIR) --routed

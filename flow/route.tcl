@@ -64,18 +64,23 @@ if {$stage eq "detailed"} {
 }
 
 if {$stage eq "final"} {
+  # the routed layout is named final, or ROUTE_OUT where an engineering change follows and writes final
+  set out final
+  if {[info exists ::env(ROUTE_OUT)]} {
+    set out $::env(ROUTE_OUT)
+  }
   # plain fillers only: decap cells placed after routing can break spacing to the wires
   filler_placement $filler_cells
   global_connect
   check_placement
-  drt::check_drc -output_file $build/final_drc.rpt
-  write_db $build/final.odb
-  write_def $build/final.def
-  write_verilog $build/final.v
+  drt::check_drc -output_file $build/${out}_drc.rpt
+  write_db $build/$out.odb
+  write_def $build/$out.def
+  write_verilog $build/$out.v
 
   # timing on extracted wires, slow and fast
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/final.spef
-  report_stage final
-  report_clock_skew > $build/final_skew.txt
+  write_spef $build/$out.spef
+  report_stage $out
+  report_clock_skew > $build/${out}_skew.txt
 }
