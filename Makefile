@@ -32,20 +32,31 @@ bench:
 ci:
 	bash scripts/ci_checks
 
-# every level from a clean build to GDS, then the whole sign-off of each level and the project's own target
-# scripts; every step runs, and the target fails if any did
+# every level from a clean build to GDS, then the whole sign-off of the engine and then of the top, one at a time
+# because each takes most of the machine's memory, and the top's reads the engine's; the project's own target
+# scripts run beside them, into $(SIGNOFF_OUT)/targets.log. Every step runs, and the target fails if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_THREADS ?= $(THREADS)
+TARGET_SCRIPTS := check-flow-routed check-floorplan-engine check-floorplan-top checks flat-timing clock-report-engine \
+	clock-report-top
 signoff:
 	$(MAKE) THREADS=$(THREADS) gds-engine views-engine final-checks-engine gds-top final-checks-top
-	@failed=""; \
+	@mkdir -p $(SIGNOFF_OUT); \
+	rm -f $(SIGNOFF_OUT)/targets.failed; \
+	( failed=""; \
+	  for target in $(TARGET_SCRIPTS); do \
+	    $(MAKE) THREADS=$(THREADS) $$target || failed="$$failed $$target"; \
+	  done; \
+	  echo "$$failed" > $(SIGNOFF_OUT)/targets.failed ) > $(SIGNOFF_OUT)/targets.log 2>&1 & \
+	failed=""; \
 	for level in ldm_engine skerry_ldm; do \
-	  signoff run -j $(THREADS) --record signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	  signoff run -j $(SIGNOFF_THREADS) --record signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level \
+	    || failed="$$failed $$level"; \
 	done; \
-	for target in check-flow-routed check-floorplan-engine check-floorplan-top checks flat-timing clock-report-engine \
-	    clock-report-top; do \
-	  $(MAKE) THREADS=$(THREADS) $$target || failed="$$failed $$target"; \
-	done; \
-	echo "failed:$${failed:- none}"; \
+	wait; \
+	[ -f $(SIGNOFF_OUT)/targets.failed ] || failed="$$failed target-scripts"; \
+	failed=$$(echo $$failed $$(cat $(SIGNOFF_OUT)/targets.failed 2>/dev/null)); \
+	echo "failed: $${failed:-none}"; \
 	[ -z "$$failed" ]
 
 clean:
