@@ -43,9 +43,23 @@ run5 b (ae9027d)     skerry_ldm routed      108,574  16,875          -129.1   -8
 run5 b, no grt hold  skerry_ldm routed      --       --              -112.4   -4,796    -31.0  0        --    --
 run5 d (402af6e)     skerry_ldm routed      94,933   16,875          -245.9   -186,906  -126.6 1 edge   6     190,299
 run5 e (e4c691d)     skerry_ldm routed      76,644   10,815          -241.3   -68,817   -13.8  0        6     186,829
+run6 (e241a59)       ldm_engine routed      102,115  22,028          +23.1    0         +7.6   0        0     27,873
+run6 (1a1457d)       skerry_ldm routed      76,108   10,815          -310.4   -161,323  -32.3  0        6     186,673
+run6, no grt repair  skerry_ldm routed      --       --              -559.5   -215,994  -70.7  0        6     186,301
+run6, grt hold -90   skerry_ldm global      --       --              -207.9   -180,241  -72.8  0        --    --
+run7 (c9a37ae)       skerry_ldm ECO         75,817   10,815          -183.9   -63,054   -20.4  0        6     186,682
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
-The area of the top is its core's area; the engine's is the placed cell area. Timed runs were made on the working
+The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
+run7) were made on a build machine that was replaced before they reached the repository. Their changes to the flow
+landed again, as they stood in the working tree, in 8adef85 (engine clock buffers and scan ties), 0026606 (SRAMs as
+black boxes in the GDS), 36aa56c (top M5 straps), 11feb5d (the top's ECO as last stage) and cb5567d (``make
+signoff``); run8 rebuilds both levels from those files.
+
+The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
+repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four
+threads, and the second is given at global route. run7 is the top's flow of c9a37ae, whose last stage is the ECO;
+its cells and area are those after the change. Timed runs were made on the working
 tree of the day of the first trial netlist, before its commits. run2 and run3 are ``make place-top`` on the commits
 named, at six and eight threads; the CI dry run is the whole CI script on a fresh clone at eight threads. run3's placed
 counts are 94,656 cells in the engine and 54,849 at the top (taps and macros left out), 433,473 in all levels.
@@ -65,7 +79,11 @@ Records
 - ``signoff_top_first.rst``: the top's first layout and timing sign-off run.
 - ``ci_dry_second.rst``: the CI dry runs after the RTL freeze, and the engine that the scan stitch had moved.
 - ``engine_clocks_drc.rst``: the causes of the engine's clock slew and M4 spacing markers, and the fixes tried.
+- ``signoff_top_second.rst``: the top's second whole sign-off run, at 1a1457d on run6, the first to reach its
+  verdict, and sign-off's timing check on run7.
 - ``signoff_top_whole.rst``: the top's first whole sign-off run, and the checks that had not reported.
+- ``route_third.rst``: the engine's SRAM clock buffers, the SRAMs as black boxes in the GDS, the top's M5 straps,
+  and the hold padding that global-route wires put on the top, which the ECO stage now takes out.
 - ``route_second.rst``: the band registers and crossings of ae9027d, the memory case's fault, the top routed again
   without hold repair at global route, and the RTL freeze.
 

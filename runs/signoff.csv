@@ -32,3 +32,37 @@ ldm_engine,setup_slack_ns,0.018996
 ldm_engine,synth_cells,83512
 ldm_engine,timed_endpoints,137946
 ldm_engine,wire_length_um,1.04265e+06
+skerry_ldm,bench_anchor_drops,0
+skerry_ldm,bench_cycles,7496
+skerry_ldm,bench_dense_anchors_looked_up,398
+skerry_ldm,bench_dense_in_bytes_per_cycle,7.34
+skerry_ldm,bench_dense_long_anchors_looked_up,162
+skerry_ldm,bench_dense_long_in_bytes_per_cycle,7.34
+skerry_ldm,bench_dense_long_model_records,713
+skerry_ldm,bench_dense_long_records,29
+skerry_ldm,bench_dense_long_records_per_kilocycle,5.4
+skerry_ldm,bench_dense_model_records,713
+skerry_ldm,bench_dense_records,141
+skerry_ldm,bench_dense_records_per_kilocycle,26.9
+skerry_ldm,bench_in_bytes_per_cycle,31.97
+skerry_ldm,bench_mbist_cycles,4495
+skerry_ldm,bench_read_port_use,0.228
+skerry_ldm,bench_reads_after_recent_write,15
+skerry_ldm,bench_repeated_bytes_per_cycle,8
+skerry_ldm,bench_rready_low_cycles,319
+skerry_ldm,bench_split_candidate_reads,23
+skerry_ldm,bench_switch_cycles_max,6916
+skerry_ldm,bench_switch_cycles_mean,3367
+skerry_ldm,cell_area_um2,9708.4
+skerry_ldm,core_area_um2,199917
+skerry_ldm,die_area_um2,345871
+skerry_ldm,excepted_endpoints,12
+skerry_ldm,exceptions,10
+skerry_ldm,hold_slack_ns,-0.040015
+skerry_ldm,max_delays_ns,10.7407
+skerry_ldm,period_ns,0.7407
+skerry_ldm,power_mw,95.619
+skerry_ldm,setup_slack_ns,-0.329218
+skerry_ldm,synth_cells,42347
+skerry_ldm,timed_endpoints,77113
+skerry_ldm,wire_length_um,1.69956e+06

@@ -11,45 +11,47 @@ BIST sequencer. The outline is an L whose north-east quarter belongs to the sequ
 
 ![skerry_ldm routed](doc/images/skerry_ldm_routed.png)
 
-The picture is the routed top's GDS from run5 e (commit e4c691d, the engines as their own GDS), drawn by
-`flow/gds_picture.py` (`make pictures`); [doc/images/ldm_engine_routed.png](doc/images/ldm_engine_routed.png) is the
-engine of run4, which run5 uses, and the placed pictures of run3 are beside them.
+The picture is the routed top's GDS from run7 (commit c9a37ae, the engines as their own GDS, the SRAMs as black
+boxes), drawn by `flow/gds_picture.py` (`make pictures`); [doc/images/ldm_engine_routed.png](doc/images/ldm_engine_routed.png)
+is the engine of run6, which run7 uses, and the placed pictures of run3 are beside them.
 
 Status
 ------
 
 The design is **not signed off**. Both levels go from RTL to GDS at full size, and both have had a whole sign-off
-run: the engine at 0ddcbb9, the top at 00927f4, whose DRC, IR, clock and timing-audit checks had not reported when
-this README was written. The engine routes clean and meets timing in all three modes; the top misses setup on its `lite_clk` crossings and port paths. Every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. The RTL is frozen. Layout figures come from run4 (the
-engine, eight threads, edc3e02) and run5 e (the top, eight threads, e4c691d); see [runs/README.rst](runs/README.rst),
-[runs/route_first.rst](runs/route_first.rst) and [runs/route_second.rst](runs/route_second.rst). A CI dry run on a
-fresh clone of 35102c9 rebuilt both layouts to the picosecond, and one of 526cb1d passed all 15 CI steps
-([runs/ci_dry_second.rst](runs/ci_dry_second.rst)).
+run: the engine at 0ddcbb9 (run4's layout), the top at 1a1457d (run6's layout, with run6's engine). The engine routes
+clean and meets timing in all three modes; on run6's engine, whose SRAM clock pins have buffers of their own and whose
+GDS draws the SRAMs as black boxes, the DRC and clock checks that failed at 0ddcbb9 pass. The top misses setup and
+hold. Since that run, the top's flow ends in an ECO stage that takes out the hold padding that global-route wires
+had put on its `lite_clk` crossings and input ports (run7, c9a37ae: setup -310.4 to -183.9 ps in the flow, and -329.2 to -175.2 ps in sign-off's timing
+check, which alone has read run7). Every miss stands in [signoff/pending](signoff/pending) with its figure and cause. The RTL is
+frozen. Layout figures come from run6 (the engine, e241a59) and run7 (the top, c9a37ae), at eight threads; see
+[runs/README.rst](runs/README.rst) and [runs/route_third.rst](runs/route_third.rst).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +11.9 ps; top -241.3 ps (TNS -68.8 ns) | run4, run5 e, flow reports on extracted wires |
-| hold at FF | no negative slack | engine +8.2 ps; top -13.8 ps, +5.1 ps after the ECO stage | run4, run5 e |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +19.0 ps setup at SS, +7.7 ps hold at FF, every mode; top -212.2 ps setup at SS (1,249 endpoints) in func and mbist, hold -12.9 ps at SS and -2.5 ps at FF on input ports; shift meets setup | whole runs at 0ddcbb9 and 00927f4 |
-| flat timing | setup and hold across both levels | setup -241.3 ps at SS (1,264 endpoints); hold -22.3 ps at SS, -16.4 ps at FF, on port paths | `make flat-timing` on run5 e |
-| clock trees | insertion and skew measured at each level | engine 378.2 to 425.1 ps, skew 46.9 ps; top 846.9 to 984.7 ps, skew 137.8 ps (87.1 ps over registers); `lite_clk` 870.7 to 879.8 ps | `make clock-report-*` on run4 and run5 e |
-| routing | no DRC marker | engine 0 in the router, 64 M4.S.2 markers at sign-off inside the kit SRAM's own LEF pins; top 6 at the record SRAMs' supply pins | run4, run5 e, whole runs |
+| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +23.1 ps; top -183.9 ps (TNS -63.1 ns) | run6, run7, flow reports on extracted wires |
+| hold at FF | no negative slack | engine +7.6 ps; top -20.4 ps on memory port inputs | run6, run7 |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +19.0 ps setup at SS, +7.7 ps hold at FF, every mode (run4); top -329.2 ps setup at SS (1,586 endpoints), -117.8 ps at TT, -5.2 ps at FF, in func and mbist; hold -40.0 ps at SS and -33.6 ps at FF on the memory port's inputs, every mode (run6); on run7, setup -175.2 ps at SS (1,261 endpoints) and -10.3 ps at TT, none at FF, hold -26.8 ps at SS and -26.3 ps at FF | whole runs at 0ddcbb9 and 1a1457d; `--only slack,electrical` on run7 |
+| flat timing | setup and hold across both levels | setup -183.9 ps at SS (2,098 endpoints); hold -78.0 ps at SS and -87.9 ps at FF on port paths, +14.0 and +6.1 ps between registers | `make flat-timing` on run7 |
+| clock trees | insertion and skew measured at each level | engine 413.9 to 441.6 ps, skew 27.8 ps; top 944.7 to 1,067.5 ps, skew 122.9 ps (70.4 ps over registers); `lite_clk` 951.4 to 954.5 ps | `make clock-report-*` on run6 and run7 |
+| routing | no DRC marker | engine 0 in the router and 0 at sign-off on the 92 of 456 windows that it draws (`--only drc` on run6); top 6 router markers at the record SRAMs' supply pins, and sign-off's DRC passes on the 705 of 3,525 windows that it draws (run6) | run6, run7, whole run at 1a1457d |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,495 cycles; a faulty macro raises its own bit alone | bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine passes (power 116.7 mW); top 5.15% on VDD and 3.98% on VSS at the read buffer's register files (power 95.3 mW) | engine's whole run at 0ddcbb9; top `--only ir,power` at 996e6a3 |
-| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make check-collar` on run4 and run5 e |
-| SLVT share | at most 25% of cells | 3.5% engine, 6.5% all levels, routed | `make check-vt` on run5 e |
-| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; 22,971 bits shifted through all 72 chains | `make check-scan` on run5 e |
-| partition utilization | 62% | 62.0% at the floorplan, 63.9% placed | run4 |
-| channels between engines | at most 12 um, plain | 11.56 and 11.99 um, no cells | run5 e |
-| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (box area 345,873 um2, L 259,405 um2); engine 235.98 x 181.44 um | run5 e |
+| static IR drop | 1% engine, 2% top | engine passes (power 116.7 mW, run4); top 4.65% on VDD and 3.52% on VSS at the read buffer's register files (power passes) | whole runs at 0ddcbb9 and 1a1457d |
+| clock slew at TT | at most 60 ps | engine 39.7 ps (run6; 81.9 ps on run4); top 162.9 ps on 202 register pins near the record SRAMs, whose clock pins still hang on register leaves, and port skew 42.9 ps against 37.0 on 7 port registers | `--only clocks` on run6; whole run at 1a1457d |
+| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make check-collar` on run6 and run7 |
+| SLVT share | at most 25% of cells | 5.0% engine, 7.4% all levels, routed | `make check-vt` on run6 and run7 |
+| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; 22,971 bits shifted through all 72 chains | `make check-scan` on run6 and run7 |
+| partition utilization | 62% | 62.0% at the floorplan, 63.9% placed | run6 |
+| channels between engines | at most 12 um, plain | 11.56 and 11.99 um, no cells | run7 |
+| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (box area 345,873 um2, L 259,405 um2); engine 235.98 x 181.44 um | run7 |
 | coverage | 90% of lines and branches | engine 99.9% and 99.0%, top 99.9% and 99.1% | CI dry run at 35102c9 |
 | mutants | 26 of 30, and 14 of 20 in control logic | engine 28 of 30 and 15 of 20; top 27 of 30 and 16 of 20 | CI dry run at 35102c9 |
-| equivalence | every netlist proved equal to the RTL | synthesized, placed and routed netlists of both levels | `make equiv-engine`, `equiv-top`; CI dry run at 35102c9 |
-| size | about 320,000 cells as placed | 483,912 routed cells (engine 101,817, top 76,644) at LANES = 2 | run4, run5 e |
+| equivalence | every netlist proved equal to the RTL | synthesized, placed and routed netlists of both levels; the top's ECO netlist of run7 | `make equiv-engine`, `equiv-top` on run6 and run7 |
+| size | about 320,000 cells as placed | 484,277 routed cells (engine 102,115, top 75,817) at LANES = 2 | run6, run7 |
 | dense rate of one engine | one anchor per 16 bytes (statement's figure) | 370 anchors looked up, the rest dropped on the full anchor queue; 139 of the model's 713 records | bench run `dense` at e4c691d |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF FAIL at 0ddcbb9 (mutants, gatesim, drc, clocks; mutants and gatesim pass since); top, whole run at 00927f4 not finished: 17 checks passed (gatesim 24 of 24, LVS, mutants, coverage among them), crossings failed on two resets and constant record bits (listed since, and passing alone), slack and electrical open; DRC, IR, clocks, routing, power and the timing audits had not reported | [runs/signoff_engine_first.rst](runs/signoff_engine_first.rst), [runs/signoff_top_whole.rst](runs/signoff_top_whole.rst) |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF FAIL at 0ddcbb9 (mutants, gatesim, drc, clocks; each passes since, the last two on run6's engine alone); top SIGNOFF FAIL at 1a1457d (routing: 3 M4 faults at the record SRAMs; clocks; levels, with no whole run of run6's engine), open on slack, electrical and IR; 23 checks passed, DRC, LVS, gatesim 24 of 24, crossings, power and the timing audits among them | [runs/signoff_engine_first.rst](runs/signoff_engine_first.rst), [runs/signoff_top_second.rst](runs/signoff_top_second.rst) |
 
 Closed:
 
@@ -63,36 +65,43 @@ Closed:
 - Both Murphi ordering models pass (`make model`), and each of 20 planted faults is caught.
 - Both levels go from RTL to GDS in `make gds-top`: synthesis, floorplan, grid, scan, placement, clock trees, global
   and detailed routing, fill and GDS, with the engine's LEF and one-corner Liberty views written from its routed
-  layout. `make eco-top` and `eco-engine` repair the routed layout on its extracted wires.
-- The equivalence checker proves the synthesized, placed and routed netlists of both levels equal to the RTL.
+  layout. The top's last stage is an ECO on its extracted wires, which takes out the hold buffers on paths that miss
+  setup and repairs hold again; `make eco-engine` runs the same change on the engine on request.
+- The engine's SRAM clock pins have buffers of their own, and the GDS draws the kit's SRAMs as black boxes: on run6's
+  engine, sign-off's DRC finds no marker and its worst clock slew at TT is 39.7 ps ([runs/route_third.rst](runs/route_third.rst)).
+- The equivalence checker proves the synthesized, placed and routed netlists of both levels, and the top's ECO
+  netlist, equal to the RTL.
 - The project's own target scripts (collar, SLVT share, scan chains with a shift simulation, floorplan, routed flow
   reports, four-state check, flat timing, clock figures) each fail on a bad input
-  ([runs/own_checks.rst](runs/own_checks.rst)).
+  ([runs/own_checks.rst](runs/own_checks.rst)), and all but flat timing pass on run6 and run7.
 
 Open:
 
-- The top's timing, -241.3 ps setup at SS in run5 e. The `lite_clk` crossings are register to register, but the
-  chain in front of `lite_clk`'s tree is gate delay alone while `clk`'s tree is half wire, so `lite_clk` reaches the
-  control registers about 150 ps after their `clk` partners at SS and 95 ps before them at FF; the tree's hold repair
-  then pads each crossing for the fast corner, and setup loses it at the slow one. Next come the input ports and the
-  memory port's pin slices, whose budgets count from a tree that is 850 to 980 ps deep because the top's registers are
-  balanced against the engines' own insertion.
+- The top's timing: -183.9 ps setup at SS in the flow after the ECO (run7), -329.2 ps at sign-off on run6, which had
+  no ECO stage. The worst paths now run from the band's registers, the mover's command slice and the stream table
+  into the far engine `u_engine2` (up to 407 ps of buffered wire against the engine's input setup of 108 ps), and
+  through the memory port's W slice behind `m_axi_wready`. `lite_clk` still reaches its registers 78 ps before
+  `clk`'s at FF while it meets them at SS, because its delay chain is gate delay and `clk`'s tree is partly wire.
+- The top's hold: -20.4 ps in the flow on the memory port's inputs, which the ECO's hold repair times by placement
+  estimates; -40.0 ps at sign-off on run6. Flat, the port paths miss hold by up to 87.9 ps, since each port's budget
+  counts from a register picked over both levels' trees; paths between registers meet hold.
 - The write data of the far engines reaches the scheduler in one cycle. A register stage for it beside each engine
   met timing on that path but does not fit the top's eight scan chains of 1,500 flops.
-- The top's 6 router markers at the record-ordering SRAMs' M4 supply pins, and 79 slew misses on the south-edge port
-  nets over the engines.
-- The top's static IR drop, 5.15% on VDD against 2%, at the read buffer's four register files, whose M4 supply pins
-  meet only two M5 straps of each net at the top's 4.32 um pitch; the engine had the same fault until its M5 straps
-  went to 2.16 um.
-- The engine's M4.S.2 markers lie in the kit SRAM's own LEF geometry, and its TT clock slew comes from the SRAM clock
-  pins on the register leaves. Both causes are found and a fix for each was tried on a copy of the engine
-  ([runs/engine_clocks_drc.rst](runs/engine_clocks_drc.rst)); neither is in the signed layout yet.
-- The top's whole sign-off run had not finished: DRC (128 of 705 windows after 80 minutes at four threads), IR,
-  clocks, routing and the timing audits (IR and power ran on their own) ([runs/signoff_top_whole.rst](runs/signoff_top_whole.rst)). The ECO's
-  layout, which meets hold, is not yet the one that sign-off reads.
-- The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row).
-- `make signoff`, which rebuilds every level and runs every check, has not been run end to end.
-- The placed count is 483,912 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
+- The top's 6 router markers at the record-ordering SRAMs' M4 supply pins, and 71 slew misses (148 pins at sign-off)
+  on the south-edge port nets over the engines.
+- The top's static IR drop, 4.65% on VDD against 2%, at the read buffer's four register files. Its M5 straps went to
+  2.16 um, as the engine's had, and that took the drop only from 5.15%, so the pitch is not the main cause; the path
+  from the feed points to these macros is not yet traced.
+- The top's clock slew at TT, 162.9 ps against 60, next to the record-ordering SRAMs, whose clock pins hang on
+  register leaves as the engine's did before its SRAM clock buffers (`macro_clock_buffers`), which are not yet on at
+  the top; and 7 port registers of the memory port 43 ps from the mean clock arrival, against 37.
+- The top's whole run read run6, not run7, and its `levels` check fails while no whole run of run6's engine stands
+  under `build/signoff`: the engine's whole run is from 0ddcbb9, on run4's layout.
+- The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row), and the flat
+  timing script fails on them.
+- `make signoff`, which rebuilds every level and runs every check, has not been run end to end; with the two whole
+  runs one after the other it takes about six hours.
+- The placed count is 484,277 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
   engine's logic outside the lanes came to about 60,000 cells against the plan's 17,000.
 - The dense rate of one engine (DR12) stays far below the statement's figure of one anchor per 16 bytes: a lookup
   whose slice row has a fill outstanding holds every later lookup, so most anchors at that density are dropped on the
@@ -106,7 +115,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs, at both levels, the sign-off command's function checks, coverage and mutants (`signoff run
-signoff/NAME.toml --only lock,design,bench,coverage,mutants`) beside the flow at full size through detailed routing, then the routed-layout checks
+signoff/NAME.toml --only lock,design,bench,coverage,mutants`) beside the flow at full size through detailed routing and the top's ECO stage, then the routed-layout checks
 (`scripts/check_flow --routed`: no unconstrained endpoint, unmatched constraint, unrouted net, router DRC marker or
 negative slack that [signoff/pending](signoff/pending) does not list), the early sign-off of each placed level, the
 floorplan and scan targets, the collar rule, the SLVT share, a four-state run after reset and the equivalence of each
@@ -118,7 +127,7 @@ routed netlist with the RTL, and ends with a `N passed, N failed` line. Other ta
 | `make cases` | rewrites `tests/cases/` from the reference model (`model/`) |
 | `make model` | the two Murphi ordering models (outside CI; needs the Debian package rumur) |
 | `make gds-top` | both levels from RTL to GDS into `build/`, the engine's views on the way |
-| `make signoff` | `make gds-top`, then the whole sign-off of each level and every target script below |
+| `make signoff` | `make gds-top`, then the whole sign-off of the engine and then of the top, with every target script below running beside them |
 | `make checks` | the collar, SLVT, scan chain (with a shift simulation) and four-state checks |
 | `make flat-timing` | setup and hold across both levels' routed netlists and SPEF, each mode and corner |
 | `make clock-report-engine`, `clock-report-top` | each clock's insertion delay and skew |
