@@ -86,9 +86,11 @@ foreach name [lsort -dictionary $returns] {
 # record ordering in a column against the notch's west edge, pins facing the control strip
 lassign [master_size fakeram_256x64] record_width record_height
 set x [expr {$half_width - $top_margin - $record_width}]
-set y [expr {$height - $top_margin}]
+# a gap of record_gap between them: abutted, each one's bottom VSS strip on M4 stood 48 nm from the VDD strip on top
+# of the one below, and the router and sign-off marked M4 spacing at each of the three joints
+set y [expr {$height - $top_margin + $record_gap}]
 foreach name [lsort -dictionary $records] {
-  set y [expr {$y - $record_height}]
+  set y [expr {$y - $record_gap - $record_height}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
 }
 

@@ -11,6 +11,8 @@ set macro_halo 2.0
 set engine_halo 1.0
 set return_buffer_inset 30.0
 set return_buffer_gap 20.0
+# between the record-ordering SRAMs in their column, four rows; the column then ends 10 um above the band
+set record_gap 1.08
 set context_table_gap 25.0
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical M5
@@ -56,6 +58,9 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 50
 set macro_clock_ports {clk wclk rclk}
+# a buffer of its own for each SRAM clock pin, beside its leaf's buffer, as in the engine: in the whole run at run6
+# the top's clock slew at TT was 162.9 ps (at most 60) on register leaves next to the record-ordering SRAMs
+set macro_clock_buffers 1
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 # the delay chain uses the tree's own kind of buffer, so that it scales with the tree from corner to corner
