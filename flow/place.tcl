@@ -42,6 +42,23 @@ write_def $build/global_place.def
 
 # ports and electrical repair
 buffer_ports -inputs -outputs
+
+# the port buffers stay as placed: a later setup repair took an input's buffer out and left the port on logic,
+# which sign-off's port buffer check fails
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set port_buffers {}
+  foreach port [get_ports *] {
+    set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == $side"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend port_buffers $cell
+      }
+    }
+  }
+  set_dont_touch $port_buffers
+  puts "[llength $port_buffers] port buffers kept"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -35,6 +35,8 @@ set scan_port_edge top
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
 set place_density 0.70
+# the buffers that buffer_ports puts on the ports are kept through every later repair
+set keep_port_buffers 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # clock tree
