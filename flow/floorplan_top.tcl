@@ -44,7 +44,14 @@ foreach name $engines {
   if {$column < 3} {
     set x [expr {($top_margin + $column * ($engine_width + $channel)) / $engine_x_grid}]
     set x [expr {($column == 0 ? ceil($x - 1e-9) : floor($x + 1e-9)) * $engine_x_grid}]
-    place_macro -macro_name $name -location [list $x $top_margin] -orientation R0 -exact
+    set orientation R0
+    if {$column == 2} {
+      # the east engine is mirrored about the y axis, so that the pins at the east end of its edge face the control
+      # strip; it moves by the offset that keeps its mirrored M5 pins on the top's tracks
+      set orientation MY
+      set x [expr {$x + $mirror_x_offset}]
+    }
+    place_macro -macro_name $name -location [list $x $top_margin] -orientation $orientation -exact
   } else {
     set x [expr {ceil($top_margin / $engine_x_grid - 1e-9) * $engine_x_grid}]
     place_macro -macro_name $name -location [list $x [expr {$height - $top_margin - $engine_height}]] -orientation MX -exact

@@ -26,6 +26,9 @@ set notch_track_pitch 0.048
 set notch_pin_inset 0.15
 # least common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um)
 set engine_x_grid 0.432
+# the engine's width and its M5 pins both lie 0.012 um past the track grid of 0.048 um, so a mirrored engine's pins
+# fall on the top's tracks when the engine itself stands on a track
+set mirror_x_offset 0.012
 set tap_distance 25
 
 # power grid
@@ -34,7 +37,10 @@ set strap_pitch 4.32
 # supply pins met only two M5 straps of each net, which put the top's static drop at 5.15% on VDD
 set m5_strap_pitch 2.16
 set m7_pitch 10.8
-set mesh_pitch 25.0
+# M8 and M9 carry nothing but the mesh, so their straps are as wide as the kit allows (2 um) and dense: at 25 um
+# and 1.6 um the drop at the read buffer's register files was 4.65%, at 12.5 um and 2 um it was 2.27%
+set mesh_width 2.0
+set mesh_pitch 8.0
 
 # scan
 set scan_chains 8
@@ -86,5 +92,5 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # 1a1457d that took setup from -310.4 to -183.9 ps and hold from -32.3 to -20.4 ps
 set eco_hold_rebalance 1
 set eco_setup_margin 0
-set eco_setup_reach 50
+set eco_setup_reach 100
 set eco_hold_margin 5
