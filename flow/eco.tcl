@@ -120,7 +120,17 @@ if {[info exists eco_hold_rebalance] && $eco_hold_rebalance} {
   }
   report_limits "hold buffers out"
 }
+
+# the port nets that cross the engines keep their routed buffers: a slew repair there put a small buffer at the far
+# end of the crossing, where it sees the whole wire, and took 77 ps from a stream input's setup
+if {[info exists upper_layer_ports] && [llength $upper_layer_ports]} {
+  set crossing_nets [get_nets -of_objects [get_ports $upper_layer_ports]]
+  set_dont_touch $crossing_nets
+}
 repair_design
+if {[info exists crossing_nets]} {
+  unset_dont_touch $crossing_nets
+}
 
 # setup is repaired only where sizing and a few buffers can close it; a larger miss goes back to placement
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
