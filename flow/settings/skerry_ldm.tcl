@@ -92,5 +92,7 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # 1a1457d that took setup from -310.4 to -183.9 ps and hold from -32.3 to -20.4 ps
 set eco_hold_rebalance 1
 set eco_setup_margin 0
-set eco_setup_reach 100
+# the setup repair runs on every miss left once the hold padding is out: on a trial build it resized 315 cells in
+# 3 s, and a reach of 100 ps left -125.6 ps of small repeaters on the east engine's write data unrepaired
+set eco_setup_reach 300
 set eco_hold_margin 5
