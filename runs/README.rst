@@ -48,6 +48,17 @@ run6 (1a1457d)       skerry_ldm routed      76,108   10,815          -310.4   -1
 run6, no grt repair  skerry_ldm routed      --       --              -559.5   -215,994  -70.7  0        6     186,301
 run6, grt hold -90   skerry_ldm global      --       --              -207.9   -180,241  -72.8  0        --    --
 run7 (c9a37ae)       skerry_ldm ECO         75,817   10,815          -183.9   -63,054   -20.4  0        6     186,682
+run8 (3c0ce74)       ldm_engine routed      102,115  22,028          +23.1    0         +7.6   0        0     27,873
+run8 (3c0ce74)       skerry_ldm ECO         72,550   10,815          -181.4   -47,507   -13.8  0        0     186,383
+trial a              ldm_engine routed      --       --              -41.9    -4,966    +2.2   --       0     --
+trial b              ldm_engine routed      --       --              -115.5   -350,354  -1.7   --       0     --
+trial c              skerry_ldm ECO         --       --              -139.8   -5,806    +0.6   --       0     --
+trial c2             skerry_ldm ECO         --       --              -112.4   -2,839    -27.2  --       0     --
+trial d              skerry_ldm ECO         --       --              -191.0   -69,586   -19.5  --       1,882 --
+trial e              skerry_ldm ECO         --       --              -124.6   -4,686    -10.2  --       1,574 --
+trial f              skerry_ldm ECO         --       --              -151.2   -54,452   -22.0  --       0     --
+run9 (a22323a)       ldm_engine routed      102,221  22,028          +15.2    0         +8.6   0        0     27,906
+run9 (a22323a)       skerry_ldm ECO         71,689   10,815          -66.5    -2,197    -9.4   0        0     186,396
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -59,7 +70,8 @@ signoff``); run8 rebuilds both levels from those files.
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four
 threads, and the second is given at global route. run7 is the top's flow of c9a37ae, whose last stage is the ECO;
-its cells and area are those after the change. Timed runs were made on the working
+its cells and area are those after the change. The trials of ``route_fourth.rst`` ran at four threads from
+run8's files with one change each and give no cell counts; their overflow was not read. Timed runs were made on the working
 tree of the day of the first trial netlist, before its commits. run2 and run3 are ``make place-top`` on the commits
 named, at six and eight threads; the CI dry run is the whole CI script on a fresh clone at eight threads. run3's placed
 counts are 94,656 cells in the engine and 54,849 at the top (taps and macros left out), 433,473 in all levels.
@@ -84,6 +96,9 @@ Records
 - ``signoff_top_whole.rst``: the top's first whole sign-off run, and the checks that had not reported.
 - ``route_third.rst``: the engine's SRAM clock buffers, the SRAMs as black boxes in the GDS, the top's M5 straps,
   and the hold padding that global-route wires put on the top, which the ECO stage now takes out.
+- ``route_fourth.rst``: the rebuild on a new build machine (run8), the record column's M4 joints, the east engine
+  mirrored, the engine's port buffers, the top's mesh and the ECO's setup reach (run9), and the trials behind them.
+- ``signoff_run9.rst``: the whole sign-off runs of both levels on run9.
 - ``route_second.rst``: the band registers and crossings of ae9027d, the memory case's fault, the top routed again
   without hold repair at global route, and the RTL freeze.
 
