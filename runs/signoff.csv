@@ -1,6 +1,6 @@
 name,figure,value
 ldm_engine,bench_anchor_drops,0
-ldm_engine,bench_cycles,7346
+ldm_engine,bench_cycles,7496
 ldm_engine,bench_dense_anchors_looked_up,398
 ldm_engine,bench_dense_in_bytes_per_cycle,7.34
 ldm_engine,bench_dense_long_anchors_looked_up,162
@@ -14,24 +14,24 @@ ldm_engine,bench_dense_records_per_kilocycle,26.9
 ldm_engine,bench_in_bytes_per_cycle,31.97
 ldm_engine,bench_mbist_cycles,4495
 ldm_engine,bench_read_port_use,0.228
-ldm_engine,bench_reads_after_recent_write,5
+ldm_engine,bench_reads_after_recent_write,15
 ldm_engine,bench_repeated_bytes_per_cycle,8
-ldm_engine,bench_rready_low_cycles,231
-ldm_engine,bench_split_candidate_reads,8
-ldm_engine,bench_switch_cycles_max,7192
-ldm_engine,bench_switch_cycles_mean,3354
-ldm_engine,cell_area_um2,16035.1
+ldm_engine,bench_rready_low_cycles,319
+ldm_engine,bench_split_candidate_reads,23
+ldm_engine,bench_switch_cycles_max,6916
+ldm_engine,bench_switch_cycles_mean,3367
+ldm_engine,cell_area_um2,16056.2
 ldm_engine,core_area_um2,41919.2
 ldm_engine,die_area_um2,42816.2
 ldm_engine,excepted_endpoints,0
 ldm_engine,exceptions,6
-ldm_engine,hold_slack_ns,0.007675
+ldm_engine,hold_slack_ns,0.007957
 ldm_engine,period_ns,0.7407
-ldm_engine,power_mw,116.198
-ldm_engine,setup_slack_ns,0.018996
+ldm_engine,power_mw,116.759
+ldm_engine,setup_slack_ns,0.023938
 ldm_engine,synth_cells,83512
 ldm_engine,timed_endpoints,137946
-ldm_engine,wire_length_um,1.04265e+06
+ldm_engine,wire_length_um,1.05843e+06
 skerry_ldm,bench_anchor_drops,0
 skerry_ldm,bench_cycles,7496
 skerry_ldm,bench_dense_anchors_looked_up,398
