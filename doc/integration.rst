@@ -154,7 +154,7 @@ pins to meet their 10% share.
 Power
 -----
 
-The block's supply mesh is a grid of 1.6 um straps every 25 um on M8 and M9, with its supply pins on M9 where the
+The block's supply mesh is a grid of 2 um straps every 8 um on M8 and M9, with its supply pins on M9 where the
 chip's bumps land. The bumps are one VDD and one VSS every 50 um in each direction with 16 um pads, over the block's
 whole L, about 107 of each. The block's signal routing stays on M7 and below.
 

@@ -744,7 +744,8 @@ Floorplan and clocking
 
 The outline is an L in a bounding box of width ``W`` and height ``H``, ``W = 1.6 H``, with the north-east quarter
 taken by the sequence encoder. Three engines stand side by side in the south leg, ``u_engine0`` at the west and
-``u_engine2`` at the east. ``u_engine3`` sits at the top of the west leg above ``u_engine0``, mirrored about the x
+``u_engine2`` at the east, mirrored about the y axis so that the pins at the east end of its edge face the control
+strip. ``u_engine3`` sits at the top of the west leg above ``u_engine0``, mirrored about the x
 axis so that its pin edge faces south. The strip of about ``W/6`` between ``u_engine3`` and the notch holds the top's
 control units: the record ordering with its macros against the notch's west edge, the stream context table, the
 mover's control, the control registers and the BIST sequencer. Channels between engines are plain and at most 12 um
@@ -792,7 +793,7 @@ leg of an outline whose width is 1.6 times its height. With core height ``h``, c
    and            w h = A / 0.62
 
 ``k`` is 42.73 um. ``h`` is rounded up to whole rows (0.27 um), ``w`` to whole sites (0.054 um), ``H`` to two rows and
-``W`` to two sites. With ``LANES`` = 2 the latest placement gives the following sizes.
+``W`` to two sites. With ``LANES`` = 2 the synthesized netlist of the frozen RTL gives the following sizes (run9).
 
 .. list-table:: Sizes with two lanes
    :header-rows: 1
@@ -802,35 +803,38 @@ leg of an outline whose width is 1.6 times its height. With core height ``h``, c
      - value
      - derivation
    * - engine cell and macro area ``A``
-     - 27,078 um2
+     - 25,987 um2
      - scan flops counted
    * - engine core
-     - 238.25 x 183.33 um
-     - ``w h = A / 0.62``, ``w = a h + k``, 679 rows
+     - 233.82 x 179.28 um
+     - ``w h = A / 0.62``, ``w = a h + k``, 664 rows
    * - engine die
-     - 240.41 x 185.49 um
+     - 235.98 x 181.44 um
      - core and 1.08 um margins
    * - ``H``
-     - 473.04 um
-     - ``2 (185.49 + 40 + 10.8)``, rounded up
+     - 464.94 um
+     - ``2 (181.44 + 40 + 10.8)``, rounded up
    * - ``W``
-     - 756.86 um
-     - ``1.6 H``, against 756.02 um for the south leg
+     - 743.90 um
+     - ``1.6 H``, against 742.74 um for the south leg
    * - south engines
-     - ``x`` = 5.4, 257.796, 510.192 um at ``y`` = 5.4 um
-     - channels of 11.99 um on the site grid
+     - ``x`` = 5.616, 253.152, 501.132 um at ``y`` = 5.4 um
+     - channels of 11.56 and 11.99 um on the 0.432 um grid, ``u_engine2`` mirrored
    * - ``u_engine3``
-     - ``x`` = 5.4 um, ``y`` = 282.15 um, mirrored
-     - ``H - 5.4 - 185.49``
+     - ``x`` = 5.616 um, ``y`` = 278.1 um, mirrored
+     - ``H - 5.4 - 181.44``
    * - band under the notch
-     - ``y`` = 190.89 to 236.52 um
+     - ``y`` = 186.84 to 227.07 um
      - 40.2 um of core below the notch at ``H/2``
    * - band west of the notch
-     - ``y`` = 190.89 to 282.15 um
+     - ``y`` = 186.84 to 278.1 um
      - 91.3 um, up to ``u_engine3``
    * - control strip
-     - 127.2 um wide
-     - from ``u_engine3``'s east edge to ``W/2 - 5.4``, against ``W/6`` = 126.1 um
+     - 124.96 um wide
+     - from ``u_engine3``'s east edge to ``W/2 - 5.4``, against ``W/6`` = 123.98 um
+   * - die area
+     - 259,405 um2
+     - the L, ``0.75 W H``, in a bounding box of 345,873 um2
 
 At the floorplan the engine's cells and macros fill 62.0% of its core, and 63.9% after placement with port buffers
 and repair. The outline is frozen at RTL freeze, when it enters the limits. With four lanes the engine was 259.5 x
@@ -841,8 +845,9 @@ Top floorplan
 
 The four read-return macros stand at the band's west end in its upper half, 3 um under ``u_engine3``, as two back-to-
 back pairs from ``x`` = 35.4 um with a 20 um channel between the pairs. The four record ordering macros form one
-column against the notch's west edge (``x`` = 356.31 um, ``y`` = 299.66 to 467.64 um) with their pins facing west into
-the control strip. The stream context table stands at the north end of the strip, 25 um west of that column. The flow
+column against the notch's west edge (``x`` = 349.832 um, ``y`` = 288.34 to 459.55 um) with their pins facing west into
+the control strip, about 1 um apart, because each macro's bottom VSS strip on M4 would stand 48 nm from the VDD strip on
+top of the one below. The stream context table stands at the north end of the strip, 25 um west of that column. The flow
 removes every row below the band, so the south leg holds the engines and plain channels alone.
 
 .. list-table:: Top pins
@@ -882,7 +887,10 @@ to that of ``clk``, balanced over the slow and fast corners.
 
 The SRAM clock pins are taken off the clock while the trees are built and then join the nearest ungated leaf of
 their clock's register tree, so that each SRAM is clocked with its registers. Each engine stands on a 0.432 um grid
-in x (sites and M5 tracks), so that its M5 pins lie on the top's tracks.
+in x (sites and M5 tracks), so that its M5 pins lie on the top's tracks; the mirrored ``u_engine2`` stands 0.012 um
+past that grid, since its width and its pins lie 0.012 um past the track grid. Each SRAM clock pin gets a buffer of its
+own, a copy of its leaf's buffer placed beside it and fed from the same net, because 25 fF pins on the leaves
+themselves broke the clock slew limit at TT.
 
 Power
 -----
@@ -890,8 +898,10 @@ Power
 The engine's grid has M1 and M2 rails, straps every 2.16 um on M5 (0.12 um wide) and every 4.32 um on M6 (0.288 um
 wide), with its supply pins on M6. The SRAMs' M4 supply pins are met by the M5 straps that cross them, so the straps
 run over the SRAMs. A 64x64 register file is 8.36 um wide, so the M5 pitch is half the M6 pitch: at 4.32 um its pins
-met one M5 strap of each net, and the drop there was 1.16%. The top adds M7 straps of 0.544 um every 10.8 um, which also meet each engine's M6 pins, and a mesh of 1.6 um
-straps every 25 um on M8 and M9, with block pins on M9 where the bumps land.
+met one M5 strap of each net, and the drop there was 1.16%. The top adds M7 straps of 0.544 um every 10.8 um, which also meet each engine's M6 pins, and a mesh of 2 um
+straps (the widest the kit allows) every 8 um on M8 and M9, with block pins on M9 where the bumps land. The macros'
+power gathers at the band's west end (the four read-return macros) and in the record ordering's column, and with
+1.6 um straps every 25 um the drop there was 4.65%; M8 and M9 carry no signal routing.
 
 The bump plan takes one VDD and one VSS bump every 50 um in each direction, with 16 um pads. The L's area of
 ``0.75 W H`` (269,000 um2 with two lanes) therefore holds about 107 bumps of each supply, and each carries about
