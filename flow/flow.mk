@@ -108,13 +108,16 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(ROUTE_SCRIPTS) flow/settings/skerry_ldm
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=detailed $(PNR) flow/route.tcl > $(TOP_DIR)/route.log 2>&1
 
-# the top's routed layout is named routed, and the engineering change on its extracted wires writes final
+# the top's routed layout is named routed, and two rounds of the engineering change on its extracted wires write
+# eco_round1 and then final; the second round mends what the first one's placement estimates left
 $(TOP_DIR)/routed.def: $(TOP_DIR)/route.odb
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=final ROUTE_OUT=routed $(PNR) flow/route.tcl \
 		> $(TOP_DIR)/routed.log 2>&1
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/routed.def flow/eco.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl
-	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=routed ECO_OUT=final $(PNR) flow/eco.tcl \
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=routed ECO_OUT=eco_round1 $(PNR) flow/eco.tcl \
+		> $(TOP_DIR)/eco_round1.log 2>&1
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=eco_round1 ECO_OUT=final $(PNR) flow/eco.tcl \
 		> $(TOP_DIR)/final.log 2>&1
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ENGINE_DIR)/final.gds flow/gds.py
