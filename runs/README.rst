@@ -59,6 +59,7 @@ trial e              skerry_ldm ECO         --       --              -124.6   -4
 trial f              skerry_ldm ECO         --       --              -151.2   -54,452   -22.0  --       0     --
 run9 (a22323a)       ldm_engine routed      102,221  22,028          +15.2    0         +8.6   0        0     27,906
 run9 (a22323a)       skerry_ldm ECO         71,689   10,815          -66.5    -2,197    -9.4   0        0     186,396
+run10 (cc7ec68)      skerry_ldm ECO x2      72,191   10,815          -60.1    -1,397    +6.2   0        0     186,445
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -97,8 +98,10 @@ Records
 - ``route_third.rst``: the engine's SRAM clock buffers, the SRAMs as black boxes in the GDS, the top's M5 straps,
   and the hold padding that global-route wires put on the top, which the ECO stage now takes out.
 - ``route_fourth.rst``: the rebuild on a new build machine (run8), the record column's M4 joints, the east engine
-  mirrored, the engine's port buffers, the top's mesh and the ECO's setup reach (run9), and the trials behind them.
-- ``signoff_run9.rst``: the whole sign-off runs of both levels on run9.
+  mirrored, the engine's port buffers, the top's mesh and the ECO's setup reach (run9), the second ECO round (run10),
+  and the trials behind them.
+- ``signoff_run10.rst``: the engine's whole sign-off run on run9's engine (SIGNOFF PASS) and the top's on run10,
+  which uses that engine.
 - ``route_second.rst``: the band registers and crossings of ae9027d, the memory case's fault, the top routed again
   without hold repair at global route, and the RTL freeze.
 

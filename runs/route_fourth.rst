@@ -135,3 +135,20 @@ still miss setup::
 The stream inputs reach the band over the engines on M7, 181 um with no row to hold a repeater, driven by the
 BUFx2 that sign-off puts at each port, so their slew at the band stays over the limit; that is also where the 86
 slew violations are.
+
+run10: a second ECO round (cc7ec68)
+-----------------------------------
+
+The ECO's hold repair times the nets it changes by placement estimates, so the first round's extracted layout still
+had ends short of hold. A second round of the same script, from the first round's routed and extracted layout
+(``eco_round1``), took 29 hold buffers off paths that missed setup, resized 80 cells and put in 526 hold buffers:
+
+==================== ======== ========= ======== ======== ====== ===========
+top, after the ECO   setup ps TNS ns    hold ps  hold TNS slew   router DRC
+==================== ======== ========= ======== ======== ====== ===========
+run9 (a22323a)       -66.5    -2.2      -9.4     -0.01    86     0
+run10 (cc7ec68)      -60.1    -1.4      +6.2     0        88     0
+==================== ======== ========= ======== ======== ====== ===========
+
+The round gave the same figures at four and at eight threads. The flow now runs both rounds. run10 uses run9's
+engine, whose files did not change between the two commits.
