@@ -53,16 +53,16 @@ skerry_ldm,bench_rready_low_cycles,319
 skerry_ldm,bench_split_candidate_reads,23
 skerry_ldm,bench_switch_cycles_max,6916
 skerry_ldm,bench_switch_cycles_mean,3367
-skerry_ldm,cell_area_um2,9708.4
+skerry_ldm,cell_area_um2,9479.99
 skerry_ldm,core_area_um2,199917
 skerry_ldm,die_area_um2,345871
 skerry_ldm,excepted_endpoints,12
 skerry_ldm,exceptions,10
-skerry_ldm,hold_slack_ns,-0.040015
+skerry_ldm,hold_slack_ns,-0.00657
 skerry_ldm,max_delays_ns,10.7407
 skerry_ldm,period_ns,0.7407
-skerry_ldm,power_mw,95.619
-skerry_ldm,setup_slack_ns,-0.329218
-skerry_ldm,synth_cells,42347
+skerry_ldm,power_mw,560.941
+skerry_ldm,setup_slack_ns,-0.071232
+skerry_ldm,synth_cells,42374
 skerry_ldm,timed_endpoints,77113
-skerry_ldm,wire_length_um,1.69956e+06
+skerry_ldm,wire_length_um,1.61415e+06

@@ -11,47 +11,44 @@ BIST sequencer. The outline is an L whose north-east quarter belongs to the sequ
 
 ![skerry_ldm routed](doc/images/skerry_ldm_routed.png)
 
-The picture is the routed top's GDS from run7 (commit c9a37ae, the engines as their own GDS, the SRAMs as black
+The picture is the routed top's GDS from run10 (commit cc7ec68, the engines as their own GDS, the SRAMs as black
 boxes), drawn by `flow/gds_picture.py` (`make pictures`); [doc/images/ldm_engine_routed.png](doc/images/ldm_engine_routed.png)
-is the engine of run6, which run7 uses, and the placed pictures of run3 are beside them.
+is the engine of run9, which run10 uses, and the placed pictures of run3 are beside them.
 
 Status
 ------
 
-The design is **not signed off**. Both levels go from RTL to GDS at full size, and both have had a whole sign-off
-run: the engine at 0ddcbb9 (run4's layout), the top at 1a1457d (run6's layout, with run6's engine). The engine routes
-clean and meets timing in all three modes; on run6's engine, whose SRAM clock pins have buffers of their own and whose
-GDS draws the SRAMs as black boxes, the DRC and clock checks that failed at 0ddcbb9 pass. The top misses setup and
-hold. Since that run, the top's flow ends in an ECO stage that takes out the hold padding that global-route wires
-had put on its `lite_clk` crossings and input ports (run7, c9a37ae: setup -310.4 to -183.9 ps in the flow, and -329.2 to -175.2 ps in sign-off's timing
-check, which alone has read run7). Every miss stands in [signoff/pending](signoff/pending) with its figure and cause. The RTL is
-frozen. Layout figures come from run6 (the engine, e241a59) and run7 (the top, c9a37ae), at eight threads; see
-[runs/README.rst](runs/README.rst) and [runs/route_third.rst](runs/route_third.rst).
+The design is **not signed off** as a whole. The engine is signed off: its whole sign-off run on run9's layout
+(a22323a) ends in **SIGNOFF PASS**, with 27 checks passed in all three modes. The top's whole run on run10 (cc7ec68), which uses that
+engine, ends in SIGNOFF FAIL: setup, slew and IR drop stay open, and three checks failed only on pending rows that nothing fails under any more (their rows are gone since). Both levels go from RTL to GDS at full size with no router DRC violation, and the RTL
+is frozen. Every miss stands in [signoff/pending](signoff/pending) with its figure and cause. Layout figures come
+from run9 (the engine) and run10 (the top), at eight threads; see [runs/README.rst](runs/README.rst),
+[runs/route_fourth.rst](runs/route_fourth.rst) and [runs/signoff_run10.rst](runs/signoff_run10.rst).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +23.1 ps; top -183.9 ps (TNS -63.1 ns) | run6, run7, flow reports on extracted wires |
-| hold at FF | no negative slack | engine +7.6 ps; top -20.4 ps on memory port inputs | run6, run7 |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +19.0 ps setup at SS, +7.7 ps hold at FF, every mode (run4); top -329.2 ps setup at SS (1,586 endpoints), -117.8 ps at TT, -5.2 ps at FF, in func and mbist; hold -40.0 ps at SS and -33.6 ps at FF on the memory port's inputs, every mode (run6); on run7, setup -175.2 ps at SS (1,261 endpoints) and -10.3 ps at TT, none at FF, hold -26.8 ps at SS and -26.3 ps at FF | whole runs at 0ddcbb9 and 1a1457d; `--only slack,electrical` on run7 |
-| flat timing | setup and hold across both levels | setup -183.9 ps at SS (2,098 endpoints); hold -78.0 ps at SS and -87.9 ps at FF on port paths, +14.0 and +6.1 ps between registers | `make flat-timing` on run7 |
-| clock trees | insertion and skew measured at each level | engine 413.9 to 441.6 ps, skew 27.8 ps; top 944.7 to 1,067.5 ps, skew 122.9 ps (70.4 ps over registers); `lite_clk` 951.4 to 954.5 ps | `make clock-report-*` on run6 and run7 |
-| routing | no DRC marker | engine 0 in the router and 0 at sign-off on the 92 of 456 windows that it draws (`--only drc` on run6); top 6 router markers at the record SRAMs' supply pins, and sign-off's DRC passes on the 705 of 3,525 windows that it draws (run6) | run6, run7, whole run at 1a1457d |
+| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +15.2 ps; top -60.1 ps (TNS -1.4 ns) | run9, run10, flow reports on extracted wires |
+| hold at FF | no negative slack | engine +8.6 ps; top +6.2 ps | run9, run10 |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +23.9 ps setup, +8.0 ps hold, every mode and corner; top -71.2 ps setup at SS (81 endpoints) in func and mbist, TT and FF meeting setup; hold -6.6 ps at FF (4 endpoints) in every mode, all on stream inputs | whole runs on run9 and run10 |
+| flat timing | setup and hold across both levels | setup -49.5 ps at SS in func and mbist (174 endpoints; 132 between registers, -45.0 ps); hold -3.2 ps at SS (1 endpoint) and -21.1 ps at FF (400 endpoints) on port paths, while paths between registers meet hold (+16.7 and +7.1 ps); shift meets setup. The script fails on the 13 unused inputs that the timer lists as unconstrained | `make flat-timing` on run10 |
+| clock trees | insertion and skew measured at each level | engine registers 398.4 to 423.8 ps, skew 25.4 ps, its SRAMs 242.0 to 437.1 ps; top registers 776.0 to 809.2 ps, skew 33.2 ps (51.1 ps with the SRAMs); the engines' clock pins 360.6 to 367.2 ps; `lite_clk` 818.9 to 822.0 ps | `make clock-report-*` on run9 and run10 |
+| clock slew at TT, port skew | at most 60 ps; 37 ps | engine passes; top passes (its only failing item was the stale pending row) | whole runs |
+| routing | no DRC marker | 0 router markers at both levels; sign-off's DRC passes at both levels on the windows that it draws (engine 92 of 456, top 705 of 3,525) | run9, run10, whole runs |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,495 cycles; a faulty macro raises its own bit alone | bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine passes (power 116.7 mW, run4); top 4.65% on VDD and 3.52% on VSS at the read buffer's register files (power passes) | whole runs at 0ddcbb9 and 1a1457d |
-| clock slew at TT | at most 60 ps | engine 39.7 ps (run6; 81.9 ps on run4); top 162.9 ps on 202 register pins near the record SRAMs, whose clock pins still hang on register leaves, and port skew 42.9 ps against 37.0 on 7 port registers | `--only clocks` on run6; whole run at 1a1457d |
-| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make check-collar` on run6 and run7 |
-| SLVT share | at most 25% of cells | 5.0% engine, 7.4% all levels, routed | `make check-vt` on run6 and run7 |
-| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; 22,971 bits shifted through all 72 chains | `make check-scan` on run6 and run7 |
-| partition utilization | 62% | 62.0% at the floorplan, 63.9% placed | run6 |
-| channels between engines | at most 12 um, plain | 11.56 and 11.99 um, no cells | run7 |
-| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (box area 345,873 um2, L 259,405 um2); engine 235.98 x 181.44 um | run7 |
-| coverage | 90% of lines and branches | engine 99.9% and 99.0%, top 99.9% and 99.1% | CI dry run at 35102c9 |
-| mutants | 26 of 30, and 14 of 20 in control logic | engine 28 of 30 and 15 of 20; top 27 of 30 and 16 of 20 | CI dry run at 35102c9 |
-| equivalence | every netlist proved equal to the RTL | synthesized, placed and routed netlists of both levels; the top's ECO netlist of run7 | `make equiv-engine`, `equiv-top` on run6 and run7 |
-| size | about 320,000 cells as placed | 484,277 routed cells (engine 102,115, top 75,817) at LANES = 2 | run6, run7 |
+| static IR drop | 1% engine, 2% top | engine passes (power 116.8 mW); top 3.43% on VDD and 3.13% on VSS at the engines' supply terminals (20.6 to 24.0 mV); the top's own cells and macros 1.85% | whole runs |
+| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run9 and run10 |
+| SLVT share | at most 25% of cells | 6.4% engine, 8.5% all levels, routed | `make checks` on run9 and run10 |
+| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; a shift simulation through all 72 chains (1,692 cycles) | `make checks` on run9 and run10 |
+| partition utilization | 62% | 62.0% at the floorplan, 67% routed | run9 |
+| channels between engines | at most 12 um, plain | 11.56 and 12.00 um, no cells | run10 |
+| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (box area 345,873 um2, L 259,405 um2); engine 235.98 x 181.44 um | run10 |
+| coverage | 90% of lines and branches | passes at both levels in the whole runs | whole runs on run9 and run10 |
+| mutants | 26 of 30, and 14 of 20 in control logic | pass at both levels in the whole runs; the survivors are listed under Open | whole runs on run9 and run10 |
+| equivalence | every netlist proved equal to the RTL | synthesized, placed and routed netlists of both levels, the top's after both ECO rounds | `make equiv-engine`, `equiv-top` (`EQUIV_STAGE=final` on run9 and run10) |
+| size | about 320,000 cells as placed | 481,075 routed cells (engine 102,221, top 72,191) at LANES = 2 | run9, run10 |
 | dense rate of one engine | one anchor per 16 bytes (statement's figure) | 370 anchors looked up, the rest dropped on the full anchor queue; 139 of the model's 713 records | bench run `dense` at e4c691d |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF FAIL at 0ddcbb9 (mutants, gatesim, drc, clocks; each passes since, the last two on run6's engine alone); top SIGNOFF FAIL at 1a1457d (routing: 3 M4 faults at the record SRAMs; clocks; levels, with no whole run of run6's engine), open on slack, electrical and IR; 23 checks passed, DRC, LVS, gatesim 24 of 24, crossings, power and the timing audits among them | [runs/signoff_engine_first.rst](runs/signoff_engine_first.rst), [runs/signoff_top_second.rst](runs/signoff_top_second.rst) |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (run9, a22323a); top SIGNOFF FAIL on run10 (cc7ec68): 23 passed, open on slack, electrical and IR; routing, clocks and levels failed only on stale pending rows | [runs/signoff_run10.rst](runs/signoff_run10.rst) |
 
 Closed:
 
@@ -63,45 +60,53 @@ Closed:
   four-state simulator, with records and hash-table contents checked against the reference model; coverage and mutants pass at
   both levels.
 - Both Murphi ordering models pass (`make model`), and each of 20 planted faults is caught.
-- Both levels go from RTL to GDS in `make gds-top`: synthesis, floorplan, grid, scan, placement, clock trees, global
-  and detailed routing, fill and GDS, with the engine's LEF and one-corner Liberty views written from its routed
-  layout. The top's last stage is an ECO on its extracted wires, which takes out the hold buffers on paths that miss
-  setup and repairs hold again; `make eco-engine` runs the same change on the engine on request.
-- The engine's SRAM clock pins have buffers of their own, and the GDS draws the kit's SRAMs as black boxes: on run6's
-  engine, sign-off's DRC finds no marker and its worst clock slew at TT is 39.7 ps ([runs/route_third.rst](runs/route_third.rst)).
-- The equivalence checker proves the synthesized, placed and routed netlists of both levels, and the top's ECO
-  netlist, equal to the RTL.
+- Both levels go from RTL to GDS in `make gds-top` in about ten minutes at eight threads: synthesis, floorplan, grid,
+  scan, placement, clock trees, global and detailed routing, fill and GDS, with the engine's LEF and one-corner Liberty
+  views written from its routed layout. The top's last stage is two rounds of an ECO on its extracted wires, which
+  take out the hold buffers on paths that miss setup, repair setup and hold again and route the changed nets;
+  `make eco-engine` runs one round on the engine on request.
+- The engine is signed off: SIGNOFF PASS in its whole run on run9 ([runs/signoff_run10.rst](runs/signoff_run10.rst)).
+- Neither level has a router DRC violation. The top's former markers at the record-ordering SRAMs came from abutted
+  macros, whose M4 supply strips stood 48 nm apart; the column now has gaps ([runs/route_fourth.rst](runs/route_fourth.rst)).
+- The equivalence checker proves the synthesized, placed and routed netlists of both levels, and the top's netlist
+  after both ECO rounds, equal to the RTL.
 - The project's own target scripts (collar, SLVT share, scan chains with a shift simulation, floorplan, routed flow
   reports, four-state check, flat timing, clock figures) each fail on a bad input
-  ([runs/own_checks.rst](runs/own_checks.rst)), and all but flat timing pass on run6 and run7.
+  ([runs/own_checks.rst](runs/own_checks.rst)), and all but flat timing pass on run9 and run10.
 
 Open:
 
-- The top's timing: -183.9 ps setup at SS in the flow after the ECO (run7), -329.2 ps at sign-off on run6, which had
-  no ECO stage. The worst paths now run from the band's registers, the mover's command slice and the stream table
-  into the far engine `u_engine2` (up to 407 ps of buffered wire against the engine's input setup of 108 ps), and
-  through the memory port's W slice behind `m_axi_wready`. `lite_clk` still reaches its registers 78 ps before
-  `clk`'s at FF while it meets them at SS, because its delay chain is gate delay and `clk`'s tree is partly wire.
-- The top's hold: -20.4 ps in the flow on the memory port's inputs, which the ECO's hold repair times by placement
-  estimates; -40.0 ps at sign-off on run6. Flat, the port paths miss hold by up to 87.9 ps, since each port's budget
-  counts from a register picked over both levels' trees; paths between registers meet hold.
-- The write data of the far engines reaches the scheduler in one cycle. A register stage for it beside each engine
-  met timing on that path but does not fit the top's eight scan chains of 1,500 flops.
-- The top's 6 router markers at the record-ordering SRAMs' M4 supply pins, and 71 slew misses (148 pins at sign-off)
-  on the south-edge port nets over the engines.
-- The top's static IR drop, 4.65% on VDD against 2%, at the read buffer's four register files. Its M5 straps went to
-  2.16 um, as the engine's had, and that took the drop only from 5.15%, so the pitch is not the main cause; the path
-  from the feed points to these macros is not yet traced.
-- The top's clock slew at TT, 162.9 ps against 60, next to the record-ordering SRAMs, whose clock pins hang on
-  register leaves as the engine's did before its SRAM clock buffers (`macro_clock_buffers`), which are not yet on at
-  the top; and 7 port registers of the memory port 43 ps from the mean clock arrival, against 37.
-- The top's whole run read run6, not run7, and its `levels` check fails while no whole run of run6's engine stands
-  under `build/signoff`: the engine's whole run is from 0ddcbb9, on run4's layout.
+- The top's sign-off timing on run10: setup -71.2 ps at SS (81 endpoints, -1.64 ns), hold -6.6 ps at FF (4
+  endpoints). The worst ends are the stream inputs, which reach the band over the engines on M7, 181 um with no row for
+  a repeater as the plan lays them, driven by the port's BUFx2 alone under their 335 ps input budget; their slew at the
+  band breaks the limit on 154 pins at SS, 12 at TT and 11 at FF.
+- The top's static IR drop on run10, 3.43% on VDD against 2%, at the engines' supply terminals (each engine draws
+  116.8 mW from the top's M7 straps through its M6 pins); the top's own cells reach 1.85% since its M8 and M9 mesh
+  got 2 um straps every 8 um.
+- The top's setup in the flow, -60.1 ps at SS after both ECO rounds (92 endpoints on run9 before the second round):
+  `u_engine2`'s write data into the scheduler's W slice over about 400 um of band, behind the engine's clock-to-output
+  of 674 ps from its view, `u_engine0`'s records, and the stream inputs. The write data of the far engines reaches the
+  scheduler in one cycle; a register stage for it beside each engine met timing on that path but does not fit the
+  top's eight scan chains of 1,500 flops.
+- The stream and control inputs reach the band over the engines on M7, 181 um with no row for a repeater as the plan
+  lays them, driven by the port's BUFx2 alone. They miss setup by up to about 60 ps and give 72 of the flow's 88 slew
+  violations.
+- Flat, the port paths miss hold by up to 21.1 ps at FF, since each port's budget counts from a register picked over
+  both levels' trees; paths between registers meet hold.
+- The engine's SRAM `u_slice.g_bank[0]` is clocked at 242 ps against its registers' 398 to 424 ps, because its own
+  clock buffer copies a leaf that hangs high in the tree; sign-off's checks pass with it.
+- Seven mutants survive at each level within the passing counts (listed in [runs/signoff_run10.rst](runs/signoff_run10.rst)),
+  and no better test has been written for them yet.
+- The engine's floorplan sizes the channels between its SRAMs without flooring them to whole sites, so a synthesized
+  area a little larger than today's can put the last SRAM outside the core (seen in a trial of other port budgets).
 - The router's timer lists 13 unused input ports of the top as unconstrained endpoints (pending row), and the flat
   timing script fails on them.
-- `make signoff`, which rebuilds every level and runs every check, has not been run end to end; with the two whole
-  runs one after the other it takes about six hours.
-- The placed count is 484,277 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
+- `make signoff`, which rebuilds every level and runs every check, has not been run end to end. Its two whole runs
+  run one after the other, since two at once ran the machine out of memory; they took 53 minutes (engine) and
+  2 h 17 min (top).
+- Sign-off's IR drop counts each macro at its Liberty power at workload activity plus the statement's macro power
+  (`power.macro_mw`), so the top's register files draw 8.9 mW each there against the statement's 1.5 mW.
+- The placed count is 481,075 cells against the planned 320,000, with `LANES` already at the bottom of its range: the
   engine's logic outside the lanes came to about 60,000 cells against the plan's 17,000.
 - The dense rate of one engine (DR12) stays far below the statement's figure of one anchor per 16 bytes: a lookup
   whose slice row has a fill outstanding holds every later lookup, so most anchors at that density are dropped on the
