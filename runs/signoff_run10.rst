@@ -75,6 +75,15 @@ Seven of the top's mutants survived too, within the passing counts, with no bett
     survivor 96 (control): rtl/top/ldm_mover.sv:345: 'ar_any && ar_slice_ready' inverted
     survivor 99 (control): rtl/engine/ldm_lane.sv:212: u_engine1...u_entry.alloc inverted
 
+With the three rows removed, ``signoff run signoff/skerry_ldm.toml --only levels,routing`` on the same layout
+(its own output folder, 21 minutes)::
+
+    PASS  routing      6 of 6 items passed, 1258 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PARTIAL skerry_ldm (not signed off): 2 passed; not run: ...
+
+``clocks`` was not run again, since its 24 other items had passed in the whole run.
+
 What stays open::
 
     OPEN  slack        49 of 54 items passed, 3418 s
