@@ -57,6 +57,7 @@ trial c2             skerry_ldm ECO         --       --              -112.4   -2
 trial d              skerry_ldm ECO         --       --              -191.0   -69,586   -19.5  --       1,882 --
 trial e              skerry_ldm ECO         --       --              -124.6   -4,686    -10.2  --       1,574 --
 trial f              skerry_ldm ECO         --       --              -151.2   -54,452   -22.0  --       0     --
+trial g              skerry_ldm ECO x2      --       --              -57.3    -18,146   +3.0   --       0     --
 run9 (a22323a)       ldm_engine routed      102,221  22,028          +15.2    0         +8.6   0        0     27,906
 run9 (a22323a)       skerry_ldm ECO         71,689   10,815          -66.5    -2,197    -9.4   0        0     186,396
 run10 (cc7ec68)      skerry_ldm ECO x2      72,191   10,815          -60.1    -1,397    +6.2   0        0     186,445

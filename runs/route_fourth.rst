@@ -152,3 +152,25 @@ run10 (cc7ec68)      -60.1    -1.4      +6.2     0        88     0
 
 The round gave the same figures at four and at eight threads. The flow now runs both rounds. run10 uses run9's
 engine, whose files did not change between the two commits.
+
+Trial g: M7 straps every 5.4 um
+-------------------------------
+
+After the top's whole run on run10 put its worst IR drop at the engines' supply terminals (3.43% on VDD), a trial
+from cc7ec68's files halved the pitch of the top's M7 straps, which carry the engines' current onto their M6 pins
+(``m7_pitch`` 5.4 instead of 10.8 um), and ran sign-off's ``ir`` and ``power`` on it (with the engine's whole run in
+place, so that each engine counts with its 116.8 mW)::
+
+    fail drop/VDD: 2.5921 % (at most 2), 18.1 mV at u_engine1 (371.148, 95.924)
+    fail drop/VSS: 2.4949 % (at most 2), 17.5 mV at u_engine1 (371.142, 95.54)
+
+==================== ======== ========= ======== ====== ===== ==============
+top                  setup ps TNS ns    hold ps  slew   DRC   IR drop, VDD
+==================== ======== ========= ======== ====== ===== ==============
+run10 (cc7ec68)      -60.1    -1.4      +6.2     88     0     3.43%
+trial g              -57.3    -18.1     +3.0     64     0     2.59%
+==================== ======== ========= ======== ====== ===== ==============
+
+The denser M7 takes a quarter off the drop but not enough, and the M7 tracks it takes cost the top's setup TNS, so
+it is not in the flow. The remaining drop lies between the M7 straps and the engines' M6 pins, or inside the
+terminals' model; neither has been traced.

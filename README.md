@@ -82,7 +82,8 @@ Open:
   band breaks the limit on 154 pins at SS, 12 at TT and 11 at FF.
 - The top's static IR drop on run10, 3.43% on VDD against 2%, at the engines' supply terminals (each engine draws
   116.8 mW from the top's M7 straps through its M6 pins); the top's own cells reach 1.85% since its M8 and M9 mesh
-  got 2 um straps every 8 um.
+  got 2 um straps every 8 um. M7 straps at twice the density took it to 2.59% in a trial, at a cost in setup TNS, and
+  are not in the flow ([runs/route_fourth.rst](runs/route_fourth.rst)).
 - The top's setup in the flow, -60.1 ps at SS after both ECO rounds (92 endpoints on run9 before the second round):
   `u_engine2`'s write data into the scheduler's W slice over about 400 um of band, behind the engine's clock-to-output
   of 674 ps from its view, `u_engine0`'s records, and the stream inputs. The write data of the far engines reaches the
