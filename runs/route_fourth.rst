@@ -157,7 +157,7 @@ Trial g: M7 straps every 5.4 um
 -------------------------------
 
 After the top's whole run on run10 put its worst IR drop at the engines' supply terminals (3.43% on VDD), a trial
-from cc7ec68's files halved the pitch of the top's M7 straps, which carry the engines' current onto their M6 pins
+from cc7ec68's files, at eight threads, halved the pitch of the top's M7 straps, which carry the engines' current onto their M6 pins
 (``m7_pitch`` 5.4 instead of 10.8 um), and ran sign-off's ``ir`` and ``power`` on it (with the engine's whole run in
 place, so that each engine counts with its 116.8 mW)::
 
