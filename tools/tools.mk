@@ -9,6 +9,7 @@ PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
 # router-specific steps that the layout scripts call by hook
 export PLACE_HOOK := tools/place_hook.tcl
+export TIMING_HOOK := tools/corner_reference.tcl
 
 # equivalence of a level's netlist with its RTL; EQUIV_STAGE is synth, place or final
 EQUIV_STAGE ?= synth
