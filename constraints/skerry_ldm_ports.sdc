@@ -6,19 +6,46 @@ if {![info exists views_without_drivers]} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set control_outside [at_mean_arrival lite_clk]
 
+# Budgets count from the register nearest the mean clock arrival. Sign-off times one corner a session and picks that
+# register at its corner. The flow loads the slow and fast corners together, where no register lies near both means
+# (the one nearest both stood 36 ps before the slow mean on the top's routed layout of run12, so the flow read setup
+# 36 ps better than sign-off); there the setup budgets count from the register nearest the slow corner's mean and the
+# hold budgets from the one nearest the fast corner's, which the flow's timing hook picks (corner_reference).
+proc port_references {clock} {
+  if {[info commands corner_reference] ne "" && [info exists ::corners] && [llength $::corners] > 1} {
+    return [list [corner_reference $clock slow] [corner_reference $clock fast]]
+  }
+  set outside [at_mean_arrival $clock]
+  list $outside $outside
+}
+set core_outside [port_references clk]
+set control_outside [port_references lite_clk]
+
+# outside is a pair: the reference words for the -max budget, then for the -min budget
 proc interface_budget {pattern outside input output} {
+  lassign $outside setup_reference hold_reference
   set inputs [get_ports -quiet -filter "direction == input" $pattern]
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  # a second reference adds a delay of its own beside the first; the delays of an earlier reading, which name no
+  # reference before the tree, are taken off first, as the second reference would leave them standing
+  set add {}
+  if {$hold_reference ne $setup_reference} {
+    set add -add_delay
+    if {[llength $inputs]} {
+      unset_input_delay {*}[lrange $setup_reference 0 1] $inputs
+    }
+    if {[llength $outputs]} {
+      unset_output_delay {*}[lrange $setup_reference 0 1] $outputs
+    }
+  }
   if {[llength $inputs]} {
-    set_input_delay {*}$outside -max $input $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$setup_reference -max $input $inputs
+    set_input_delay {*}$hold_reference -min 0 {*}$add $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$outside -max $output $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$setup_reference -max $output $outputs
+    set_output_delay {*}$hold_reference -min 0 {*}$add $outputs
   }
 }
 

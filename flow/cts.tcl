@@ -158,7 +158,11 @@ foreach {key pins} $buffered {
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc constraints/${design}_flow.sdc
+# where clocks are balanced, the constraints are read once the chains stand, so that the ports' reference registers
+# are picked on the estimated wires of the finished tree; an input delay with a reference pin is never read twice
+if {![info exists balanced_clocks]} {
+  read_sdc constraints/${design}_flow.sdc
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -210,7 +214,9 @@ if {[info exists balanced_clocks]} {
     balance_clock $early $late
   }
   detailed_placement
+  estimate_parasitics -placement
   read_sdc constraints/${design}_flow.sdc
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 report_clock_skew > $build/cts_skew.txt

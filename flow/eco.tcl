@@ -11,23 +11,27 @@ if {[info exists ::env(ECO_OUT)]} {
   set out $::env(ECO_OUT)
 }
 read_db $build/$in.odb
+source $platform/setRC.tcl
+
+# extracted wires of the routed layout (flow/extract.tcl), at each corner; they come first, since the constraints pick
+# the ports' reference registers by their clock arrival, and once more after the constraints' loads
+foreach corner $corners {
+  read_spef -corner $corner $build/$in.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/${design}_flow.sdc
 set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build/$in.spef
+}
 source flow/macro_hold.tcl
 source flow/engine_keepout.tcl
 engine_keepout on
-source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 if {[info exists ::env(PLACE_HOOK)]} {
   source $::env(PLACE_HOOK)
-}
-
-# extracted wires of the routed layout, at each corner
-foreach corner $corners {
-  read_spef -corner $corner $build/$in.spef
 }
 
 proc report_limits {label} {
@@ -150,6 +154,30 @@ if {$worst_hold < $eco_hold_margin} {
   puts "hold repair left out: worst slack [format %.1f $worst_hold] ps meets the margin of $eco_hold_margin ps"
 }
 
+# an end that the hold repair leaves below zero (it gives up on a few, RSZ-0064) gets buffers of its own in front of
+# the register's pin, one at a time, while its hold slack stays below zero and its setup slack covers another buffer
+# with room to spare
+if {[info exists eco_hold_buffer]} {
+  set added 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    for {set count 0} {$count < 4} {incr count} {
+      set hold [get_property [find_timing_paths -path_delay min -to $pin] slack]
+      set setup [get_property [find_timing_paths -path_delay max -to $pin] slack]
+      if {$hold >= 0 || $setup < $eco_hold_buffer_setup_room} break
+      set inst [[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]]
+      lassign [$inst getLocation] x y
+      insert_buffer -load_pins $pin -buffer_cell $eco_hold_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_${out}_$added -net_name eco_hold_net_${out}_$added
+      incr added
+    }
+    puts "hold end $name: hold [format %.2f $hold] ps, setup [format %.2f $setup] ps after $count buffers of its own"
+  }
+  puts "$added hold buffers put in front of single ends"
+}
+
 # unchanged cells are locked while the new and resized ones are legalized, so that only those move
 set changed_cells [dict create]
 set locked {}
@@ -208,16 +236,5 @@ write_db $build/$out.odb
 write_def $build/$out.def
 write_verilog $build/$out.v
 
-# timing on extracted wires, slow and fast
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$out.spef
-report_design_area
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/${out}_paths.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/${out}_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${out}_electrical.txt
-report_clock_skew > $build/${out}_skew.txt
-report_limits after
+# the changed layout is extracted and timed by flow/extract.tcl and flow/timing_report.tcl
+puts "engineering change $out written"

@@ -1,3 +1,7 @@
+# OpenROAD extracts the top's routed stages, as the sign-off does: the router's own extractor read the top's clock tree
+# 1.6% faster than the sign-off's on run12 (Tools, "Extraction of the top")
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+
 ENGINE_DIR := $(BUILD)/ldm_engine
 TOP_DIR := $(BUILD)/skerry_ldm
 
@@ -109,17 +113,33 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(ROUTE_SCRIPTS) flow/settings/skerry_ldm
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=detailed $(PNR) flow/route.tcl > $(TOP_DIR)/route.log 2>&1
 
-# the top's routed layout is named routed, and two rounds of the engineering change on its extracted wires write
-# eco_round1 and then final; the second round mends what the first one's placement estimates left
-$(TOP_DIR)/routed.def: $(TOP_DIR)/route.odb
+# the top's routed layout is named routed, and three rounds of the engineering change on its extracted wires write
+# eco_round1, eco_round2 and then final; each later round mends what the one before left, and the last one the few
+# ends that remain
+# each of them is extracted by OpenROAD, whose extractor the sign-off uses (flow/extract.tcl), and the last one is timed
+# on those wires (flow/timing_report.tcl)
+$(TOP_DIR)/routed.def: $(TOP_DIR)/route.odb flow/extract.tcl
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ROUTE_STAGE=final ROUTE_OUT=routed $(PNR) flow/route.tcl \
 		> $(TOP_DIR)/routed.log 2>&1
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) EXTRACT_STAGE=routed $(EXTRACT) flow/extract.tcl \
+		> $(TOP_DIR)/routed_extract.log 2>&1
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/routed.def flow/eco.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl
+$(TOP_DIR)/final.def: $(TOP_DIR)/routed.def flow/eco.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl flow/extract.tcl \
+		flow/timing_report.tcl
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=routed ECO_OUT=eco_round1 $(PNR) flow/eco.tcl \
 		> $(TOP_DIR)/eco_round1.log 2>&1
-	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=eco_round1 ECO_OUT=final $(PNR) flow/eco.tcl \
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) EXTRACT_STAGE=eco_round1 $(EXTRACT) flow/extract.tcl \
+		> $(TOP_DIR)/eco_round1_extract.log 2>&1
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=eco_round1 ECO_OUT=eco_round2 $(PNR) flow/eco.tcl \
+		> $(TOP_DIR)/eco_round2.log 2>&1
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) EXTRACT_STAGE=eco_round2 $(EXTRACT) flow/extract.tcl \
+		> $(TOP_DIR)/eco_round2_extract.log 2>&1
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=eco_round2 ECO_OUT=final $(PNR) flow/eco.tcl \
 		> $(TOP_DIR)/final.log 2>&1
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) EXTRACT_STAGE=final $(EXTRACT) flow/extract.tcl \
+		> $(TOP_DIR)/final_extract.log 2>&1
+	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) REPORT_STAGE=final $(PNR) flow/timing_report.tcl \
+		> $(TOP_DIR)/final_timing.log 2>&1
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(ENGINE_DIR)/final.gds flow/gds.py
 	$(MERGE_GDS) -rd lefs='$(KIT_LEFS) $(ENGINE_DIR)/ldm_engine.lef' -rd cells='$(KIT_GDS) $(ENGINE_DIR)/final.gds' \

@@ -38,6 +38,11 @@ foreach corner $corners {
   }
 }
 
+# the timing hook gives the router's own commands that the constraints call in the flow (TIMING_HOOK)
+if {[info exists ::env(TIMING_HOOK)]} {
+  source $::env(TIMING_HOOK)
+}
+
 # width and height of a library master in microns
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]

@@ -123,3 +123,6 @@ set eco_setup_margin 0
 # 3 s, and a reach of 100 ps left -125.6 ps of small repeaters on the east engine's write data unrepaired
 set eco_setup_reach 300
 set eco_hold_margin 5
+# the cell put in front of a register whose hold miss the repair leaves, and the setup slack that must remain for it
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer_setup_room 25
