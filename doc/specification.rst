@@ -993,12 +993,23 @@ with the top's pessimism removal, plus the latency that the engine's own routed 
 339.1 ps early at SS). The budget left to the engine is the period less the top-side delay. Every pin of the four
 instances is timed, and each row gives the instance whose top side takes longest.
 
-The constraints in use are the flat shares of the engine's port constraints, an input delay of 222.2 ps (0.3 T) and
-an output delay of 370.35 ps (0.5 T), which leave the engine 518.5 and 370.4 ps. The margin is the budget left to the
-engine less the share that the constraint in use leaves it, so a negative margin means that the engine is constrained
-with more time than the routed top can spare. The figures come from the trial build of commit fdb7e09, the flow of
-``make signoff`` at 4074206, and are made again by ``make partition-budgets``, which reads ``build/skerry_ldm`` and
-``build/ldm_engine`` unless ``BUILD`` names another build and writes its output to ``BUDGET_OUT``.
+The engine's port constraints are taken from this table: each interface's input or output delay is its top-side
+delay from the routed top of run12 (b6931a8, the same figures as the table below), rounded up to 5 ps, so that the
+engine keeps the rest of the period. Three groups keep the flat shares that stood before, an input delay of 222.2 ps
+(0.3 T) and an output delay of 370.35 ps (0.5 T). ``engine_id`` is tied at the top and has no top-side path.
+``scan_`` is timed in ``shift`` at 10 ns. The write data (``mw_``) keeps its share because the engine can't meet its
+top-side delay of 493.1 ps: on run12's engine, timed with the sign-off's parasitics, the write data missed by 35.9 ps
+at SS with that output delay. Each side of a split budget loses the 5% clock derate on its own reference path, since
+pessimism removal can't credit a port delay's reference against the other side's tree. The whole path, timed at the
+top through the engine's timing view, has that credit and meets. So ``mw_`` stays a listed miss of the derived budget.
+On a trial engine built with these constraints at 6 threads, timed with the sign-off's extraction, the least setup
+slack of a port path at SS was +17.3 ps (``cx_data_addr``) and the whole engine met setup and hold.
+
+The margin is the budget left to the engine less the share that the constraint in use leaves it, so a negative
+margin means that the engine is constrained with more time than the routed top can spare. The figures come from the
+trial build of commit fdb7e09, the flow of ``make signoff`` at 4074206, and are made again by ``make
+partition-budgets``, which reads ``build/skerry_ldm`` and ``build/ldm_engine`` unless ``BUILD`` names another build
+and writes its output to ``BUDGET_OUT``. The constraint in use is read from the engine's constraints, port by port.
 
 .. list-table:: Partition budgets at SS, trial build of commit fdb7e09
    :header-rows: 1

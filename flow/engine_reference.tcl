@@ -46,8 +46,18 @@ if {$late eq "" || $early eq ""} {
 
 file mkdir $out
 set handle [open $out/engine_reference.tsv w]
-puts $handle [join {reference late early period input_delay output_delay} \t]
-puts $handle [join [list [get_full_name $reference] [format %.2f $late] [format %.2f $early] $core_period \
-  [format %.2f $input_budget] [format %.2f $output_budget]] \t]
+puts $handle [join {reference late early period} \t]
+puts $handle [join [list [get_full_name $reference] [format %.2f $late] [format %.2f $early] $core_period] \t]
+close $handle
+
+# the input or output delay that the engine's constraints give each port
+if {![array exists port_budget] || [array size port_budget] == 0} {
+  fail "the engine's constraints name no port budgets"
+}
+set handle [open $out/port_delays.tsv w]
+puts $handle [join {port delay} \t]
+foreach port [lsort -dictionary [array names port_budget]] {
+  puts $handle [join [list $port [format %.2f $port_budget($port)]] \t]
+}
 close $handle
 puts "engine reference [get_full_name $reference], late [format %.2f $late] ps, early [format %.2f $early] ps"
