@@ -38,7 +38,15 @@ set engines [lsort -dictionary [lmap inst [$block getInsts] {
   $inst getName
 }]]
 # each engine's x stands on the grid of both the sites and the M5 tracks, so that its M5 pins lie on the top's
-# tracks; the west engines round up to keep the margin, the others round down to keep the channels
+# tracks; the west engines round up to keep the margin, the others round down to keep the channels. An engine's pin
+# at p stands at x + p unmirrored and at x + width - p mirrored about the y axis; both lie on a track of offset t and
+# pitch q when the mirrored engine moves by 2t - width modulo q, which depends on the engine's width
+set mirror_x_offset [expr {fmod(2.0 * $m5_track_offset - $engine_width, $m5_track_pitch)}]
+if {$mirror_x_offset < 0} {
+  set mirror_x_offset [expr {$mirror_x_offset + $m5_track_pitch}]
+}
+set mirror_x_offset [expr {round($mirror_x_offset * 1000.0) / 1000.0}]
+puts "mirrored engine offset $mirror_x_offset um for a width of $engine_width um"
 set column 0
 foreach name $engines {
   if {$column < 3} {

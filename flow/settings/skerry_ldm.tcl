@@ -44,9 +44,9 @@ set notch_track_pitch 0.048
 set notch_pin_inset 0.15
 # least common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um)
 set engine_x_grid 0.432
-# the engine's width and its M5 pins both lie 0.012 um past the track grid of 0.048 um, so a mirrored engine's pins
-# fall on the top's tracks when the engine itself stands on a track
-set mirror_x_offset 0.012
+# the top's M5 tracks, on which the engines' M5 pins must fall, mirrored or not
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
 set tap_distance 25
 
 # power grid
