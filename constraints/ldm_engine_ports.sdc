@@ -42,24 +42,40 @@ set budgets [list \
 # the -max delay of each port, by name, for the partition budgets' report
 set budgeted {}
 array unset port_budget
-foreach {patterns input output} $budgets {
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend budgeted [get_name $port]
-      if {[get_property $port direction] eq "input"} {
-        if {$input eq ""} {
-          error "$pattern is an input, and its budget row gives only an output delay"
-        }
-        set_input_delay {*}$outside -max $input $port
-        set port_budget([get_name $port]) $input
-        set_input_delay {*}$outside -min 0 $port
-      } else {
-        if {$output eq ""} {
-          error "$pattern is an output, and its budget row gives only an input delay"
-        }
-        set_output_delay {*}$outside -max $output $port
-        set port_budget([get_name $port]) $output
-        set_output_delay {*}$outside -min 0 $port
+proc budget_port {port input output} {
+  global outside budgeted port_budget
+  lappend budgeted [get_name $port]
+  if {[get_property $port direction] eq "input"} {
+    if {$input eq ""} {
+      error "[get_name $port] is an input, and its budget row gives only an output delay"
+    }
+    set_input_delay {*}$outside -max $input $port
+    set_input_delay {*}$outside -min 0 $port
+    set port_budget([get_name $port]) $input
+  } else {
+    if {$output eq ""} {
+      error "[get_name $port] is an output, and its budget row gives only an input delay"
+    }
+    set_output_delay {*}$outside -max $output $port
+    set_output_delay {*}$outside -min 0 $port
+    set port_budget([get_name $port]) $output
+  }
+}
+
+# the budgets are times at the core period; shift runs at 10 ns and gives every port the flat shares of its period
+if {[info exists flat_port_shares] && $flat_port_shares} {
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_name $port] ne "clk"} {
+      budget_port $port $input_share $output_share
+    }
+  }
+  # a later mode read into the same session takes the budgets again
+  unset flat_port_shares
+} else {
+  foreach {patterns input output} $budgets {
+    foreach pattern $patterns {
+      foreach port [get_ports -quiet $pattern] {
+        budget_port $port $input $output
       }
     }
   }

@@ -66,13 +66,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# partition budgets, from the top floorplan's distances: the top keeps 0.3 of the period outside an input and 0.5
-# outside an output
+# partition budgets: the engine's constraints take each interface's top-side delay from the specification's
+# "Partition budgets", at least 0.2222 ns outside an input and 0.350 ns outside an output (mq_); in shift every port
+# keeps the flat shares of the 10 ns period
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.2222]
-output_ns = [0.0, 0.37035]
+output_ns = [0.0, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
