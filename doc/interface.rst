@@ -563,40 +563,102 @@ Budgets
 
 Every partition port is registered on the engine's side, and the top meets most of them with a register stage in the
 band beside that engine. The exceptions are ``mw_`` and ``cx_req_``, which run from the engine's output flops to the W
-pin slice and the mover, and the ``cx_`` inputs, which come from the mover's registers. The longest route from such a
-register to an engine pin is about 170 um (40 um up the band and half an engine along it), about 120 ps of buffered
-wire at SS. The clock period ``T`` is split as follows.
+pin slice and the mover, and the ``cx_`` inputs, which come from the mover's registers. The engine's constraints
+take the time outside from the specification's "Partition budgets": each interface's input or output delay is the
+top-side delay of the farthest instance on run12's routed top, rounded up to 5 ps, and the engine keeps the rest of
+the period ``T``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 24 24 26
+   :widths: 40 20 20 20
 
    * - ports
-     - outside, in the top
+     - direction
+     - outside, in the top (constraint)
      - inside, in the engine
-     - constraint
-   * - every input but ``clk``
-     - 0.3 T = 222 ps
-     - 0.7 T less 22 ps = 496 ps
-     - input delay 222.2 ps max, 0 min
-   * - every output
-     - 0.5 T = 370 ps
-     - 0.5 T less 22 ps = 348 ps
-     - output delay 370.35 ps max, 0 min
+   * - ``in_data``, ``in_keep``, ``in_sid``, ``in_last``
+     - input
+     - 390 ps
+     - 350.7 ps
+   * - ``mq_write``, ``mq_addr``, ``mq_beats``, ``mq_tag``
+     - output
+     - 350 ps
+     - 390.7 ps
+   * - ``mw_data``, ``mw_strb``, ``mw_last``
+     - output
+     - 370.35 ps (0.5 T)
+     - 370.35 ps
+   * - ``rd_engine``, ``rd_tag``, ``rd_data``, ``rd_last``
+     - input
+     - 365 ps
+     - 375.7 ps
+   * - ``rec_data``
+     - output
+     - 440 ps
+     - 300.7 ps
+   * - ``cx_release``
+     - input
+     - 345 ps
+     - 395.7 ps
+   * - ``cx_req_`` data, ``cx_busy``, ``cx_anchor_drop``
+     - output
+     - 395 ps
+     - 345.7 ps
+   * - ``cx_save_`` data
+     - input
+     - 395 ps
+     - 345.7 ps
+   * - ``cx_rest_``
+     - input
+     - 380 ps
+     - 360.7 ps
+   * - ``cx_`` results (``cx_clear``, ``cx_done``, ``cx_pos``, ``cx_hash``, ``cx_data_addr``, ``cx_table_addr``,
+       ``cx_table_bits``, ``cx_distance``, ``cx_discard``)
+     - input
+     - 445 ps
+     - 295.7 ps
+   * - ``cfg_anchor_mask``, ``cfg_min_match``, ``rst_n``
+     - input
+     - 285 ps
+     - 455.7 ps
+   * - ``mbist_mode``, ``mbist_start``
+     - input
+     - 320 ps
+     - 420.7 ps
+   * - ``mbist_done``, ``mbist_fail``
+     - output
+     - 425 ps
+     - 315.7 ps
+   * - valid and ready inputs (``in_valid``, ``mq_ready``, ``mw_ready``, ``rd_valid``, ``rec_ready``,
+       ``cx_req_ready``, ``cx_save_valid``)
+     - input
+     - 325 ps
+     - 415.7 ps
+   * - valid and ready outputs (``in_ready``, ``mq_valid``, ``mw_valid``, ``rd_ready``, ``rec_valid``,
+       ``cx_req_valid``, ``cx_save_ready``)
+     - output
+     - 445 ps
+     - 295.7 ps
+   * - ``engine_id``, ``scan_en``, ``scan_in``
+     - input
+     - 222.2 ps (0.3 T)
+     - 518.5 ps
+   * - ``scan_out``
+     - output
+     - 370.35 ps (0.5 T)
+     - 370.35 ps
    * - in ``shift`` (T = 10 ns)
+     - both
      - 3.0 ns in, 5.0 ns out
      -
-     -
 
-Inputs take the smaller outside share because the engine spreads them further (``rst_n`` to every reset, ``cfg_``
-into the hash compare, ``rd_data`` into the lanes). Every input is driven by a BUFx2 and every output loaded with
-10 fF. Delays are taken from the mean clock arrival.
-
-These shares are the constraints that the engine is built and signed off with. The specification's "Partition
-budgets" derives, from the routed top, what the top needs outside the engine on each interface for the farthest
-instance. On most interfaces the top needs more than the shares above allow it, and the top meets timing only
-because the engine registers each port at its pin and uses far less than its inside share. Taking the engine's
-constraints from that table is open.
+The inside figure is the period less the outside one; the engine's own setup time and the uncertainty come out of
+it. Every input is driven by a BUFx2 and every output loaded with 10 fF. Delays are taken from the mean clock
+arrival. The write data keeps the flat half-period share: at its top-side delay of 493.1 ps the engine of run12
+missed by 35.9 ps at SS, because each side of a split budget loses the clock derate on its own reference path, while
+the whole path timed at the top through the engine's view meets. ``engine_id`` is tied at the top, and the scan
+ports are timed in ``shift``, so they keep the flat shares too. Reading the engine's constraints fails on a port
+without a budget.
 
 Data path
 ~~~~~~~~~

@@ -997,7 +997,8 @@ The engine's port constraints are taken from this table: each interface's input 
 delay from the routed top of run12 (b6931a8, the same figures as the table below), rounded up to 5 ps, so that the
 engine keeps the rest of the period. Three groups keep the flat shares that stood before, an input delay of 222.2 ps
 (0.3 T) and an output delay of 370.35 ps (0.5 T). ``engine_id`` is tied at the top and has no top-side path.
-``scan_`` is timed in ``shift`` at 10 ns. The write data (``mw_``) keeps its share because the engine can't meet its
+``scan_`` is timed in ``shift`` at 10 ns, where every port keeps the flat shares of that period (3.0 ns in, 5.0 ns
+out), since the budgets are times at the core period. The write data (``mw_``) keeps its share because the engine can't meet its
 top-side delay of 493.1 ps: on run12's engine, timed with the sign-off's parasitics, the write data missed by 35.9 ps
 at SS with that output delay. Each side of a split budget loses the 5% clock derate on its own reference path, since
 pessimism removal can't credit a port delay's reference against the other side's tree. The whole path, timed at the
