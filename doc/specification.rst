@@ -1007,12 +1007,13 @@ On a trial engine built with these constraints at 6 threads, timed with the sign
 slack of a port path at SS was +17.3 ps (``cx_data_addr``) and the whole engine met setup and hold.
 
 The margin is the budget left to the engine less the share that the constraint in use leaves it, so a negative
-margin means that the engine is constrained with more time than the routed top can spare. The figures come from the
-trial build of commit fdb7e09, the flow of ``make signoff`` at 4074206, and are made again by ``make
-partition-budgets``, which reads ``build/skerry_ldm`` and ``build/ldm_engine`` unless ``BUILD`` names another build
-and writes its output to ``BUDGET_OUT``. The constraint in use is read from the engine's constraints, port by port.
+margin means that the engine is constrained with more time than the routed top can spare. The tables below are
+``make partition-budgets`` on the build of run13 (``make signoff`` at b805e67), whose engine was built on the
+constraints above; the command reads ``build/skerry_ldm`` and ``build/ldm_engine`` unless ``BUILD`` names another
+build, and writes its output to ``BUDGET_OUT``. The constraint in use is read from the engine's constraints, port by
+port.
 
-.. list-table:: Partition budgets at SS, trial build of commit fdb7e09
+.. list-table:: Partition budgets at SS, run13 (make signoff at b805e67)
    :header-rows: 1
    :widths: 10 28 8 10 10 10 14 10
 
@@ -1027,132 +1028,136 @@ and writes its output to ``BUDGET_OUT``. The constraint in use is read from the 
    * - ``in_``
      - ``in_data``, ``in_keep``, ``in_sid``, ``in_last``
      - input
-     - ``u_engine3``
-     - 386.0
-     - 354.7
-     - 518.5 (input delay 222.2)
-     - -163.8
+     - ``u_engine0``
+     - 394.4
+     - 346.3
+     - 350.7 (input delay 390.0)
+     - -4.4
    * - ``mq_``
      - ``mq_addr``, ``mq_beats``, ``mq_tag``, ``mq_write``
      - output
      - ``u_engine2``
-     - 347.8
-     - 392.9
-     - 370.4 (output delay 370.4)
-     - +22.5
+     - 410.7
+     - 330.0
+     - 390.7 (output delay 350.0)
+     - -60.7
    * - ``mw_``
      - ``mw_data``, ``mw_strb``, ``mw_last``
      - output
-     - ``u_engine2``
-     - 493.1
-     - 247.6
+     - ``u_engine3``
+     - 466.9
+     - 273.8
      - 370.4 (output delay 370.4)
-     - -122.7
+     - -96.5
    * - ``rd_``
      - ``rd_data``, ``rd_tag``, ``rd_engine``, ``rd_last``
      - input
-     - ``u_engine2``
-     - 362.1
-     - 378.6
-     - 518.5 (input delay 222.2)
-     - -139.8
+     - ``u_engine0``
+     - 387.5
+     - 353.2
+     - 375.7 (input delay 365.0)
+     - -22.5
    * - ``rec_``
      - ``rec_data``
      - output
-     - ``u_engine2``
-     - 437.7
-     - 303.0
-     - 370.4 (output delay 370.4)
-     - -67.3
+     - ``u_engine3``
+     - 465.1
+     - 275.6
+     - 300.7 (output delay 440.0)
+     - -25.1
    * - ``cx_ request``
      - ``cx_release``
      - input
-     - ``u_engine1``
-     - 341.3
-     - 399.4
-     - 518.5 (input delay 222.2)
-     - -119.1
+     - ``u_engine2``
+     - 291.9
+     - 448.8
+     - 395.7 (input delay 345.0)
+     - +53.1
    * - ``cx_ request``
      - ``cx_req_save``, ``cx_req_load``, ``cx_req_old_hash``, ``cx_req_old_pos``, ``cx_req_old_sid``, ``cx_req_new_sid``, ``cx_busy``, ``cx_anchor_drop``
      - output
-     - ``u_engine2``
-     - 392.6
-     - 348.1
-     - 370.4 (output delay 370.4)
-     - -22.2
+     - ``u_engine0``
+     - 456.8
+     - 283.9
+     - 345.7 (output delay 395.0)
+     - -61.8
    * - ``cx_ save``
      - ``cx_save_line_even``, ``cx_save_line_odd``, ``cx_save_mask``, ``cx_save_swap``, ``cx_save_last``
      - input
-     - ``u_engine2``
-     - 391.1
-     - 349.6
-     - 518.5 (input delay 222.2)
-     - -168.9
+     - ``u_engine0``
+     - 353.5
+     - 387.2
+     - 345.7 (input delay 395.0)
+     - +41.5
    * - ``cx_ restore``
      - ``cx_rest_swap``, ``cx_rest_line_even``, ``cx_rest_line_odd``, ``cx_rest_mask``
      - input
-     - ``u_engine3``
-     - 378.1
-     - 362.6
-     - 518.5 (input delay 222.2)
-     - -155.8
+     - ``u_engine2``
+     - 328.2
+     - 412.5
+     - 360.7 (input delay 380.0)
+     - +51.8
    * - ``cx_ results``
      - ``cx_done``, ``cx_clear``, ``cx_discard``, ``cx_pos``, ``cx_hash``, ``cx_data_addr``, ``cx_table_addr``, ``cx_table_bits``, ``cx_distance``
      - input
      - ``u_engine2``
-     - 441.8
-     - 298.9
-     - 518.5 (input delay 222.2)
-     - -219.5
+     - 414.0
+     - 326.7
+     - 295.7 (input delay 445.0)
+     - +31.0
    * - ``cfg_ and reset``
      - ``cfg_anchor_mask``, ``cfg_min_match``, ``rst_n``
      - input
-     - ``u_engine2``
-     - 281.3
-     - 459.4
-     - 518.5 (input delay 222.2)
-     - -59.1
+     - ``u_engine0``
+     - 239.1
+     - 501.6
+     - 455.7 (input delay 285.0)
+     - +45.9
    * - ``mbist_``
      - ``mbist_mode``, ``mbist_start``
      - input
      - ``u_engine2``
-     - 318.8
-     - 421.9
-     - 518.5 (input delay 222.2)
-     - -96.6
+     - 319.1
+     - 421.6
+     - 420.7 (input delay 320.0)
+     - +0.9
    * - ``mbist_``
      - ``mbist_done``, ``mbist_fail``
      - output
-     - ``u_engine0``
-     - 424.0
-     - 316.7
-     - 370.4 (output delay 370.4)
-     - -53.7
+     - ``u_engine2``
+     - 359.3
+     - 381.4
+     - 315.7 (output delay 425.0)
+     - +65.7
    * - ``ready/valid``
      - ``in_valid``, ``mq_ready``, ``mw_ready``, ``rd_valid``, ``rec_ready``, ``cx_req_ready``, ``cx_save_valid``
      - input
      - ``u_engine0``
-     - 320.1
-     - 420.7
-     - 518.5 (input delay 222.2)
-     - -97.8
+     - 325.6
+     - 415.1
+     - 415.7 (input delay 325.0)
+     - -0.6
    * - ``ready/valid``
      - ``in_ready``, ``mq_valid``, ``mw_valid``, ``rd_ready``, ``rec_valid``, ``cx_req_valid``, ``cx_save_ready``
      - output
      - ``u_engine0``
-     - 445.0
-     - 295.7
-     - 370.4 (output delay 370.4)
-     - -74.7
+     - 511.0
+     - 229.7
+     - 295.7 (output delay 445.0)
+     - -66.0
 
-The engine's constraints in use are inside the derived budgets for ``mq_`` alone. For every other interface they leave
-the engine more than the routed top allows, by 22 to 123 ps on the outputs and by 59 to 220 ps on the inputs. The
-0.3 T input share assumed about 120 ps of buffered wire from a band register to the pin, but on the trial layout the
-top's path to the pin takes 178 to 382 ps, and the band registers' clock-to-output adds 48 to 126 ps. The table below
-gives the worst pin of each row with the top's own figures. The engine view's allowance is the input or output delay
-that the engine's timing view tolerates on that pin, which is the top-side delay plus the top's slack.
+The engine built on run12's budgets is 0.054 um wider, and on the top placed and routed around it eight interface
+directions need more outside the engine than the constraints grant: 66.0 ps more on the valid and ready outputs,
+61.8 ps on the context requests, 60.7 ps on ``mq_``, 25.1 ps on ``rec_``, 22.5 ps on ``rd_``, 4.4 ps on ``in_``
+and 0.6 ps on the valid and ready inputs, and ``mw_`` 96.5 ps beyond its flat share. The other seven have 0.9 to
+65.7 ps to spare. So one derivation does not settle the budgets: each rebuild of the engine moves the top's
+paths. The top meets every one of these paths through the engine's timing views in its flow and its sign-off,
+because the engine's ports are registered at the pins and use less than their inside share (the view's allowance
+below). A second derivation, with the engine built again on the figures above, is open. The table below gives the
+worst pin of each row with the top's own figures. The engine view's allowance is the input or output delay that the
+engine's timing view tolerates on that pin, which is the top-side delay plus the top's slack.
 
-.. list-table:: Worst pin of each interface, trial build of commit fdb7e09
+.. list-table:: Worst pin of each interface, run13 (make signoff at b805e67)
    :header-rows: 1
    :widths: 9 7 14 20 7 8 7 7 8 13
 
@@ -1168,163 +1173,158 @@ that the engine's timing view tolerates on that pin, which is the top-side delay
      - interface's worst slack on the top (ps)
    * - ``in_``
      - input
-     - ``u_engine3/in_data[43]``
-     - ``g_band[3].u_in_port.main_data[58]$_DFFE_PP_``
-     - 228.33
-     - 116.10
-     - 41.60
-     - 87.15
-     - 473.2
-     - 87.15 (``u_engine3/in_data[43]``)
+     - ``u_engine0/in_keep[5]``
+     - ``g_band[0].u_in_port.main_data[12]$_DFFE_PP_``
+     - 270.32
+     - 115.24
+     - 8.89
+     - 107.92
+     - 502.4
+     - 105.80 (``u_engine3/in_data[3]``)
    * - ``mq_``
      - output
-     - ``u_engine2/mq_write``
-     - ``g_band[2].u_mq_slice.main_data[48]$_DFFE_PP_``
-     - 332.00
-     - 29.47
-     - -13.64
-     - 152.96
-     - 500.8
-     - 152.96 (``u_engine2/mq_write``)
+     - ``u_engine2/mq_addr[15]``
+     - ``g_band[2].u_mq_slice.main_data[23]$_DFFE_PP_``
+     - 357.72
+     - 29.94
+     - 23.00
+     - 101.69
+     - 512.4
+     - 101.69 (``u_engine2/mq_addr[15]``)
    * - ``mw_``
      - output
-     - ``u_engine2/mw_data[22]``
-     - ``u_scheduler.u_w_slice.g_skid.skid_data[24]$_DFFE_PP_``
-     - 492.79
-     - 14.47
-     - -14.18
-     - 20.87
-     - 513.9
-     - 11.59 (``u_engine2/mw_data[227]``)
+     - ``u_engine3/mw_data[234]``
+     - ``u_scheduler.u_w_slice.main_data[236]$_DFFE_PP_``
+     - 413.14
+     - 30.09
+     - 23.65
+     - 42.57
+     - 509.4
+     - 42.57 (``u_engine3/mw_data[234]``)
    * - ``rd_``
      - input
-     - ``u_engine2/rd_data[229]``
-     - ``band_rd_data[741]$_DFFE_PP_``
-     - 233.61
-     - 116.43
-     - 12.02
-     - 113.12
-     - 475.2
-     - 113.12 (``u_engine2/rd_data[229]``)
+     - ``u_engine0/rd_data[215]``
+     - ``u_read_buffer.rd_data[215]$_DFF_P_``
+     - 270.44
+     - 105.36
+     - 11.74
+     - 119.39
+     - 506.9
+     - 116.80 (``u_engine0/rd_data[214]``)
    * - ``rec_``
      - output
-     - ``u_engine2/rec_data[8]``
-     - ``g_band[2].u_rec_slice.main_data[8]$_DFFE_PP_``
-     - 405.68
-     - 30.50
-     - 1.49
-     - 72.78
-     - 510.5
-     - 72.78 (``u_engine2/rec_data[8]``)
+     - ``u_engine3/rec_data[23]``
+     - ``g_band[3].u_rec_slice.main_data[23]$_DFFE_PP_``
+     - 415.77
+     - 27.79
+     - 21.53
+     - 39.40
+     - 504.5
+     - 39.40 (``u_engine3/rec_data[23]``)
    * - ``cx_ request``
      - input
-     - ``u_engine1/cx_release``
-     - ``u_mover.cx_release[1]$_DFF_P_``
-     - 265.79
-     - 63.56
-     - 11.92
-     - 97.76
-     - 439.0
-     - 97.76 (``u_engine1/cx_release``)
+     - ``u_engine2/cx_release``
+     - ``u_mover.cx_release[2]$_DFF_P_``
+     - 238.33
+     - 53.09
+     - 0.44
+     - 199.29
+     - 491.1
+     - 199.29 (``u_engine2/cx_release``)
    * - ``cx_ request``
      - output
-     - ``u_engine2/cx_req_old_hash[21]``
-     - ``u_mover.g_job[2].u_job.old_hash[21]$_DFFE_PP_``
-     - 364.70
-     - 30.11
-     - -2.23
-     - 114.82
-     - 507.4
-     - 102.76 (``u_engine2/cx_req_old_pos[17]``)
+     - ``u_engine0/cx_req_old_hash[23]``
+     - ``u_mover.g_job[0].u_job.old_hash[23]$_DFFE_PP_``
+     - 404.31
+     - 30.51
+     - 22.01
+     - 73.70
+     - 530.5
+     - 70.65 (``u_engine0/cx_busy``)
    * - ``cx_ save``
      - input
-     - ``u_engine2/cx_save_line_even[7]``
-     - ``u_mover.g_job[2].u_cmd_slice.main_data[21]$_DFFE_PP_``
-     - 323.63
-     - 55.28
-     - 12.20
-     - 96.81
-     - 487.9
-     - 91.42 (``u_engine1/cx_save_line_odd[4]``)
+     - ``u_engine0/cx_save_line_odd[5]``
+     - ``u_mover.g_job[0].u_cmd_slice.main_data[9]$_DFFE_PP_``
+     - 246.91
+     - 96.27
+     - 10.34
+     - 126.38
+     - 479.9
+     - 126.38 (``u_engine0/cx_save_line_odd[5]``)
    * - ``cx_ restore``
      - input
-     - ``u_engine3/cx_rest_line_even[8]``
-     - ``u_read_buffer.rest_line_even[8]$_DFFE_PP_``
-     - 239.06
-     - 96.46
-     - 42.54
-     - 104.09
-     - 482.1
-     - 104.09 (``u_engine3/cx_rest_line_even[8]``)
+     - ``u_engine2/cx_rest_line_odd[5]``
+     - ``band_rest[54]$_DFFE_PP_``
+     - 206.56
+     - 121.59
+     - 0.05
+     - 144.42
+     - 472.6
+     - 143.87 (``u_engine2/cx_rest_line_even[5]``)
    * - ``cx_ results``
      - input
-     - ``u_engine2/cx_data_addr[24]``
-     - ``u_stream_table.entry_q[24]$_DFFE_PP_``
-     - 382.19
-     - 48.75
-     - 10.82
-     - 42.35
-     - 484.1
-     - 42.35 (``u_engine2/cx_data_addr[24]``)
+     - ``u_engine2/cx_data_addr[9]``
+     - ``u_stream_table.entry_q[9]$_DFFE_PP_``
+     - 373.16
+     - 48.53
+     - -7.72
+     - 61.22
+     - 475.2
+     - 61.22 (``u_engine2/cx_data_addr[9]``)
    * - ``cfg_ and reset``
      - input
-     - ``u_engine2/cfg_min_match[6]``
-     - ``band_min_match[20]$_DFF_P_``
-     - 196.57
-     - 71.18
-     - 13.58
-     - 198.12
-     - 479.4
-     - 61.33 (``u_engine0/cfg_anchor_mask[4]``)
+     - ``u_engine0/cfg_min_match[4]``
+     - ``band_min_match[4]$_DFF_P_``
+     - 118.59
+     - 111.56
+     - 8.99
+     - 126.97
+     - 366.1
+     - 96.82 (``u_engine0/cfg_min_match[1]``)
    * - ``mbist_``
      - input
      - ``u_engine2/mbist_start``
      - ``u_mbist_top.engine_mbist_start[2]$_SDFF_PP0_``
-     - 178.30
-     - 125.93
-     - 14.55
-     - 162.25
-     - 481.0
-     - 162.25 (``u_engine2/mbist_start``)
+     - 252.88
+     - 71.13
+     - -4.91
+     - 195.98
+     - 515.1
+     - 195.98 (``u_engine2/mbist_start``)
    * - ``mbist_``
      - output
-     - ``u_engine0/mbist_fail[2]``
-     - ``u_mbist_top.engine_fail[2]$_DFF_P_``
-     - 393.88
-     - 27.14
-     - 3.02
-     - 95.22
-     - 519.3
-     - 95.22 (``u_engine0/mbist_fail[2]``)
+     - ``u_engine2/mbist_done``
+     - ``u_mbist_top.engine_done[2]$_DFF_P_``
+     - 299.60
+     - 37.98
+     - 21.76
+     - 147.35
+     - 506.7
+     - 147.35 (``u_engine2/mbist_done``)
    * - ``ready/valid``
      - input
-     - ``u_engine0/rd_valid``
-     - ``u_read_buffer.rd_valid$_DFF_P_``
-     - 234.06
-     - 64.33
-     - 21.66
-     - 177.14
-     - 497.2
-     - -0.06 (``u_engine2/mw_ready``)
+     - ``u_engine0/cx_save_valid``
+     - ``u_mover.g_job[0].u_cmd_slice.main_valid$_DFFE_PP_``
+     - 181.77
+     - 132.98
+     - 10.83
+     - 150.47
+     - 476.0
+     - 74.39 (``u_engine2/mq_ready``)
    * - ``ready/valid``
      - output
-     - ``u_engine0/cx_req_valid``
-     - ``u_mover.g_job[0].u_job.old_hash[6]$_DFFE_PP_``
-     - 440.86
-     - 25.62
-     - -21.46
-     - 40.64
-     - 485.7
-     - 40.64 (``u_engine0/cx_req_valid``)
+     - ``u_engine0/in_ready``
+     - ``g_band[0].u_in_port.main_data[18]$_DFFE_PP_``
+     - 495.25
+     - 15.66
+     - 0.11
+     - 5.51
+     - 516.5
+     - 5.51 (``u_engine0/in_ready``)
 
-The top meets setup on these paths only because the engine registers its ports at the pins and uses far less than
-its share: on the worst pins the view allows 439 to 519 ps against top-side delays of 281 to 493 ps. The top's slack
-on the engine's pins is positive except on ``u_engine2/mw_ready`` (-0.06 ps, as in the top's own final report),
-whose pin enters logic inside the engine (its view's setup arc is +35 ps). The engine's sign-off on the constraints in
-use therefore does not cover the top-side delays above, and taking the engine's port constraints from this table is
-open. Hold at FF is not derived here. The scan ports are untimed in ``func`` mode, ``engine_id`` is tied and
-``mbist_mode`` is held by case analysis, so they have no row. The pessimism removal inside the engine between a port register and the
-reference register is not credited (19.9 ps on the engine's own ``rec_valid`` path).
+Hold at FF is not derived here. The scan ports are untimed in ``func`` mode, ``engine_id`` is tied and
+``mbist_mode`` is held by case analysis, so they have no row. The pessimism removal inside the engine between a port
+register and the reference register is not credited.
 
 Power
 -----
