@@ -320,6 +320,32 @@ fixes were built in run11 and run12.
      - bench run ``dense`` with ``+anchor_every=32``
      - open (figure listed in the README)
 
+   * - R10
+     - The flow read run12's top at -4.3 ps of setup at SS where its sign-off read -41.4 ps (701 endpoints), so
+       the ECO's hold buffers on the stream inputs looked free. Found by timing the same layout both ways.
+     - serious
+     - The top's port budgets count setup from the register nearest the slow corner's mean clock arrival and hold
+       from the fast corner's, as the sign-off picks them one corner a session; OpenROAD extracts the top's routed
+       stages, as the sign-off does; a third ECO round and single-end hold buffers mend the last ends.
+     - ``runs/flow_signoff_gap.rst``, the top's last timing report, whole sign-off of run13
+     - open: the flow reads +0.90 ps on run13; the top's whole sign-off of run13 was stopped before its verdict
+   * - R11
+     - The engine's port constraints (0.3 T in, 0.5 T out) gave it 22 to 220 ps more than the routed top can spare
+       on most interfaces.
+     - moderate
+     - The constraints take each interface's top-side delay from run12's derivation, rounded up to 5 ps; ``mw_``,
+       ``engine_id`` and the scan ports keep the flat shares, and ``shift`` keeps them for every port.
+     - ``make partition-budgets``, the engine's whole sign-off of run13
+     - open: the engine passes its whole sign-off on run13 with these constraints, but run13's derivation leaves eight directions short (the specification's Partition budgets)
+   * - R12
+     - The mirrored east engine's x offset was a constant that suited one engine width; the engine built on its
+       budgets came out 0.054 um wider, its M5 pins fell off the top's tracks and detailed routing stopped
+       (DRT-0073 on 1,194 pins).
+     - moderate
+     - The offset follows from the width and the M5 track grid.
+     - the top's floorplan log, detailed routing of run13
+     - pass on run13 (offset 0.006 um for a width of 236.034 um)
+
 Review of the changed plan
 --------------------------
 
