@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# usage: tb/unit/survivors/run.sh [MUTANT ...], all mutants of the table below unless named
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tb/unit/survivors
+build=${BUILD_DIR:-$root/build/survivors}
+mkdir -p "$build"
+
+# sources of each bench; a file of the same name in a mutant's folder replaces the one in rtl/
+lanes_sources="tb/cells/ICGx1_ASAP7_75t_R.v rtl/common/ldm_clock_gate.sv rtl/engine/ldm_lane_pick.sv
+  rtl/engine/ldm_lane_choose.sv rtl/engine/ldm_lane_entry.sv rtl/engine/ldm_lane.sv rtl/engine/ldm_lanes.sv
+  tb/unit/survivors/tb_lanes_ports.sv"
+
+# mutant, bench, mutated file, plusargs
+table="engine101 lanes rtl/engine/ldm_lane.sv +test=stall +seed=1
+engine96 lanes rtl/engine/ldm_lanes.sv +test=reads +seed=1
+top4_entry0 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
+top4_entry1 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1"
+
+build_bench() {
+  local bench=$1 folder=$2 replace=${3:-}
+  local list=${bench}_sources
+  local files=() file
+  for file in ${!list}; do
+    if [ -n "$replace" ] && [ -f "$replace/$(basename "$file")" ]; then
+      files+=("$replace/$(basename "$file")")
+    else
+      files+=("$root/$file")
+    fi
+  done
+  local top
+  top=$(basename "${files[-1]}" .sv)
+  if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+      --top-module "$top" -Mdir "$folder" -o bench "${files[@]}" > "$folder.build.log" 2>&1; then
+    grep -E "%Error" "$folder.build.log" | head -20
+    echo "build of $folder failed"
+    exit 1
+  fi
+}
+
+status=0
+built=""
+
+while read -r name bench file plusargs; do
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
+    continue
+  fi
+
+  # clean RTL, one build for each bench
+  if ! echo "$built" | grep -qw "$bench"; then
+    build_bench "$bench" "$build/$bench.clean"
+    built="$built $bench"
+  fi
+  log=$build/$name.clean.log
+  # shellcheck disable=SC2086
+  if "$build/$bench.clean/bench" $plusargs > "$log" 2>&1 && grep -qx PASS "$log"; then
+    echo "$name: clean RTL passes ($plusargs)"
+  else
+    echo "$name: FAIL, the test fails on the clean RTL ($plusargs)"
+    grep -E "ERROR|Error" "$log" | head -5
+    status=1
+  fi
+
+  # the mutation, written into a copy of the one file it changes
+  copy=$build/$name.rtl
+  mkdir -p "$copy"
+  sed -f "$here/mutants/$name.sed" "$root/$file" > "$copy/$(basename "$file")"
+  if cmp -s "$root/$file" "$copy/$(basename "$file")"; then
+    echo "$name: FAIL, the mutation no longer applies to $file"
+    status=1
+    continue
+  fi
+  build_bench "$bench" "$build/$bench.$name" "$copy"
+  log=$build/$name.mutant.log
+  # shellcheck disable=SC2086
+  if "$build/$bench.$name/bench" $plusargs > "$log" 2>&1 && grep -qx PASS "$log"; then
+    echo "$name: FAIL, the mutant passes ($plusargs)"
+    status=1
+  else
+    echo "$name: mutant caught ($plusargs)"
+    grep -E "ERROR" "$log" | head -2 | sed 's/^/    /'
+  fi
+done <<< "$table"
+
+if [ "$status" -ne 0 ]; then
+  echo "survivor tests: FAIL"
+  exit 1
+fi
+echo "survivor tests: PASS"
