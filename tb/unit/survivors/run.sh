@@ -11,6 +11,9 @@ mkdir -p "$build"
 lanes_sources="tb/cells/ICGx1_ASAP7_75t_R.v rtl/common/ldm_clock_gate.sv rtl/engine/ldm_lane_pick.sv
   rtl/engine/ldm_lane_choose.sv rtl/engine/ldm_lane_entry.sv rtl/engine/ldm_lane.sv rtl/engine/ldm_lanes.sv
   tb/unit/survivors/tb_lanes_ports.sv"
+tracker_sources="tb/cells/ICGx1_ASAP7_75t_R.v tb/macros/fakeregfile_64x64.v rtl/common/ldm_clock_gate.sv
+  rtl/common/ldm_collar_rf.sv rtl/engine/ldm_fifo.sv rtl/engine/ldm_skid_out.sv rtl/engine/ldm_tracker.sv
+  tb/unit/survivors/tb_tracker_ports.sv"
 front_sources="rtl/engine/ldm_front.sv tb/unit/survivors/tb_front_queue.sv"
 order_sources="tb/macros/fakeram_256x64.v rtl/common/ldm_collar_sp.sv rtl/top/ldm_round_robin.sv
   rtl/top/ldm_record_queue.sv rtl/top/ldm_record_order.sv tb/unit/survivors/tb_record_owed.sv"
@@ -20,6 +23,8 @@ table="engine101 lanes rtl/engine/ldm_lane.sv +test=stall +seed=1
 engine96 lanes rtl/engine/ldm_lanes.sv +test=reads +seed=1
 top4_entry0 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
 top4_entry1 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
+top8 tracker rtl/engine/ldm_tracker.sv +test=arbiter +seed=1
+top90 tracker rtl/engine/ldm_tracker.sv +test=restore +seed=1
 engine94 front rtl/engine/ldm_front.sv +seed=1
 top32 order rtl/top/ldm_record_order.sv +seed=1"
 
