@@ -17,6 +17,8 @@ tracker_sources="tb/cells/ICGx1_ASAP7_75t_R.v tb/macros/fakeregfile_64x64.v rtl/
 front_sources="rtl/engine/ldm_front.sv tb/unit/survivors/tb_front_queue.sv"
 order_sources="tb/macros/fakeram_256x64.v rtl/common/ldm_collar_sp.sv rtl/top/ldm_round_robin.sv
   rtl/top/ldm_record_queue.sv rtl/top/ldm_record_order.sv tb/unit/survivors/tb_record_owed.sv"
+mover_sources="rtl/top/ldm_round_robin.sv rtl/top/ldm_reg_slice.sv rtl/top/ldm_mover_job.sv rtl/top/ldm_mover.sv
+  tb/unit/survivors/tb_mover_restore.sv"
 
 # mutant, bench, mutated file, plusargs
 table="engine101 lanes rtl/engine/ldm_lane.sv +test=stall +seed=1
@@ -26,7 +28,8 @@ top4_entry1 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
 top8 tracker rtl/engine/ldm_tracker.sv +test=arbiter +seed=1
 top90 tracker rtl/engine/ldm_tracker.sv +test=restore +seed=1
 engine94 front rtl/engine/ldm_front.sv +seed=1
-top32 order rtl/top/ldm_record_order.sv +seed=1"
+top32 order rtl/top/ldm_record_order.sv +seed=1
+top96 mover rtl/top/ldm_mover.sv +seed=1"
 
 build_bench() {
   local bench=$1 folder=$2 replace=${3:-}
