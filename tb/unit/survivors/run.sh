@@ -54,6 +54,7 @@ build_bench() {
 
 status=0
 built=""
+caught=0
 
 while read -r name bench file plusargs; do
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
@@ -92,6 +93,7 @@ while read -r name bench file plusargs; do
     status=1
   else
     echo "$name: mutant caught ($plusargs)"
+    caught=$((caught + 1))
     grep -E "ERROR" "$log" | head -2 | sed 's/^/    /'
   fi
 done <<< "$table"
@@ -100,4 +102,4 @@ if [ "$status" -ne 0 ]; then
   echo "survivor tests: FAIL"
   exit 1
 fi
-echo "survivor tests: PASS"
+echo "survivor tests: PASS, $caught mutants caught, each test passing on the clean RTL"

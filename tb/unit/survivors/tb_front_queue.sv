@@ -94,8 +94,8 @@ module tb_front_queue;
   anchor_t anchors [$];
   int      forced_ends;
 
-  // Each anchor whose queue entry is 3 (the 4th, 20th and so on) ends its packet 32 to 63 bytes after its
-  // position, so its available length is below 64 and final when its packet ends.
+  // every anchor that lands in queue entry 3 (the 4th, the 20th and so on) ends its packet 32 to 63 bytes after
+  // its position, so its available length is below 64 and final at the packet end
   task automatic build_stream();
     logic [31:0] h;
     int          q;

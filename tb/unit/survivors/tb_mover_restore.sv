@@ -160,8 +160,8 @@ module tb_mover_restore;
   int burst_beats [$];
   int burst_due [$];
 
-  // The mover's restore bursts go through one round robin, whose RTL states the rule "the requester after the
-  // last winner goes first". The check replays the rule on the jobs' requests at each grant.
+  // the restore bursts pass one round robin, whose RTL states the rule "the requester after the last winner goes
+  // first"; the rule is replayed on the jobs' requests at each grant
   int last_winner;
   int grants;
   int contested;

@@ -77,7 +77,7 @@ module tb_record_owed;
       end
     end
 
-    // drive this cycle
+    // inputs of this cycle
     record_taken = '0;
     for (int e = 0; e < 4; e++) begin
       if (take_next[e] && (band[e].size() < 200) && (taken[e] - left[e] < 120)) begin

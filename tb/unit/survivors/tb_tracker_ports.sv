@@ -336,8 +336,8 @@ module tb_tracker_ports;
     end
   endtask
 
-  // The tracker's request arbiter takes a candidate read and a slice request in turn when both wait, as its RTL
-  // states ("alternating when both wait"). The check follows the grants at the arbiter's own input.
+  // the request arbiter must take a candidate read and a slice request in turn when both wait, as its RTL states
+  // ("alternating when both wait"); the grants are followed at the arbiter's own input
   bit last_to_slice;
   int conflicts;
 
