@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/unit/survivors/run.sh [MUTANT ...], all mutants of the table below unless named
+# usage: tb/unit/survivors/run.sh [TEST ...], every test of the table below unless named
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -14,22 +14,30 @@ lanes_sources="tb/cells/ICGx1_ASAP7_75t_R.v rtl/common/ldm_clock_gate.sv rtl/eng
 tracker_sources="tb/cells/ICGx1_ASAP7_75t_R.v tb/macros/fakeregfile_64x64.v rtl/common/ldm_clock_gate.sv
   rtl/common/ldm_collar_rf.sv rtl/engine/ldm_fifo.sv rtl/engine/ldm_skid_out.sv rtl/engine/ldm_tracker.sv
   tb/unit/survivors/tb_tracker_ports.sv"
+engine_sources="tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_R.v
+  rtl/common/ldm_collar_sp.sv rtl/common/ldm_collar_rf.sv rtl/common/ldm_clock_gate.sv rtl/common/ldm_march.sv
+  rtl/engine/ldm_context.sv rtl/engine/ldm_engine.sv rtl/engine/ldm_fifo.sv rtl/engine/ldm_front.sv
+  rtl/engine/ldm_history.sv rtl/engine/ldm_input.sv rtl/engine/ldm_lane.sv rtl/engine/ldm_lane_choose.sv
+  rtl/engine/ldm_lane_entry.sv rtl/engine/ldm_lane_pick.sv rtl/engine/ldm_lanes.sv rtl/engine/ldm_mbist_engine.sv
+  rtl/engine/ldm_record.sv rtl/engine/ldm_skid_out.sv rtl/engine/ldm_slice.sv rtl/engine/ldm_tracker.sv
+  tb/unit/survivors/tb_engine_restore.sv"
 front_sources="rtl/engine/ldm_front.sv tb/unit/survivors/tb_front_queue.sv"
 order_sources="tb/macros/fakeram_256x64.v rtl/common/ldm_collar_sp.sv rtl/top/ldm_round_robin.sv
   rtl/top/ldm_record_queue.sv rtl/top/ldm_record_order.sv tb/unit/survivors/tb_record_owed.sv"
 mover_sources="rtl/top/ldm_round_robin.sv rtl/top/ldm_reg_slice.sv rtl/top/ldm_mover_job.sv rtl/top/ldm_mover.sv
   tb/unit/survivors/tb_mover_restore.sv"
 
-# mutant, bench, mutated file, plusargs
-table="engine101 lanes rtl/engine/ldm_lane.sv +test=stall +seed=1
-engine96 lanes rtl/engine/ldm_lanes.sv +test=reads +seed=1
-top4_entry0 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
-top4_entry1 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
-top8 tracker rtl/engine/ldm_tracker.sv +test=arbiter +seed=1
-top90 tracker rtl/engine/ldm_tracker.sv +test=restore +seed=1
-engine94 front rtl/engine/ldm_front.sv +seed=1
-top32 order rtl/top/ldm_record_order.sv +seed=1
-top96 mover rtl/top/ldm_mover.sv +seed=1"
+# test, mutation, bench, mutated file, plusargs
+table="engine101 engine101 lanes rtl/engine/ldm_lane.sv +test=stall +seed=1
+engine96 engine96 lanes rtl/engine/ldm_lanes.sv +test=reads +seed=1
+top4_entry0 top4_entry0 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
+top4_entry1 top4_entry1 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
+top8 top8 tracker rtl/engine/ldm_tracker.sv +test=arbiter +seed=1
+top90 top90 tracker rtl/engine/ldm_tracker.sv +test=restore +seed=1
+top90_engine top90 engine rtl/engine/ldm_tracker.sv +seed=1
+engine94 engine94 front rtl/engine/ldm_front.sv +seed=1
+top32 top32 order rtl/top/ldm_record_order.sv +seed=1
+top96 top96 mover rtl/top/ldm_mover.sv +seed=1"
 
 build_bench() {
   local bench=$1 folder=$2 replace=${3:-}
@@ -56,7 +64,7 @@ status=0
 built=""
 caught=0
 
-while read -r name bench file plusargs; do
+while read -r name mutation bench file plusargs; do
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
     continue
   fi
@@ -76,10 +84,10 @@ while read -r name bench file plusargs; do
     status=1
   fi
 
-  # the mutation, written into a copy of the one file it changes
+  # the mutation, written into a copy of the one file that it changes
   copy=$build/$name.rtl
   mkdir -p "$copy"
-  sed -f "$here/mutants/$name.sed" "$root/$file" > "$copy/$(basename "$file")"
+  sed -f "$here/mutants/$mutation.sed" "$root/$file" > "$copy/$(basename "$file")"
   if cmp -s "$root/$file" "$copy/$(basename "$file")"; then
     echo "$name: FAIL, the mutation no longer applies to $file"
     status=1
@@ -92,7 +100,7 @@ while read -r name bench file plusargs; do
     echo "$name: FAIL, the mutant passes ($plusargs)"
     status=1
   else
-    echo "$name: mutant caught ($plusargs)"
+    echo "$name: mutant $mutation caught ($plusargs)"
     caught=$((caught + 1))
     grep -E "ERROR" "$log" | head -2 | sed 's/^/    /'
   fi
@@ -102,4 +110,4 @@ if [ "$status" -ne 0 ]; then
   echo "survivor tests: FAIL"
   exit 1
 fi
-echo "survivor tests: PASS, $caught mutants caught, each test passing on the clean RTL"
+echo "survivor tests: PASS, $caught tests pass on the clean RTL and fail on their mutant"

@@ -143,7 +143,7 @@ module tb_mover_restore;
     errors++;
   endtask
 
-  // each engine restores its own stream from a save area of its own; one area starts 16 bytes into a page
+  // a save area for each engine, engine 2's at a 16-byte offset
   logic [39:0] save_area [4];
   logic [39:0] next_block [4];
   int          restored [4];
@@ -161,7 +161,7 @@ module tb_mover_restore;
   int burst_due [$];
 
   // the restore bursts pass one round robin, whose RTL states the rule "the requester after the last winner goes
-  // first"; the rule is replayed on the jobs' requests at each grant
+  // first", so the rule is replayed on the jobs' requests at each grant
   int last_winner;
   int grants;
   int contested;

@@ -337,7 +337,7 @@ module tb_tracker_ports;
   endtask
 
   // the request arbiter must take a candidate read and a slice request in turn when both wait, as its RTL states
-  // ("alternating when both wait"); the grants are followed at the arbiter's own input
+  // ("alternating when both wait"), and the grants are followed at the arbiter's own input
   bit last_to_slice;
   int conflicts;
 
