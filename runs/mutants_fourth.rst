@@ -23,7 +23,9 @@ sentence, quoted in the table.
 Two tests drive a port in a way that the engine itself does not. The engine's tracker takes every lane result, so
 there engine 101 only delays a decision. The result port of the lanes is a valid/ready port, and the unit test holds
 it, which makes the credit count visible as the number of candidates the lanes take. In the same way the tracker
-test plays the context unit and holds restore beats more often than a save read would.
+test plays the context unit and holds restore beats more often than a save read would. For top 90 a second test
+drives the whole engine as the mover does. There a restore beat held behind a save read writes its even half into
+the macro of the beat behind it, and the next save shows the damage.
 
 Tests
 -----
@@ -79,6 +81,14 @@ Tests
        and must name the macros of its halves ("Context interface")
      - mutant: "restore beat for lines 0 and 0, mask 11: macros 00000100 and 00000010, expected 00000001 and
        00000010" at seed 1, fails at seeds 1 to 8. Clean: pass at seeds 1 to 8
+   * - top 90
+     - as above, in the engine
+     - ``tb_engine_restore``. A restore into the empty engine, a save of that stream with the restore of a second
+       stream two lines behind it, and a release that saves the second stream, with a packet of 64 bytes after each
+       restore. The save area holds the engine's SRAM halves as the context image (Skerry-LDM specification, "Stream
+       switch"), so each saved image must be the restored one with the packet in history lines 0 and 1
+     - mutant: "stream 1: line 2, even half saved as 657ce9f6..., restored as 213a0946..." at seed 1, line 3's half,
+       and a fail at seeds 1 to 8. Clean: about 200 restore beats held behind a save read, pass at seeds 1 to 8
    * - engine 94
      - the condition of ``entry_available`` held at 1 for anchor queue entry 3, so an ended anchor there adds the
        last beat's byte count again while it waits
@@ -105,30 +115,33 @@ Tests
      - mutant: "restore burst granted to engine 2 with requests 1110 after engine 3, expected engine 1" at seed 1,
        fails at seeds 1 to 8. Clean: 99 bursts, 84 of them granted among several waiting, pass at seeds 1 to 8
 
-The whole set, ``tb/unit/survivors/run.sh`` with the design at commit 0be68e7, took 5 minutes 19 seconds at two
-compile jobs:
+The whole set, ``tb/unit/survivors/run.sh`` at commit 1357d7a, took 6 minutes 20 seconds at two compile jobs beside
+the release sign-off. Its last line was "survivor tests: PASS, 10 tests pass on the clean RTL and fail on their
+mutant", and each mutant gave:
 
 ::
 
-    engine101: mutant caught (+test=stall +seed=1)
+    engine101: mutant engine101 caught (+test=stall +seed=1)
         ERROR cycle 400: with the result port held the lanes took 9 candidates, expected 11
-    engine96: mutant caught (+test=reads +seed=1)
+    engine96: mutant engine96 caught (+test=reads +seed=1)
         ERROR cycle 31: history port 0 read line 318, which no candidate in flight needs
-    top4_entry0: mutant caught (+test=order +seed=1)
+    top4_entry0: mutant top4_entry0 caught (+test=order +seed=1)
         ERROR cycle 31: port 1 served line 219 of lane 0 again before line 179 of lane 1, which came after the last winner
-    top8: mutant caught (+test=arbiter +seed=1)
+    top8: mutant top8 caught (+test=arbiter +seed=1)
         ERROR cycle 21: with a candidate read and a slice request waiting, the slice request won twice in a row
-    top90: mutant caught (+test=restore +seed=1)
+    top90: mutant top90 caught (+test=restore +seed=1)
         ERROR cycle 14: restore beat for lines 0 and 0, mask 11: macros 00000100 and 00000010, expected 00000001 and 00000010
-    engine94: mutant caught (+seed=1)
+    top90_engine: mutant top90 caught (+seed=1)
+        ERROR cycle 4722: stream 1: line 2, even half saved as 657ce9f6658ff248a243f0c5881829a2, restored as 213a094670976acd2722e2884b367c0f
+    engine94: mutant engine94 caught (+seed=1)
         ERROR cycle 61: anchor 3 in entry 3, position 220, packet end 262: available 64, expected 42
-    top32: mutant caught (+seed=1)
+    top32: mutant top32 caught (+seed=1)
         ERROR cycle 127: engine 1 reported empty with 64 records owed
-    top96: mutant caught (+seed=1)
+    top96: mutant top96 caught (+seed=1)
         ERROR cycle 23: restore burst granted to engine 2 with requests 1110 after engine 3, expected engine 1
 
-The script's own failure was shown once, with the sed script of engine 101 replaced for the run by one that adds only
-a comment. The test then passed on the copy and the script stopped with status 1:
+The script's own failure was shown once on the same commit, with the sed script of engine 101 replaced for the run
+by one that adds only a comment. The test then passed on the copy, and the script stopped with status 1:
 
 ::
 
@@ -139,8 +152,8 @@ a comment. The test then passed on the copy and the script stopped with status 1
 Reproducing
 -----------
 
-``tb/unit/survivors/run.sh`` runs every mutant, and ``tb/unit/survivors/run.sh top32 engine94`` runs the named ones.
-The benches then stay in ``build/survivors/BENCH.clean`` and ``build/survivors/BENCH.MUTANT``, each run with
+``tb/unit/survivors/run.sh`` runs every test, and ``tb/unit/survivors/run.sh top32 engine94`` runs the named ones.
+The benches then stay in ``build/survivors/BENCH.clean`` and ``build/survivors/BENCH.TEST``, each run with
 ``+seed=N`` and, for the lanes and the tracker, ``+test=NAME``. The seeds 2 to 8 were run by hand on those builds. The
 script is the entry point, because the Makefile includes ``scripts/checks.mk`` by name and no ``scripts/*.mk`` by
 pattern, so a make target cannot be added without changing the Makefile.
