@@ -106,6 +106,10 @@ while read -r name mutation bench file plusargs; do
   fi
 done <<< "$table"
 
+if [ "$caught" -eq 0 ] && [ "$status" -eq 0 ]; then
+  echo "survivor tests: FAIL, no test of the table was named"
+  exit 1
+fi
 if [ "$status" -ne 0 ]; then
   echo "survivor tests: FAIL"
   exit 1
