@@ -22,7 +22,7 @@ CHECK_TOP_SCAN ?= $(firstword $(wildcard $(foreach stage,$(CHECK_SCAN_STAGES),$(
 
 .PHONY: checks check-collar check-vt check-scan check-scan-engine check-scan-top check-xprop flat-timing \
 	boundary-paths clock-derate-share clock-report-engine clock-report-top cell-report-engine cell-report-top bist-sim \
-	scan-lists check-bist-map partition-budgets
+	scan-lists check-bist-map partition-budgets survivor-tests
 
 checks: check-collar check-vt check-scan check-xprop
 
@@ -64,6 +64,10 @@ check-bist-map:
 	mkdir -p $(BUILD)/checks
 	scripts/check_bist_map --spec $(BIST_SPEC) --top $(CHECK_TOP_DIR)/final.v --engine $(CHECK_ENGINE_DIR)/final.v \
 	  --list $(BUILD)/checks/bist_map.txt
+
+# unit tests of the mutants that the whole bench leaves alive, each on the clean RTL and on its mutant
+survivor-tests:
+	BUILD_DIR=$(BUILD)/survivors tb/unit/survivors/run.sh
 
 check-xprop:
 	XCHECK_OUT=$(BUILD)/checks/xcheck tools/xcheck.sh
