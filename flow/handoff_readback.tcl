@@ -47,13 +47,14 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # a port's net carries the port's name
+    set net [get_nets -quiet $name]
+  } else {
     fail "unannotated driver $name is neither a pin nor a port"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     lappend loaded $name
