@@ -29,6 +29,19 @@ set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 puts "engine area $area um2, core [expr {$sites * $site_width}] x [expr {$rows * $row_height}] um, $rows rows of $sites sites"
 
+# the outline stays at its size at RTL freeze, because the top's box is bounded there and one more engine row raises
+# the top by two rows; a later netlist fills it at the utilization it reaches, within a point of the target
+if {[info exists frozen_rows]} {
+  set fill [expr {$area / ($frozen_rows * $row_height * $frozen_sites * $site_width)}]
+  puts [format "frozen core %.3f x %.3f um, utilization %.2f%%" [expr {$frozen_sites * $site_width}] \
+    [expr {$frozen_rows * $row_height}] [expr {100.0 * $fill}]]
+  if {abs($fill - $utilization) > 0.01} {
+    error "the netlist fills the frozen engine outline at [format %.2f [expr {100.0 * $fill}]]%, more than a point from the target"
+  }
+  set rows $frozen_rows
+  set sites $frozen_sites
+}
+
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 

@@ -2,6 +2,9 @@ set design ldm_engine
 
 # floorplan
 set utilization 0.62
+# the engine's core at RTL freeze (run9's netlist at 62%), which the top's outline is derived from
+set frozen_rows 664
+set frozen_sites 4330
 set row_height 0.27
 set site_width 0.054
 set core_margin 1.08
