@@ -79,8 +79,8 @@ First review
      - serious
      - The band lies wholly below H/2, and H and W are derived from the synthesized engine.
      - top floorplan and placement, floorplan check in CI (``scripts/check_floorplan``)
-     - open: on the engine files of run9 the scan-chain check fails (chain 0 broken at
-       ``u_tracker.low_position[550]``) and the other 10 checks pass. The top's check was not rerun.
+     - pass on run14 (4a8894e): every item of ``make check-floorplan-engine`` and ``make check-floorplan-top``,
+       the band 45.6 um high and wholly below H/2
    * - DR9
      - At the band's west end four read-return macros fill a 40 um band that 720 wires must pass, and the memory
        port's pins need 35 um of edge on one layer.
@@ -226,7 +226,7 @@ A second review of the plan with the fixes above found the cases below.
        its M6 supply pins. The top's sign-off configuration takes it from the engine's own sign-off run, the
        command's default for a hardened block.
      - top sign-off IR-drop check
-     - fails, open: 3.43% on VDD against 2% in the whole run on run10 (cc7ec68); see R3
+     - pass on run12 (1.84% on VDD, 1.68% on VSS); see R3
 
 Review of the routed layouts
 ----------------------------
@@ -254,7 +254,8 @@ fixes were built in run11 and run12.
        floorplan counts signals against free tracks and derives the longest unbuffered run (288 um on M7 from a
        BUFx4).
      - ``make channel-report``, the top's flow reports and whole sign-off on run12
-     - slew and hold pass in the top's whole run on run12 (b6931a8); setup -41.4 ps at SS stays open
+     - pass in the top's whole run on run14 (4a8894e): setup +0.10 ps at SS, hold +4.98 ps at FF, no slew
+       violation
    * - R2
      - The engine's view gave 674 ps from ``clk`` to ``mw_data``, ``cx_`` outputs, ``rec_data`` and
        ``mbist_fail``, about 264 ps after its registers' clock, so ``u_engine2``'s write data had less than half a
@@ -264,14 +265,16 @@ fixes were built in run11 and run12.
        flow pulls each port's own register to its pin after the first placement and holds it there, and the routed
        checks fail if any stands more than 15 um from its pin. No RTL change, so no latency is added.
      - ``make final-checks-engine`` (port register distance), the engine's views, top sign-off on run12
-     - pass on run12: farthest port register 14.6 um, clock-to-output of ``mw_data`` 555 -> 487 ps
+     - pass on run14: farthest port register 12.1 um from its pin (limit 15 um); on run12 the clock-to-output of
+       ``mw_data`` went from 555 to 487 ps
    * - R3
      - The top's IR drop at the engines' supply terminals (3.43% on VDD, 3.13% on VSS) was not traced below M7.
      - serious
      - A trace from the bumps through each layer and via level to the engines' M6 pins, in ``runs/ir_trace.rst``,
        and the grid fixed where it shows the drop.
      - ``runs/ir_trace.rst``, top sign-off IR check
-     - pass in the top's whole run on run12: 1.84% on VDD, 1.68% on VSS, worst at the read buffer
+     - pass in the top's whole run on run12: 1.84% on VDD, 1.68% on VSS, worst at the read buffer; on run14 the
+       analysis's log gave 1.86% on VDD, and the session ended before the check reported
    * - R4
      - Flat port hold missed by 21.1 ps at FF, because each port's reference was picked over both levels' trees,
        and the flat script failed on the 13 unread inputs.
@@ -280,14 +283,15 @@ fixes were built in run11 and run12.
        written allowances for unread inputs. The twenty worst paths across the engines' pins agree with the views
        within 2 ps.
      - ``make flat-timing``, ``make boundary-paths``, ``runs/flat_vs_levels.rst``
-     - pass on run10 (hold at FF -3.3 ps, the same end as sign-off's)
+     - pass on run14 in ``make signoff``: setup +0.90 ps at SS, hold +5.31 ps at FF and +15.82 ps at SS in every
+       mode, 0 failing endpoints
    * - R5
      - The engine SRAM ``u_slice.g_bank[0]`` was clocked at 242 ps against its registers' 398 to 424 ps, because
        its clock buffer copied a leaf that hung high in the tree.
      - moderate
      - An SRAM clock pin takes only a leaf no more than one level above the depth at which most registers hang.
      - ``make clock-report-engine``
-     - pass on run12 (SRAMs 362.3 to 384.9 ps, registers 354.7 to 386.1 ps at SS)
+     - pass on run14 (SRAMs 329.1 to 344.1 ps, registers 314.5 to 350.5 ps at SS)
    * - R6
      - The engine's floorplan placed its SRAMs off the site grid, so a slightly larger synthesized area put the
        last SRAM outside the core.
@@ -295,7 +299,7 @@ fixes were built in run11 and run12.
      - Each macro unit starts on the site grid with its pins on their tracks, each channel is a whole number of
        sites, and the floorplan fails if the row passes the core edge.
      - the engine's floorplan stage
-     - pass on run12
+     - pass on run14, with the engine 0.054 um wider than on run12
    * - R7
      - The top's flow added about 30,000 cells without a report of their kinds.
      - minor
@@ -328,7 +332,8 @@ fixes were built in run11 and run12.
        from the fast corner's, as the sign-off picks them one corner a session; OpenROAD extracts the top's routed
        stages, as the sign-off does; a third ECO round and single-end hold buffers mend the last ends.
      - ``runs/flow_signoff_gap.rst``, the top's last timing report, whole sign-off of run13
-     - open: the flow reads +0.90 ps on run13; the top's whole sign-off of run13 was stopped before its verdict
+     - pass on run14: the flow read +0.90 ps of setup at SS and the sign-off +0.10 ps, on the same worst end
+       (``m_axi_rdata[48]`` into ``u_axi_port.r_data[48]``); the flow's hold +5.31 ps against the sign-off's +4.98 ps at FF
    * - R11
      - The engine's port constraints (0.3 T in, 0.5 T out) gave it 22 to 220 ps more than the routed top can spare
        on most interfaces.
@@ -336,7 +341,8 @@ fixes were built in run11 and run12.
      - The constraints take each interface's top-side delay from run12's derivation, rounded up to 5 ps; ``mw_``,
        ``engine_id`` and the scan ports keep the flat shares, and ``shift`` keeps them for every port.
      - ``make partition-budgets``, the engine's whole sign-off of run13
-     - open: the engine passes its whole sign-off on run13 with these constraints, but run13's derivation leaves eight directions short (the specification's Partition budgets)
+     - open: the engine passes its whole sign-off on run13 and run14 with these constraints, but run13's
+       derivation leaves eight directions short (the specification's "Partition budgets")
    * - R12
      - The mirrored east engine's x offset was a constant that suited one engine width; the engine built on its
        budgets came out 0.054 um wider, its M5 pins fell off the top's tracks and detailed routing stopped
@@ -344,7 +350,17 @@ fixes were built in run11 and run12.
      - moderate
      - The offset follows from the width and the M5 track grid.
      - the top's floorplan log, detailed routing of run13
-     - pass on run13 (offset 0.006 um for a width of 236.034 um)
+     - pass on run13 and run14 (offset 0.006 um for a width of 236.034 um)
+   * - R13
+     - The engine built on its partition budgets synthesized 0.2% larger and took one more row, which raised the
+       top by two rows to a box of 744.77 x 465.48 um (346,675 um2) against the limit of 346,000 um2 in run13 and
+       run14.
+     - serious
+     - The engine's core stays at its size at RTL freeze (664 rows of 4,330 sites), and the floorplan fails if a
+       netlist fills it more than a point from 62%.
+     - the engine's floorplan stage, the top's goals in its whole sign-off
+     - open: the fix is in the flow at d99712d, and trial t16 meets the box (345,871 um2), but there the top's flow
+       misses setup at SS by 16.63 ps on stream inputs (67 endpoints); ``make signoff`` has not run on it
 
 Review of the changed plan
 --------------------------

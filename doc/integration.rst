@@ -47,8 +47,8 @@ top's registers are balanced against the engines' registers, so the top's tree i
 mean register arrival to that of ``clk`` over the slow and fast corners. Each SRAM clock pin has a buffer of its own
 beside the leaf that feeds it. Clock gates are the kit's ICG cells, held open by ``scan_en`` in ``shift``.
 
-The insertion delays below are those of the Status table of the README (``make clock-report-engine`` on run9 and
-``make clock-report-top`` on run10), at SS on extracted wires.
+The insertion delays below are those of the README's Status table (``make clock-report-engine`` and ``make
+clock-report-top`` on run14), at SS on extracted wires, as the mean of the early and late arrival at each pin.
 
 .. list-table::
    :header-rows: 1
@@ -61,35 +61,38 @@ The insertion delays below are those of the Status table of the README (``make c
      - run
    * - ``clk``
      - the engine's registers, from the engine's ``clk`` pin
-     - 398.4 to 423.8 ps
-     - 25.4 ps
-     - run9
+     - 314.5 to 350.5 ps
+     - 36.1 ps
+     - run14
    * - ``clk``
      - the engine's SRAMs, from the engine's ``clk`` pin
-     - 242.0 to 437.1 ps
+     - 329.1 to 344.1 ps
      -
-     - run9
+     - run14
    * - ``clk``
      - the four engines' ``clk`` pins
-     - 360.6 to 367.2 ps
+     - 352.6 to 368.6 ps
      -
-     - run10
+     - run14
    * - ``clk``
      - the top's registers
-     - 776.0 to 809.2 ps
-     - 33.2 ps, 51.1 ps with the SRAMs
-     - run10
+     - 671.1 to 698.0 ps
+     - 26.9 ps, 69.3 ps with the SRAMs
+     - run14
+   * - ``clk``
+     - the top's SRAMs
+     - 687.0 to 740.4 ps
+     -
+     - run14
    * - ``lite_clk``
      - the control registers
-     - 818.9 to 822.0 ps
-     -
-     - run10
+     - 706.3 to 719.7 ps
+     - 13.4 ps
+     - run14
 
-Counted from the block's ``clk`` pin, the engines' registers therefore sit at about 759 to 791 ps, level with the
-top's own. The hand-off timing views are written with the clocks propagated through the routed trees, so their arcs
-include these delays. The layout now in sign-off is the one that ``make signoff`` builds at commit 4074206, whose
-trees carry the changes of the design review's "Review of the routed layouts" (among them R5, the engine's SRAM clock
-leaves). Its clock figures are not recorded yet, so the table gives those of run9 and run10.
+Counted from the block's ``clk`` pin, the engines' registers therefore sit at about 667 to 719 ps, level with the
+top's own. The top's read-buffer SRAMs are clocked up to 42 ps after the top's latest register. The hand-off timing
+views are written with the clocks propagated through the routed trees, so their arcs include these delays.
 
 Resets
 ------
@@ -171,7 +174,7 @@ which the ``func`` constraints time. The scan ports are tied low in the RTL, so 
 netlists, and a chip simulation on the RTL sees ``scan_out`` at 0.
 
 Each engine's chains enter at the south-edge channel nearer their pins. The lengths are those of the generated run
-record "Scan chains", traced through the routed netlists of run9 and run10.
+record "Scan chains", traced through the routed netlists of run14.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +238,9 @@ top's sequencer, all five started together.
 
 ``mbist_done`` stays high and the fail bits hold until the next start. Bits 0 to 39 belong to the engines' macros,
 ``10e`` to ``10e+9`` for ``u_engine<e>``, and bits 40 to 48 to the top's nine. The macro of each bit is given in the
-specification's BIST map ("Memory BIST" section). The figure of 4,494 cycles, with every fail bit 0 and a faulty
-macro raising its own bit alone, is that of the run record "Memory BIST on the routed netlists" (run9 and run10).
+specification's BIST map ("Memory BIST" section). The figure of 4,494 cycles, with every fail bit 0 and a faulty macro
+raising its own bit alone, is that of ``make bist-sim`` on the routed netlists of run14, as in the run record "Memory
+BIST on the routed netlists".
 
 The test overwrites every SRAM, the stream context table included. A core reset must follow it, with ``mbist_mode``
 back at 0, and every stream must then be committed again before functional use.
@@ -371,23 +375,23 @@ current each draws on VDD and returns on VSS at the analysis's 0.7 V.
      - current per rail
      - run
    * - each engine
-     - 116.76 mW
-     - 166.8 mA
-     - the engine's whole sign-off run on run9
+     - 117.60 mW
+     - 168.0 mA
+     - the engine's whole sign-off run on run14
    * - four engines
-     - 467.0 mW
-     - 667.2 mA
+     - 470.4 mW
+     - 672.0 mA
      - the same
    * - the top's own cells and nine SRAMs
-     - 93.9 mW
-     - 134.1 mA
-     - the top's whole run on run10, less the four engines
+     - 99.6 mW
+     - 142.3 mA
+     - the IR analysis of the top's whole run on run14, less the four engines
    * - the block
-     - 560.94 mW
-     - 801.3 mA
-     - the top's whole sign-off run on run10
+     - 570 mW
+     - 814 mA
+     - the IR analysis of the top's whole run on run14 (VDD)
 
-That is about 8.4 mA a bump on average. The figures count each SRAM at its Liberty power at workload activity plus
+That is about 8.6 mA a bump on average. The figures count each SRAM at its Liberty power at workload activity plus
 the macro power of the specification's "Power" section, which puts each of the top's read-buffer register files at
 8.9 mW against the statement's 1.5 mW. Both parts rest on the kit's SRAM models.
 
@@ -427,6 +431,16 @@ the drop in the package and the bumps is outside it. At 0.7 V the shares are 7, 
      - 1.84% (12.9 mV)
      - 1.68% (11.8 mV)
      - sign-off, passes
+   * - run14, the engine
+     - ``u_tracker.g_payload[1]``
+     - 0.62% (4.3 mV)
+     - 0.56% (3.9 mV)
+     - sign-off, passes
+   * - run14, the top
+     - ``u_read_buffer.g_macro[1]``
+     - 1.86% (13.0 mV)
+     - not reached
+     - the analysis's log for VDD; the check had not reported
 
 The run record "Static drop at the engines' supply pins" traces run10's drop from the bumps to the engines' pins. The
 analysis draws each engine's whole current at the middle line of its M6 pins, and on run10 the drop gathered there:
@@ -441,13 +455,11 @@ Hand-off views
 
 The views of both levels are built from the routed layouts into ``build/handoff/``, one folder a level::
 
-    make handoff THREADS=2 ENGINE_RUN=run9 TOP_RUN=run10
+    make handoff THREADS=2 ENGINE_RUN=run14 TOP_RUN=run14
 
-The run names only label the manifest. On run9 and run10 the target took 3 min 19 s at two threads, 75 s of it in
-the read-back. The engine's views are delivered because the top's timing needs them. The chip integrates
-``skerry_ldm`` alone. The views of run10 still have the south-edge pins of the plan before the channels, so the pin
-places in this note are those of the flow at commit 4074206, and the chip's views are built from the layout whose
-sign-off status the README gives.
+The run names only label the manifest. On run14 the whole target took 6 min 37 s at two threads from an empty folder.
+The engine's views are delivered because the top's timing needs them. The chip integrates ``skerry_ldm`` alone, and
+its views are built from the layout whose sign-off status the README gives.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +505,11 @@ Corners
      - ``rcx_patterns.rules``
 
 The platform has one set of extraction rules and no rules for each corner, so every corner is extracted with the
-same file. The three SPEF files of a level therefore hold the same wires and differ only in the rounding of a few
-coupling values (134 lines of the engine's). The SRAM models are characterized at the typical corner only and serve
-all three corners.
+same file. The engine's three SPEF files therefore hold the same wires and differ only in the rounding of a few
+coupling values. The top's three are one file, OpenROAD's extraction of the top's last stage, with the via
+resistances of the kit's RC settings, which is the extraction that the sign-off makes. The router's own extractor
+read the top's clock tree 1.6% faster. The SRAM models are characterized at the typical corner only and serve all
+three corners.
 
 Each Liberty view is written in a session of its own with its corner alone loaded, because with several corners
 loaded a view takes the slow corner's clock-to-output at the fast one. The views are written from the flow
@@ -521,12 +535,12 @@ kit's views, the engine's abstract and slow view, and the top's netlist, SPEF an
 any error in that session and unless all of the following hold.
 
 * ``u_engine0`` to ``u_engine3`` are linked to the engine's timing view.
-* Every driver with a load is annotated from the SPEF. On run10 124 engine outputs without loads had no parasitics.
+* Every driver with a load is annotated from the SPEF. On run14 137 drivers without loads had no parasitics.
 * Both ``clk`` and ``lite_clk`` are defined, and a setup and a hold path are reported.
 * The top's abstract and its slow Liberty view have the same pins as the netlist's ports (1,459).
 
-The read-back does not judge slack, which is left to sign-off. On run10 it reported a setup WNS of -60.4 ps at
-``slow``, on the input path from ``in1_data[1]``.
+The read-back does not judge slack, which is left to sign-off. On run14 it reported no negative setup slack at
+``slow`` (WNS 0), where the same views with the router's extraction gave -0.68 ps.
 
 Manifest
 ~~~~~~~~
@@ -653,26 +667,23 @@ estimate, and real macros need both levels hardened again.
 Other open items
 ~~~~~~~~~~~~~~~~
 
-* The top's whole sign-off run on run10 missed setup by 71.2 ps at SS (81 endpoints) and hold by 6.6 ps at FF (4
-  endpoints), and had slew violations on 154 pins at SS. All of these were stream inputs, which then crossed the south
-  engines on M7 from the port's BUFx2 with no room for a repeater. The flow's own report on run10 missed setup by
-  60.1 ps, on the same inputs and on ``u_engine2``'s write data across about 400 um of band. The south-edge pins now
-  stand in the channels, and each engine's port registers stand at their pins (design review, R1 and R2). In a trial
-  build of commit fdb7e09 the flow's own report misses setup by 4.3 ps at SS (TNS 6.8 ps), on the stream inputs. The
-  whole run of ``make signoff`` at commit 4074206 gives the sign-off figure.
-* The top's static drop misses its 2% on run10, and the grid now in the flow has not been through sign-off (see "IR
-  drop" above).
-* On run9 the engine's SRAM ``u_slice.g_bank[0]`` is clocked at 242 ps against its registers' 398 to 424 ps. Sign-off's
-  checks pass with it. The flow now takes an SRAM's clock only from a leaf at most one level above the registers'
-  usual depth (design review, R5).
-* The engine's floorplan of run9 sizes the channels between its SRAMs without flooring them to whole sites, so a
-  slightly larger engine could put its last SRAM outside the core. The flow now keeps the SRAMs and the channels
-  between them on whole sites (design review, R6).
-* ``make signoff``, which rebuilds both levels and runs every check, has not run end to end. Its two whole runs take
-  53 minutes (engine) and 2 h 17 min (top) one after the other.
-* Seven mutants survive at each level, within the passing counts, and have no better test yet.
-* The block has 481,075 routed cells (run9 and run10) against the planned 320,000, with ``LANES`` already at its
-  lowest value.
+* The top's box on run14 is 744.77 x 465.48 um (346,675 um2), over the limit of 346,000 um2, because the engine built
+  on its partition budgets took one more row. The flow now keeps the engine's core at its size at RTL freeze, which
+  brings the box back to 743.90 x 464.94 um, but that layout misses setup at SS by 16.63 ps in the flow (stream
+  inputs into the band) and has not been signed off. The chip's views must come from the layout that the README
+  names as signed off, and none is yet.
+* Three logic cells of the top stand in channel 0 beside its port buffers and repeaters, because legalization after
+  repair may put a cell there. They do not change the channel's width or its pins.
+* The top's read-buffer SRAMs are clocked up to 42 ps after the top's latest register, within the sign-off's clock
+  checks.
+* The engine's port constraints come from the partition budgets derived on run12's layout. Derived again on
+  run13's, which run14 repeats, eight directions are shorter than the constraints by 0.6 to 96.5 ps (the
+  specification's "Partition budgets" section). Both levels still meet timing, because the engine's own delays at
+  those pins are shorter than its constraints allow.
+* Eight mutant survivors of the whole bench fail unit tests of their own (``make survivor-tests``), and three are
+  equivalent. The sign-off's mutant check does not run the unit tests, so it still counts these eleven.
+* The block has 483,623 routed cells (run14) against the planned 320,000, with ``LANES`` already at its lowest
+  value.
 * 13 inputs have no logic behind them: ``m_axi_bid[7:5]``, ``m_axi_bid[3:2]``, ``m_axi_bresp``, ``m_axi_rresp``,
   ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``. The router's timer lists them as unconstrained endpoints.
 * While any read-return queue is nearly full, RREADY is low for every engine, so one engine that stops taking read

@@ -873,13 +873,13 @@ leg of an outline whose width is 1.6 times its height. With core height ``h``, c
      - 259,405 um2
      - the L, ``0.75 W H``, in a bounding box of 345,873 um2
 
-At the floorplan the engine's cells and macros fill 62.0% of its core, and 63.9% after placement with port buffers
-and repair. The outline is frozen at RTL freeze, when it enters the limits. The engine's core is frozen with it at
-664 rows of 4,330 sites, because one more engine row raises ``H`` by two rows. The engine built on its partition
-budgets (run13 and run14) synthesized 0.1% larger, took 665 rows and 4,331 sites at 62%, and gave the top a box of
-744.77 x 465.48 um (346,675 um2), over the limit of 346,000 um2. A later netlist fills the frozen core at the
-utilization that it reaches (62.11% for run14's), and the floorplan fails if that lies more than a point from 62%. With four lanes the engine was 259.5 x
-203.9 um and the top 815.6 x 509.8 um.
+At the floorplan the engine's cells and macros fill 62.0% of its core, and 63.9% after placement with port buffers and
+repair. The outline is frozen at RTL freeze, when it enters the limits. The engine's core is frozen with it at 664
+rows of 4,330 sites, because one more engine row raises ``H`` by two rows. The engine built on its partition budgets
+(run13 and run14) synthesized 0.2% larger, took 665 rows and 4,331 sites at 62%, and gave the top a box of 744.77 x
+465.48 um (346,675 um2), over the limit of 346,000 um2. A later netlist fills the frozen core at the utilization that
+it reaches (62.11% for run14's), and the floorplan fails if that lies more than a point from 62%. With four lanes the
+engine was 259.5 x 203.9 um and the top 815.6 x 509.8 um.
 
 Top floorplan
 ~~~~~~~~~~~~~
