@@ -32,6 +32,10 @@ set tree_cells {}
 if {[info exists clock_root_buffer]} {
   lappend tree_cells -root_buf $clock_root_buffer -buf_list $clock_buffers
 }
+# the router's hook may add options of the tree builder's own
+if {[info exists clock_tree_options]} {
+  lappend tree_cells {*}$clock_tree_options
+}
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_cells
 
 # each SRAM clock pin joins the leaf of its own clock's register tree whose driver is nearest, found by tracing

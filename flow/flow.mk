@@ -58,7 +58,7 @@ $(ENGINE_DIR)/place.def: $(ENGINE_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.t
 # clock tree, global route, detailed route, fill; each stage starts from the database of the one before
 ROUTE_SCRIPTS := flow/route.tcl flow/macro_hold.tcl
 
-$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/place.def flow/cts.tcl flow/macro_hold.tcl flow/settings/ldm_engine.tcl
+$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/place.def flow/cts.tcl flow/macro_hold.tcl flow/settings/ldm_engine.tcl $(PLACE_HOOK)
 	DESIGN=ldm_engine BUILD_DIR=$(ENGINE_DIR) $(PNR) flow/cts.tcl > $(ENGINE_DIR)/cts.log 2>&1
 
 $(ENGINE_DIR)/grt.odb: $(ENGINE_DIR)/cts.odb $(ROUTE_SCRIPTS) flow/settings/ldm_engine.tcl
@@ -104,7 +104,7 @@ $(TOP_DIR)/place.def: $(TOP_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flo
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/place.tcl > $(TOP_DIR)/place.log 2>&1
 
 # the top's clock tree, routes and GDS, with the engine as its routed views and GDS
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.def flow/cts.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.def flow/cts.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl $(PLACE_HOOK)
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) $(PNR) flow/cts.tcl > $(TOP_DIR)/cts.log 2>&1
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(ROUTE_SCRIPTS) flow/settings/skerry_ldm.tcl
@@ -124,7 +124,7 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/route.odb flow/extract.tcl
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) EXTRACT_STAGE=routed $(EXTRACT) flow/extract.tcl \
 		> $(TOP_DIR)/routed_extract.log 2>&1
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/routed.def flow/eco.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl flow/extract.tcl \
+$(TOP_DIR)/final.def: $(TOP_DIR)/routed.def flow/eco.tcl flow/macro_hold.tcl flow/settings/skerry_ldm.tcl flow/extract.tcl $(PLACE_HOOK) \
 		flow/timing_report.tcl
 	DESIGN=skerry_ldm BUILD_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_DIR) ECO_IN=routed ECO_OUT=eco_round1 $(PNR) flow/eco.tcl \
 		> $(TOP_DIR)/eco_round1.log 2>&1
