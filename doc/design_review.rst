@@ -357,10 +357,14 @@ fixes were built in run11 and run12.
        run14.
      - serious
      - The engine's core stays at its size at RTL freeze (664 rows of 4,330 sites), and the floorplan fails if a
-       netlist fills it more than a point from 62%.
+       netlist fills it more than a point from 62%. In that core (trial t16) every large clock gate of the engine
+       had three levels of tree below it, the engine's insertion rose to 358.5 to 389.2 ps and the top's to 789.6 to
+       828.1 ps, and the top's flow missed setup by 16.63 ps on stream inputs. The tree builder now copies clock
+       gates at both levels (e02931b): the engine's insertion came to 323.8 to 356.3 ps (trial t17), and the top's
+       last round of the engineering change, with area priced low, closed its last end (trial t18c: +0.28 ps setup,
+       +4.94 ps hold).
      - the engine's floorplan stage, the top's goals in its whole sign-off
-     - open: the fix is in the flow at d99712d, and trial t16 meets the box (345,871 um2), but there the top's flow
-       misses setup at SS by 16.63 ps on stream inputs (67 endpoints); ``make signoff`` has not run on it
+     - open: ``make signoff`` of 7b86108 (run15) is the run that covers it
 
 Review of the changed plan
 --------------------------

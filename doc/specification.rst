@@ -970,8 +970,11 @@ Clocking
 
 ``clk`` enters on the south edge at the channel between ``u_engine0`` and ``u_engine1``. The top's tree drives each
 engine's ``clk`` pin and the band's registers, and the engine's own tree is built inside the partition. The top's
-registers are balanced against the engines' registers, whose insertion (370 to 490 ps at SS) the engine's timing
-view gives at its ``clk`` pin, so the top's tree is about twice as deep as the engine's. ``lite_clk`` enters beside
+registers are balanced against the engines' registers, whose insertion (323.8 to 356.3 ps at SS in trial t17) the
+engine's timing view gives at its ``clk`` pin, so the top's tree is about twice as deep as the engine's. At both
+levels the tree builder copies each clock gate for the registers near it: a gate of several hundred registers
+otherwise needs a deep tree of its own, and the balanced tree takes that depth everywhere (the engine's insertion was
+358.5 to 389.2 ps in trial t16, without copies, on the same placement). ``lite_clk`` enters beside
 ``clk`` and drives only the control registers. Because the paths between the two clocks are timed synchronously,
 ``lite_clk``'s tree has a chain of the tree's own buffers in front of its root that brings its mean register arrival
 to that of ``clk``, balanced over the slow and fast corners.

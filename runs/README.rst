@@ -80,6 +80,13 @@ run14 (4a8894e)      ldm_engine routed      102,540  22,028          +6.45    0 
 run14 (4a8894e)      skerry_ldm ECO x3      73,463   10,813          +0.90    0         +5.31  --       0     --
 trial t16 (d99712d)  ldm_engine routed      --       22,028          +18.36   0         +4.54  --       0     --
 trial t16 (d99712d)  skerry_ldm ECO x3      --       10,813          -16.63   -210      +2.76  --       0     --
+trial t17 79c641d*   ldm_engine routed      --       22,028          +2.25    0         +5.60  --       0     --
+trial t17 79c641d*   skerry_ldm ECO x3      --       10,813          -73.06   -16,004   -2.60  --       0     --
+trial t18 79c641d*   skerry_ldm ECO x3      --       10,813          -0.06    -0.06     +4.79  --       0     --
+trial t18b 79c641d*  skerry_ldm ECO x3      --       10,813          -1.36    -2.49     -1.72  --       0     --
+trial t18c 79c641d*  skerry_ldm ECO x3      --       10,813          +0.28    0         +4.94  --       0     --
+run15 (7b86108)      ldm_engine routed      --       22,028          +2.25    0         +5.60  --       0     --
+run15 (7b86108)      skerry_ldm ECO x3      --       10,813          +0.73    0         +4.98  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -96,6 +103,19 @@ and at 4a8894e on two build machines, from empty build folders; their flow figur
 routed count of the sign-off's SLVT check, and their overflow was not read. run13's top sign-off was stopped by the
 machine's replacement before its verdict. Trial t16 is ``make gds-top`` of d99712d, whose engine keeps the core
 of RTL freeze, at eight threads; at four threads (t15) it gave the same figures.
+
+Trials t17 to t18c are 79c641d with working-tree changes that landed, as far as they held, in e02931b and 7b86108
+(marked ``*``). In t17 the engine's tree builder copies clock gates (the engine's clock tree at four threads on
+t16's placement, t17c, gave the same tree); its top is built without copies. t18 is the same engine with copies at
+the top too, at seven threads. t18b reran t18's three engineering-change rounds with a setup margin of 5 ps in each
+(more hold buffers, worse on both sides; not kept). t18c reran t18's last round alone with the area priced low
+(``-area_per_period 20``); it is the configuration that e02931b and 7b86108 commit. The engine's flops count its
+registers as before; the cells of these trials were not read.
+
+run15 is ``make signoff`` at 7b86108 from an empty build folder at eight threads. Its engine repeats t17's; its top
+ends 0.45 ps better than t18c, which reran only the last engineering-change round of t18's layout (built at seven
+threads, with the copies set in the settings and not in the hook). The top's box is 743.904 x 464.94 um
+(345,871 um2) and the engine's 235.98 x 181.44 um (42,816 um2).
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four
