@@ -1330,10 +1330,10 @@ engine's timing view tolerates on that pin, which is the top-side delay plus the
      - 5.51 (``u_engine0/in_ready``)
 
 Derived a third time on run15 (``make signoff`` at 7b86108, ``runs/partition_budgets_run15.rst``), where both
-levels' trees copy their clock gates and the engine's registers arrive about 35 ps earlier than on run13, thirteen
+levels' trees copy their clock gates and the top's registers stand about 60 ps later in its tree than on run13, thirteen
 directions are short, by 7.6 ps (``rec_``) to 130.1 ps (``mq_``), ``mw_`` 142.9 ps beyond its flat share, and two
-have 35.6 and 36.8 ps to spare. Most of the change is the skew column: the engine's reference register now arrives
-earlier against the top's registers (for ``in_`` 52.8 ps of skew on the worst pin). The top still meets every one of
+have 35.6 and 36.8 ps to spare. Much of the change is in the skew column, between the top's register and the
+engine's reference register (for ``in_`` 52.8 ps on the worst pin). The top still meets every one of
 these paths through the engine's timing views, with 0.77 ps left on the worst (``u_engine1/cx_req_valid``). So the
 derived budgets move with each rebuild of either level's clock tree by more than their margins, and the derivation
 has not converged; a budget that holds for any rebuild would have to include the clock offset between the levels.
