@@ -87,6 +87,7 @@ trial t18b 79c641d*  skerry_ldm ECO x3      --       10,813          -1.36    -2
 trial t18c 79c641d*  skerry_ldm ECO x3      --       10,813          +0.28    0         +4.94  --       0     --
 run15 (7b86108)      ldm_engine routed      --       22,028          +2.25    0         +5.60  --       0     --
 run15 (7b86108)      skerry_ldm ECO x3      --       10,813          +0.73    0         +4.98  --       0     --
+trial t19 7b86108*   skerry_ldm ECO x3      --       10,813          +0.27    0         +4.94  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -116,6 +117,18 @@ run15 is ``make signoff`` at 7b86108 from an empty build folder at eight threads
 ends 0.45 ps better than t18c, which reran only the last engineering-change round of t18's layout (built at seven
 threads, with the copies set in the settings and not in the hook). The top's box is 743.904 x 464.94 um
 (345,871 um2) and the engine's 235.98 x 181.44 um (42,816 um2).
+
+The sign-off's slack check alone (``--only slack``) on t18c's layout read -0.95 ps of setup at SS (10 endpoints,
+``m_axi_rdata[148]`` into ``u_axi_port.r_data[148]``, in ``func`` and ``mbist``) where the flow read +0.28 ps, and
+hold +4.97 ps. Trial t19 reran run15's last engineering-change round with a setup margin of 3 ps in that round alone:
+the repair could not lift the 50 ends below the margin and ended at +0.27 ps, worse than run15's +0.73 ps, so it was
+not kept. The memory-port inputs are held between setup and hold: their paths carry seven hold buffers and meet
+setup by about 1 ps and hold by about 5 ps, so the repair has nothing to trade. Trial t20 (7b86108 with a clock trunk
+of its own for the engines' clock pins, built with repeaters from the clock port, and delay cells at the root of
+whichever tree came early) stopped after its clock tree stage: the trunk reached the engines' pins at about 490 ps at
+SS against the tree builder's 395 ps, so the top's registers would have waited about 860 ps, and the two corners
+differed by 100 ps at balance (the engine's view scales 330.9 to 193.5 ps from SS to FF, the top's buffers less). It
+was not kept.
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four
