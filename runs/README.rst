@@ -88,6 +88,7 @@ trial t18c 79c641d*  skerry_ldm ECO x3      --       10,813          +0.28    0 
 run15 (7b86108)      ldm_engine routed      --       22,028          +2.25    0         +5.60  --       0     --
 run15 (7b86108)      skerry_ldm ECO x3      --       10,813          +0.73    0         +4.98  --       0     --
 trial t19 7b86108*   skerry_ldm ECO x3      --       10,813          +0.27    0         +4.94  --       0     --
+trial t21 0585328*   skerry_ldm ECO x3      --       10,813          +0.58    0         +2.30  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -129,6 +130,14 @@ whichever tree came early) stopped after its clock tree stage: the trunk reached
 SS against the tree builder's 395 ps, so the top's registers would have waited about 860 ps, and the two corners
 differed by 100 ps at balance (the engine's view scales 330.9 to 193.5 ps from SS to FF, the top's buffers less). It
 was not kept.
+
+Trial t21 (0585328 with the top's hold margins lowered from 6 to 3 ps after the tree and from 5 to 2 ps in the
+engineering change, at four threads, from run15's placement) asked whether the hold padding costs the memory-port
+inputs their setup: the flow ended at +0.58 ps of setup and +2.30 ps of hold, with the worst ends now an engine
+output and the stream inputs, and the memory-port inputs still carrying eight hold buffers. It was not kept. Across
+run15 and t17 to t21 the top's worst setup ends stand within 2 ps of zero whatever the repair's settings, on the
+memory-port and stream inputs and the engines' outputs, and the sign-off has read such a layout 0.8 to 1.2 ps below
+the flow (run14, t18c).
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four
