@@ -23,18 +23,18 @@ ldm_engine,bench_rready_low_cycles,319
 ldm_engine,bench_split_candidate_reads,23
 ldm_engine,bench_switch_cycles_max,6916
 ldm_engine,bench_switch_cycles_mean,3367
-ldm_engine,cell_area_um2,16064.3
-ldm_engine,core_area_um2,41992.1
-ldm_engine,die_area_um2,42889.7
+ldm_engine,cell_area_um2,16228.6
+ldm_engine,core_area_um2,41919.2
+ldm_engine,die_area_um2,42816.2
 ldm_engine,excepted_endpoints,0
 ldm_engine,exceptions,6
-ldm_engine,hold_slack_ns,0.004826
+ldm_engine,hold_slack_ns,0.006075
 ldm_engine,period_ns,0.7407
-ldm_engine,power_mw,117.6
-ldm_engine,setup_slack_ns,0.01755
+ldm_engine,power_mw,119.851
+ldm_engine,setup_slack_ns,0.012564
 ldm_engine,synth_cells,84111
-ldm_engine,timed_endpoints,137946
-ldm_engine,wire_length_um,1.14865e+06
+ldm_engine,timed_endpoints,138192
+ldm_engine,wire_length_um,1.17816e+06
 skerry_ldm,bench_anchor_drops,0
 skerry_ldm,bench_cycles,7496
 skerry_ldm,bench_dense_anchors,1328

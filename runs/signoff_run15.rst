@@ -1,0 +1,107 @@
+Sign-off of run15
+=================
+
+run15 is the layout that ``make signoff THREADS=8 ENGINE_SIGNOFF_THREADS=10 SIGNOFF_THREADS=14`` built from a clean
+checkout of commit 7b86108, both levels from RTL to GDS into an empty build folder. Against run14 it keeps the
+engine's core at its size at RTL freeze (d99712d) and has the tree builder copy clock gates at both levels, with the
+last round of the top's engineering change pricing area low (e02931b, 7b86108). The commits after 7b86108 change
+documents and records only.
+
+========================= =============== =============== ===============
+stage (run15)             engine          top             flat, both levels
+========================= =============== =============== ===============
+setup at SS, flow         +2.25 ps        +0.73 ps        +0.73 ps
+hold at FF, flow          +5.60 ps        +4.98 ps        +4.98 ps
+setup at SS, sign-off     +12.56 ps       see "The top"
+hold at FF, sign-off      +6.08 ps        see "The top"
+router DRC markers        0               0
+verdict                   SIGNOFF PASS    see "The top"
+========================= =============== =============== ===============
+
+How the run went
+----------------
+
+The build took 29 minutes at eight threads (13:17 to 13:46). The engine's whole run then started beside the target
+scripts, as ``make signoff`` does, but a sign-off slack check of a trial layout (t18c, see the runs table) was
+running on the same machine, and at about 13:56 the kernel's out-of-memory killer ended the engine's sign-off process
+(``Killed``, 7.1 GB resident) after its rtl check. ``make signoff`` went on to the top's whole run. That run was
+stopped by hand at 14:14, because the top's ``levels`` check needs the engine's whole run on the same GDS and the two
+whole runs together would not fit in memory. The engine's whole run was then repeated alone with the command that
+``make signoff`` runs (``signoff run -j 10 --record signoff/ldm_engine.toml --out build/signoff/ldm_engine``), on the
+same build, from 14:15 to 15:14, and the top's with ``-j 12`` (the same command otherwise) from 15:14. The target
+scripts had run to the end inside ``make signoff`` and all passed. So no single ``make signoff`` of run15 ran to its
+end: its build and target scripts are ``make signoff``'s, and its two whole runs are its commands, run one after the
+other by hand.
+
+The engine
+----------
+
+``-j 10``, 59 minutes::
+
+    PASS  lvs          7 of 7 items passed, 759 s
+    PASS  parasitics   3 of 3 items passed, 1432 s
+    PASS  electrical   19 of 19 items passed, 1432 s
+    PASS  slack        54 of 54 items passed, 1442 s
+    PASS  corners      14 of 14 items passed, 1442 s
+    PASS  power        3 of 3 items passed, 1917 s
+    PASS  gatesim      24 of 24 items passed, 2068 s
+    PASS  drc          3 of 3 items passed, 2327 s
+    PASS  ir           2 of 2 items passed, 2458 s
+    PASS  mutants      2 of 2 items passed, 2494 s
+    PASS  routing      6 of 6 items passed, 2853 s
+    PASS  exceptions   3 of 3 items passed, 3531 s
+    PASS  constrained  26 of 26 items passed, 3533 s
+    PASS  clocks       15 of 15 items passed, 3534 s
+    PASS  sdc          29 of 29 items passed, 3536 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ldm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================= ==================================================================================
+figure                    ldm_engine, run15
+========================= ==================================================================================
+setup slack               +12.56 ps at SS in ``func`` and ``mbist`` (``cx_distance[20]`` into
+                          ``pin_distance[20]``), +6,516 ps in ``shift``
+hold slack                +6.08 ps at FF, +11.52 ps at TT, +11.82 ps at SS, every mode
+die                       235.98 x 181.44 um, 42,816 um2 against the goal of 42,900 um2
+cells                     84,111 synthesized, 105,158 routed (the SLVT check's count), 22,028 registers
+power at workload         119.9 mW at TT
+static IR drop            0.62% (4.32 mV) on VDD and 0.56% (3.92 mV) on VSS, against 1%
+coverage, mutants         99.9% of lines, 99.0% of branches, 96.7% of mutants, 75% in control logic
+clock                     port registers within 11.0 ps of the mean arrival at SS (limit 37.0 ps), clock slew
+                          38.8 ps at TT (limit 60)
+========================= ==================================================================================
+
+Target scripts
+--------------
+
+Every target script passed (``build/signoff/targets.failed`` empty):
+
+=========================== ====================================================================================
+target                      result on run15
+=========================== ====================================================================================
+``check-flow-routed``       both levels' flow reports, settings and routed checks pass
+``check-floorplan-engine``  every item: 62.1% at the floorplan in the frozen core of 664 rows of 4,330 sites, 64.1% placed
+``check-floorplan-top``     every item: W/H 1.600, channels 11.56 and 12.00 um, band 45.6 um below H/2
+``checks``                  collar rule at both levels, SLVT 8.2% of the engine (8,660 of 105,158) and 10.2% of
+                            all levels' 495,207 cells, 72 scan chains (longest 1,377 in the engine and 1,492 at
+                            the top) with shift simulations of 1,577 and 1,692 cycles, the four-state check
+``flat-timing``             setup +0.73 ps at SS (+1.21 ps between registers), hold +4.98 ps at FF and +9.76 ps
+                            at SS in ``func`` and ``mbist``; ``shift`` meets
+``clock-report-engine``     registers 323.8 to 356.3 ps, skew 32.4 ps, SRAMs 336.4 to 355.1 ps
+``clock-report-top``        registers 745.3 to 762.3 ps, skew 17.0 ps, SRAMs 762.6 to 798.9 ps, engine clock pins
+                            394.7 to 403.1 ps, ``lite_clk`` 788.3 to 797.5 ps
+``bist-sim``                8 of 8 runs pass, 4,494 cycles from start to done
+``scan-lists``              72 of 72 chains traced, 98,925 flops
+``check-bist-map``          49 macros, 0 violations
+=========================== ====================================================================================
+
+The top's box is 743.904 x 464.94 um, 345,871 um2, within the goal of 346,000 um2 (the top's floorplan log).
+
+The top
+-------
+
+The top's whole run began at 15:14 and had not ended when this record was written; see below for what had
+reported. A sign-off slack check alone on trial t18c's layout, which differs from run15's only in its last
+engineering-change round, read -0.95 ps of setup at SS on ``m_axi_rdata[148]`` into ``u_axi_port.r_data[148]``, where
+the flow read +0.28 ps; run15's flow reads +0.73 ps on its worst end, so the top's setup at SS in the sign-off is
+expected within about a ps of zero either way.
