@@ -20,40 +20,41 @@ The routed GDS pictures of run13 are in [doc/images](doc/images) (`make pictures
 Status
 ------
 
-The design is **not signed off**. `make signoff` rebuilt both levels from a clean checkout at commit 4a8894e (run14)
-and judged them. The engine ends in **SIGNOFF PASS** (28 checks, all three modes). The top's whole run had passed its
-first 20 checks, none failing, among them slack (setup +0.10 ps at SS, hold +4.98 ps at FF, every mode), electrical,
-DRC, LVS, power and grid, and was still in its last checks when this README was written. Its goals check will fail,
-because the top's box is 346,675 um2 against the limit of 346,000 um2 (see Open). Flat timing across both levels and
-every target script of the project pass in the same run. The figures below come from run14
-([runs/signoff_run14.rst](runs/signoff_run14.rst)). Commits after 4a8894e change documents, records, the hand-off
-script, the unit tests of the mutant survivors and, in d99712d, the engine's floorplan, which now keeps the engine's
-core at its size at RTL freeze so that the top's box returns to 743.90 x 464.94 um; that layout has not been through
-`make signoff` (see Open). Every miss stands in [signoff/pending](signoff/pending) or in the Open list below with its
-figure and cause; see [runs/README.rst](runs/README.rst).
+The design is **not signed off**. `make signoff` rebuilt both levels from a clean checkout at commit 7b86108 (run15),
+with the engine's core held at its size at RTL freeze and the tree builder copying clock gates at both levels. The
+engine ends in **SIGNOFF PASS** (28 checks, all three modes), every target script passes, flat timing across both
+levels meets setup and hold in every mode, and the top's box is back within its goal (743.90 x 464.94 um, 345,871
+um2). The engine's first whole run inside `make signoff` was killed for memory by a trial's sign-off check that ran
+beside it, so the engine's and the top's whole runs were repeated by hand with `make signoff`'s own commands on the
+same build ([runs/signoff_run15.rst](runs/signoff_run15.rst)). The top's whole run of run15 had not ended when this
+README was written. Its flow reads setup at SS at +0.73 ps, and the sign-off has read such layouts 0.8 to 1.2 ps below
+the flow (run14, and the slack check alone on trial t18c, which read -0.95 ps), so the top's setup at SS is the open
+risk. The figures below come from run15 unless a row names run14; the commits after 7b86108 change documents and
+records only. Every miss stands in [signoff/pending](signoff/pending) or in the Open list below with its figure and
+cause; see [runs/README.rst](runs/README.rst).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +6.45 ps; top +0.90 ps, 0 endpoints below zero | run14, flow reports on extracted wires (the top on OpenROAD's extraction) |
-| hold at FF | no negative slack | engine +5.53 ps; top +5.31 ps | run14, flow reports |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +17.55 ps setup at SS, +4.83 ps hold at FF, every mode; top +0.10 ps setup at SS (`m_axi_rdata[48]`), +4.98 ps hold at FF, every mode | whole runs on run14 |
-| flat timing | setup and hold across both levels | setup +0.90 ps at SS (+6.08 ps between registers), hold +5.31 ps at FF and +15.82 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run14 |
-| clock trees | insertion and skew measured at each level | engine registers 314.5 to 350.5 ps, skew 36.1 ps, its SRAMs 329.1 to 344.1 ps; top registers 671.1 to 698.0 ps, skew 26.9 ps, its SRAMs 687.0 to 740.4 ps; the engines' clock pins 352.6 to 368.6 ps; `lite_clk` 706.3 to 719.7 ps | `make clock-report-*` on run14 |
-| routing | no DRC marker | 0 router markers at both levels; sign-off's DRC and LVS pass at both levels | run14, whole runs |
-| input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` in both whole runs on run14 |
-| memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of run14, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` in `make signoff` on run14; bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine 0.62% (4.3 mV, power 117.6 mW); top 1.86% on VDD (13.0 mV at `u_read_buffer.g_macro[1]`, block power 570 mW) in the analysis's own log; VSS and the check's verdict were not reached | whole runs on run14 |
-| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run14 |
-| SLVT share | at most 25% of cells | 7.6% engine, 10.4% all levels, routed | `make checks` on run14 |
-| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; shift simulation through every chain (1,577 and 1,692 cycles); chain lists in [runs/scan_chains.rst](runs/scan_chains.rst) | `make checks`, `make scan-lists` on run14 |
-| partition utilization | 62% | 62.0% at the floorplan, 64.1% placed, 66.5% routed | run14 |
-| channels between engines | at most 12 um, plain | 11.50 and 11.94 um, holding the south edge's port buffers and repeaters; 3 logic cells legalized into channel 0 (listed below) | run14, `make check-floorplan-top` |
-| outline | L, W = 1.6 H, north-east quarter free | 744.77 x 465.48 um box (346,675 um2, over the goal of 346,000 um2; the L 260,006 um2); engine 236.03 x 181.71 um (42,889.7 um2 against the goal of 42,900) | run14 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | engine 99.9% of lines, 99.0% of branches, 96.7% of mutants, 75% in control logic; top coverage passes, 27 of 30 mutants and 18 of 20 in control logic caught; the eight reachable survivors of earlier runs fail unit tests of their own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst)) | whole runs on run14, `make survivor-tests` |
-| equivalence | every netlist proved equal to the RTL | pass at both levels | whole runs on run14 |
-| size | about 320,000 cells as placed | 483,623 routed cells (engine 102,540, top 73,463) at LANES = 2 | run14 |
+| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +2.25 ps; top +0.73 ps, 0 endpoints below zero | run15, flow reports on extracted wires (the top on OpenROAD's extraction) |
+| hold at FF | no negative slack | engine +5.60 ps; top +4.98 ps | run15, flow reports |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +12.56 ps setup at SS, +6.08 ps hold at FF, every mode (run15); top not yet reported on run15; on run14 +0.10 ps setup at SS (`m_axi_rdata[48]`), +4.98 ps hold at FF | whole runs on run15 and run14 |
+| flat timing | setup and hold across both levels | setup +0.73 ps at SS (+1.21 ps between registers), hold +4.98 ps at FF and +9.76 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run15 |
+| clock trees | insertion and skew measured at each level | engine registers 323.8 to 356.3 ps, skew 32.4 ps, its SRAMs 336.4 to 355.1 ps; top registers 745.3 to 762.3 ps, skew 17.0 ps, its SRAMs 762.6 to 798.9 ps; the engines' clock pins 394.7 to 403.1 ps; `lite_clk` 788.3 to 797.5 ps | `make clock-report-*` on run15 |
+| routing | no DRC marker | 0 router markers at both levels (run15); the engine's DRC and LVS pass in its whole run of run15, the top's passed on run14 | whole runs |
+| input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` in the engine's whole run on run15 |
+| memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of run15, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` in `make signoff` on run15; bench runs `mbist`, `mbist_fault` |
+| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV) and 0.56% on VSS, power 119.9 mW (run15); top on run14 1.86% on VDD (13.0 mV at `u_read_buffer.g_macro[1]`, block power 570 mW) in the analysis's own log, its verdict not reached | whole runs on run15 and run14 |
+| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run15 |
+| SLVT share | at most 25% of cells | 8.2% engine, 10.2% all levels, routed | `make checks` on run15 |
+| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; shift simulation through every chain (1,577 and 1,692 cycles); chain lists in [runs/scan_chains.rst](runs/scan_chains.rst) | `make checks`, `make scan-lists` on run15 |
+| partition utilization | 62% | 62.1% at the floorplan in the frozen core, 64.1% placed | run15, `make check-floorplan-engine` |
+| channels between engines | at most 12 um, plain | 11.56 and 12.00 um, holding the south edge's port buffers and repeaters; 3 logic cells legalized into channel 0 (listed below) | run15, `make check-floorplan-top` |
+| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (345,871 um2, within the goal of 346,000 um2); engine 235.98 x 181.44 um (42,816 um2 against the goal of 42,900) | run15 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | engine 99.9% of lines, 99.0% of branches, 96.7% of mutants, 75% in control logic (run15); top coverage passes on run15, and on run14 27 of 30 mutants and 18 of 20 in control logic were caught; the eight reachable survivors of earlier runs fail unit tests of their own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst)) | whole runs on run15 and run14, `make survivor-tests` |
+| equivalence | every netlist proved equal to the RTL | pass at both levels | whole runs on run15 |
+| size | about 320,000 cells as placed | 495,207 routed cells of all levels (engine 105,158) at LANES = 2 | run15, the SLVT check's count |
 | dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 450 of 687 anchors looked up (387 to 481 over eight seeds), one per 55 input bytes; one per 16: 398 of 1,328 | bench run `dense`, `+anchor_every=32` |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks); top not reached: 20 checks passed and none failed before this was written, and the goals check will fail on the box | `make signoff` at 4a8894e, [runs/signoff_run14.rst](runs/signoff_run14.rst) |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks, run15); top not reached on run15 when this was written | whole runs on run15, [runs/signoff_run15.rst](runs/signoff_run15.rst) |
 
 Closed:
 
@@ -68,7 +69,11 @@ Closed:
 - `make signoff` rebuilds both levels from a clean checkout in 31 minutes at eight threads, the top's last stage
   three rounds of an ECO on OpenROAD's extraction of its routed wires, which is the sign-off's own. Neither level has
   a router DRC violation, and the flow's figures repeat exactly from run13 to run14 on two build machines.
-- The engine passes its whole sign-off in all three modes (run14).
+- The engine passes its whole sign-off in all three modes (run14, and run15 on the frozen core with copied clock
+  gates).
+- The top's box is within its goal again (345,871 um2 on run15): the engine's core stays at its size at RTL freeze
+  (design review R13), and the clock trees that this made deeper came back by copying clock gates (the engine's
+  insertion at SS from 358.5-389.2 ps in trial t16 to 323.8-356.3 ps in run15).
 - Flat timing across both levels meets setup and hold in every mode, and every target script passes.
 - The south edge's ports enter at the mouths of the two channels between the south engines, whose rows carry their
   port buffers and repeaters, and no top signal runs over an engine (design review R1,
@@ -88,30 +93,35 @@ Closed:
 
 Open:
 
-- The top's box is 744.77 x 465.48 um (346,675 um2) against the goal of 346,000 um2, the L's box at RTL freeze. The
-  engine built on its partition budgets synthesized 0.2% larger and took one more row, which raised the top by two
-  rows. Commit d99712d keeps the engine's core at its size at RTL freeze, and its trial build t16 meets the box
-  (345,871 um2), but there the engine's clock tree came out about 40 ps deeper and the top's about 120 ps deeper, and
-  the top's flow misses setup at SS by 16.63 ps (67 endpoints, stream inputs into the band,
-  [runs/signoff_run14.rst](runs/signoff_run14.rst)). `make signoff` has not run on it.
-- The top's whole run of run14 had not ended when this README was written: the constraint audit of mbist, IR on
-  VSS, macros, routing, exceptions, clocks, sdc, levels and goals were still to report.
+- The top's whole run of run15 (7b86108) had not ended when this README was written; bench, equivalence, coverage,
+  gatesim and crossings had passed. Its setup at SS is the risk: the flow reads +0.73 ps, and across run15 and
+  trials t17 to t21 the top's worst ends (memory-port and stream inputs, the engines' outputs) stand within 2 ps of
+  zero whatever the repair's settings, while the sign-off read a layout of this kind 1.2 ps below the flow (t18c:
+  -0.95 ps on `m_axi_rdata[148]`). The memory-port inputs sit between setup and hold (seven hold buffers, about 1 ps
+  of setup and 5 ps of hold), and the top's registers sit at 745 to 762 ps of insertion because they are balanced
+  against the engines' trees, so the clock derate takes much of each port path's window (design review R8). A
+  clock trunk of the engines' own (trial t20), a setup margin in the last repair round (t19) and lower hold margins
+  (t21) did not lift them ([runs/README.rst](runs/README.rst)).
+- No single `make signoff` of run15 ran to its end: the engine's whole run inside it was killed for memory by a trial
+  that ran beside it, and the two whole runs were repeated by hand with its commands on the same build.
 - The engine's port constraints come from the partition budgets derived on run12's layout. Derived again on run13's,
-  which run14 repeats, eight directions are shorter than the constraints (by 0.6 to 96.5 ps, the write data `mw_` by
-  96.5 ps beyond its flat share), so a second derivation and an engine built on it are open. Both levels meet timing
-  with the present constraints, and flat timing confirms it.
+  eight directions were shorter than the constraints, and on run15's thirteen are (by 7.6 to 130.1 ps, the write
+  data `mw_` 142.9 ps beyond its flat share, [runs/partition_budgets_run15.rst](runs/partition_budgets_run15.rst)),
+  mostly through the clock offset between the levels, which each rebuild of a tree moves. So the derivation has not
+  converged, and budgets that hold for any rebuild are open. Both levels meet timing with the present constraints,
+  and flat timing confirms it.
 - The dense rate of one engine at one anchor per 32 bytes is one per 55 input bytes (450 of 687 anchors looked up)
   against the statement's figure: the slice's fills bound it, and the plan's own bounds fall below the figure for the
   bench's mix.
-- Three logic cells of the top stand in channel 0 (a row of [signoff/pending](signoff/pending)); the top's
-  read-buffer SRAMs are clocked up to 42 ps after the top's latest register.
+- Three logic cells of the top stand in channel 0 (a row of [signoff/pending](signoff/pending); on run15 `_063232_`,
+  `_063233_` and `_063256_`); the top's SRAMs are clocked up to 37 ps after the top's latest register (run15).
 - The sign-off's mutant check does not run the unit tests of the survivors, so it still counts the eleven that
   `make survivor-tests` kills or explains. Three of the unit tests check an order that the documents leave free
   against the rule that the RTL states.
 - The 6 um M8 pitch of the IR trace (a further 1.7 mV at the read buffer) is on a branch of its own, not in the flow.
 - Sign-off's IR drop counts each macro at its Liberty power at workload activity plus the statement's macro power
   (`power.macro_mw`), so the top's register files draw 8.9 mW each there against the statement's 1.5 mW.
-- The placed count is 483,623 cells against the planned 320,000, with `LANES` at the bottom of its range.
+- The routed count is 495,207 cells against the planned 320,000, with `LANES` at the bottom of its range.
 - No release is tagged and no `--release` run was made, since the top is not signed off.
 
 Building and testing
