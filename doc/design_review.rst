@@ -313,8 +313,10 @@ fixes were built in run11 and run12.
        through an engine pin, the larger part of every miss on run10. The engine's own tree came down from 398 to
        424 ps to 355 to 386 ps with R5 and R6.
      - ``make clock-derate-share``, ``runs/clock_derate_share.rst``
-     - recorded; the top's registers came down to 648 to 689 ps on run12 with the engine's tree, and a
-       shallower top tree is not built
+     - recorded; the top's registers came down to 648 to 689 ps on run12 with the engine's tree and stand at 745
+       to 762 ps on run15. A clock trunk of the engines' own from the clock port (trial t20) reached their pins
+       later than the tree builder does, so a shallower top tree is not built; the top's port paths keep about a ps
+       of setup (open)
    * - R9
      - The dense rate was measured only at one anchor per 16 bytes.
      - moderate
@@ -364,7 +366,8 @@ fixes were built in run11 and run12.
        last round of the engineering change, with area priced low, closed its last end (trial t18c: +0.28 ps setup,
        +4.94 ps hold).
      - the engine's floorplan stage, the top's goals in its whole sign-off
-     - open: ``make signoff`` of 7b86108 (run15) is the run that covers it
+     - pass on run15 for the box (345,871 um2, the floorplan log) and the engine (SIGNOFF PASS, 42,816 um2); the
+       top's whole run of run15, whose goals check judges the box, had not reported when this was written
 
 Review of the changed plan
 --------------------------

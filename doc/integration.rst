@@ -48,7 +48,7 @@ mean register arrival to that of ``clk`` over the slow and fast corners. Each SR
 beside the leaf that feeds it. Clock gates are the kit's ICG cells, held open by ``scan_en`` in ``shift``.
 
 The insertion delays below are those of the README's Status table (``make clock-report-engine`` and ``make
-clock-report-top`` on run14), at SS on extracted wires, as the mean of the early and late arrival at each pin.
+clock-report-top`` on run15), at SS on extracted wires, as the mean of the early and late arrival at each pin.
 
 .. list-table::
    :header-rows: 1
@@ -61,37 +61,38 @@ clock-report-top`` on run14), at SS on extracted wires, as the mean of the early
      - run
    * - ``clk``
      - the engine's registers, from the engine's ``clk`` pin
-     - 314.5 to 350.5 ps
-     - 36.1 ps
-     - run14
+     - 323.8 to 356.3 ps
+     - 32.4 ps
+     - run15
    * - ``clk``
      - the engine's SRAMs, from the engine's ``clk`` pin
-     - 329.1 to 344.1 ps
+     - 336.4 to 355.1 ps
      -
-     - run14
+     - run15
    * - ``clk``
      - the four engines' ``clk`` pins
-     - 352.6 to 368.6 ps
+     - 394.7 to 403.1 ps
      -
-     - run14
+     - run15
    * - ``clk``
      - the top's registers
-     - 671.1 to 698.0 ps
-     - 26.9 ps, 69.3 ps with the SRAMs
-     - run14
+     - 745.3 to 762.3 ps
+     - 17.0 ps, 53.6 ps with the SRAMs
+     - run15
    * - ``clk``
      - the top's SRAMs
-     - 687.0 to 740.4 ps
+     - 762.6 to 798.9 ps
      -
-     - run14
+     - run15
    * - ``lite_clk``
      - the control registers
-     - 706.3 to 719.7 ps
-     - 13.4 ps
-     - run14
+     - 788.3 to 797.5 ps
+     - 9.2 ps
+     - run15
 
-Counted from the block's ``clk`` pin, the engines' registers therefore sit at about 667 to 719 ps, level with the
-top's own. The top's read-buffer SRAMs are clocked up to 42 ps after the top's latest register. The hand-off timing
+Counted from the block's ``clk`` pin, the engines' registers therefore sit at about 718 to 759 ps, level with the
+top's own. The top's SRAMs are clocked up to 37 ps after the top's latest register. Both levels' tree builders copy
+clock gates, so a gated group of registers may be driven by several copies of its gate, each with the same enable. The hand-off timing
 views are written with the clocks propagated through the routed trees, so their arcs include these delays.
 
 Resets
@@ -667,22 +668,20 @@ estimate, and real macros need both levels hardened again.
 Other open items
 ~~~~~~~~~~~~~~~~
 
-* The top's box on run14 is 744.77 x 465.48 um (346,675 um2), over the limit of 346,000 um2, because the engine built
-  on its partition budgets took one more row. The flow now keeps the engine's core at its size at RTL freeze, which
-  brings the box back to 743.90 x 464.94 um, but that layout misses setup at SS by 16.63 ps in the flow (stream
-  inputs into the band) and has not been signed off. The chip's views must come from the layout that the README
-  names as signed off, and none is yet.
+* The top's box on run15 is 743.90 x 464.94 um (345,871 um2), within the limit of 346,000 um2, with the engine's core
+  kept at its size at RTL freeze. The engine of run15 passes its whole sign-off; the top's whole run of run15 had
+  not reported when these notes were written, and its setup at SS stands within about a ps of zero. The chip's views
+  must come from the layout that the README names as signed off, and none is yet.
 * Three logic cells of the top stand in channel 0 beside its port buffers and repeaters, because legalization after
   repair may put a cell there. They do not change the channel's width or its pins.
-* The top's read-buffer SRAMs are clocked up to 42 ps after the top's latest register, within the sign-off's clock
-  checks.
+* The top's SRAMs are clocked up to 37 ps after the top's latest register on run15.
 * The engine's port constraints come from the partition budgets derived on run12's layout. Derived again on
-  run13's, which run14 repeats, eight directions are shorter than the constraints by 0.6 to 96.5 ps (the
-  specification's "Partition budgets" section). Both levels still meet timing, because the engine's own delays at
+  run15's, thirteen directions are shorter than the constraints by 7.6 to 130.1 ps, mostly through the clock
+  offset between the levels (the specification's "Partition budgets" section). Both levels still meet timing, because the engine's own delays at
   those pins are shorter than its constraints allow.
 * Eight mutant survivors of the whole bench fail unit tests of their own (``make survivor-tests``), and three are
   equivalent. The sign-off's mutant check does not run the unit tests, so it still counts these eleven.
-* The block has 483,623 routed cells (run14) against the planned 320,000, with ``LANES`` already at its lowest
+* The block has 495,207 routed cells (run15) against the planned 320,000, with ``LANES`` already at its lowest
   value.
 * 13 inputs have no logic behind them: ``m_axi_bid[7:5]``, ``m_axi_bid[3:2]``, ``m_axi_bresp``, ``m_axi_rresp``,
   ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``. The router's timer lists them as unconstrained endpoints.
