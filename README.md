@@ -11,11 +11,11 @@ BIST sequencer. The outline is an L whose north-east quarter belongs to the sequ
 
 ![skerry_ldm placed by unit](doc/images/skerry_ldm_units.png)
 
-The picture is the placed top of run13 (commit b805e67, `make picture-units`), which run14 repeats: the engines in pale blue, the SRAMs
+The picture is the placed top of run15 (commit 7b86108, `make picture-units`): the engines in pale blue, the SRAMs
 in brown, the memory port teal, the read-return buffer purple, the scheduler blue, the band stages orange, the
 context mover green, the stream table olive, the control registers brown, the BIST sequencer pink, the record
 ordering light blue, other cells grey, the port buffers and repeaters in the two channels red and the pins black.
-The routed GDS pictures of run13 are in [doc/images](doc/images) (`make pictures`).
+The routed GDS pictures of run15 are in [doc/images](doc/images) (`make pictures`).
 
 Status
 ------
