@@ -105,3 +105,20 @@ reported. A sign-off slack check alone on trial t18c's layout, which differs fro
 engineering-change round, read -0.95 ps of setup at SS on ``m_axi_rdata[148]`` into ``u_axi_port.r_data[148]``, where
 the flow read +0.28 ps; run15's flow reads +0.73 ps on its worst end, so the top's setup at SS in the sign-off is
 expected within about a ps of zero either way.
+
+``make handoff THREADS=2 ENGINE_RUN=run15 TOP_RUN=run15`` on this build wrote its 25 files in 6 min 32 s (the
+manifest marks the commit ``-dirty`` because the working tree held the run's regenerated ``runs/signoff.csv`` and
+scan table). Its read-back of the top's views into OpenROAD at SS, the timer that the sign-off uses, reports worst
+setup slack -0.91 ps and total -2.26 ps, on ``in2_data[3]`` into ``g_band[2].u_in_port.capture_data[18]``::
+
+      Cap    Slew   Delay    Time   Description
+                   335.00 1140.93 ^ input external delay
+    13.05  107.16   50.79 1191.72 ^ in2_data[3] (in)
+    14.06   82.43   53.81 1245.53 ^ load_slew21679/Y (BUFx2_ASAP7_75t_SL)
+    17.15  138.90  110.13 1355.66 ^ rebuffer612/Y (BUFx2_ASAP7_75t_R)
+           142.28   12.57 1368.22 ^ g_band[2].u_in_port.capture_data[18]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                   -55.34 1367.31   library setup time
+                            -0.91   slack (VIOLATED)
+
+The flow read +0.73 ps on its own worst end. The 142 ps edge at the D pin makes the register's setup time 55 ps, and
+it is where the two timers part: the top's sign-off will most likely fail its slack check on run15 by about a ps.
