@@ -89,6 +89,7 @@ run15 (7b86108)      ldm_engine routed      --       22,028          +2.25    0 
 run15 (7b86108)      skerry_ldm ECO x3      --       10,813          +0.73    0         +4.98  --       0     --
 trial t19 7b86108*   skerry_ldm ECO x3      --       10,813          +0.27    0         +4.94  --       0     --
 trial t21 0585328*   skerry_ldm ECO x3      --       10,813          +0.58    0         +2.30  --       0     --
+trial t22 0de43fd*   skerry_ldm ECO x3      --       10,813          -4.94    -13.23    +7.00  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -138,6 +139,13 @@ output and the stream inputs, and the memory-port inputs still carrying eight ho
 run15 and t17 to t21 the top's worst setup ends stand within 2 ps of zero whatever the repair's settings, on the
 memory-port and stream inputs and the engines' outputs, and the sign-off has read such a layout 0.8 to 1.2 ps below
 the flow (run14, t18c).
+
+Trial t22 (0de43fd with ``set_max_transition 80`` in the top's flow constraints, rebuilt from the top's synthesis at
+eight threads on run15's engine) asked whether sharper data edges would close the gap between the flow's and
+OpenROAD's timers that run15's read-back showed (a 142 ps edge at a capture register's D pin, setup time 55 ps). The
+repairs for the tighter limit left the routed top at -108.4 ps before the engineering change (run15: -36.5 ps), and
+it ended at -4.94 ps of setup (TNS -13.2 ps), +7.00 ps of hold and 12 routed slew violations of the 80 ps limit, so it
+was not kept.
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four
