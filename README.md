@@ -100,8 +100,12 @@ Open:
   -0.95 ps on `m_axi_rdata[148]`). The memory-port inputs sit between setup and hold (seven hold buffers, about 1 ps
   of setup and 5 ps of hold), and the top's registers sit at 745 to 762 ps of insertion because they are balanced
   against the engines' trees, so the clock derate takes much of each port path's window (design review R8). A
-  clock trunk of the engines' own (trial t20), a setup margin in the last repair round (t19) and lower hold margins
-  (t21) did not lift them ([runs/README.rst](runs/README.rst)).
+  clock trunk of the engines' own (trial t20), a setup margin in the last repair round (t19), lower hold margins
+  (t21) and a tighter slew limit in the flow (t22) did not lift them ([runs/README.rst](runs/README.rst)). The
+  hand-off's read-back of run15's top into OpenROAD at SS, the sign-off's timer, reads -0.91 ps (TNS -2.26 ps) on a
+  stream input into a band capture register behind a 142 ps edge, where the flow reads +0.73 ps, so the top's
+  sign-off of run15 will most likely fail its slack check by about a ps
+  ([runs/signoff_run15.rst](runs/signoff_run15.rst)).
 - No single `make signoff` of run15 ran to its end: the engine's whole run inside it was killed for memory by a trial
   that ran beside it, and the two whole runs were repeated by hand with its commands on the same build.
 - The engine's port constraints come from the partition budgets derived on run12's layout. Derived again on run13's,
