@@ -90,6 +90,7 @@ run15 (7b86108)      skerry_ldm ECO x3      --       10,813          +0.73    0 
 trial t19 7b86108*   skerry_ldm ECO x3      --       10,813          +0.27    0         +4.94  --       0     --
 trial t21 0585328*   skerry_ldm ECO x3      --       10,813          +0.58    0         +2.30  --       0     --
 trial t22 0de43fd*   skerry_ldm ECO x3      --       10,813          -4.94    -13.23    +7.00  --       0     --
+trial t23 95d17ce*   skerry_ldm ECO x3      --       10,813          -17.69   -96.97    +4.96  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -146,6 +147,14 @@ OpenROAD's timers that run15's read-back showed (a 142 ps edge at a capture regi
 repairs for the tighter limit left the routed top at -108.4 ps before the engineering change (run15: -36.5 ps), and
 it ended at -4.94 ps of setup (TNS -13.2 ps), +7.00 ps of hold and 12 routed slew violations of the 80 ps limit, so it
 was not kept.
+
+Trial t23 (95d17ce with a step in the last engineering-change round that makes a buffer one size stronger where it
+drives an edge slower than 100 ps into a register's data pin on an end within 5 ps of zero setup slack) reran that
+round alone from run15's second round. It changed 16 drivers, all on the band's stream-input capture registers (edges
+of 102 to 162 ps), and the round's own estimate went from -0.13 to +0.37 ps; but on the extracted wires the top ended
+at -17.69 ps (TNS -97.0 ps) on the memory-port inputs, whose last hold buffers' nets came out of the round slower
+(35.6 and 47.7 ps against 28.7 and 39.2 ps on run15). It was not kept; the step needs the changed nets' neighbours
+held, and was not tried further in this session.
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four
