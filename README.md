@@ -101,7 +101,8 @@ Open:
   of setup and 5 ps of hold), and the top's registers sit at 745 to 762 ps of insertion because they are balanced
   against the engines' trees, so the clock derate takes much of each port path's window (design review R8). A
   clock trunk of the engines' own (trial t20), a setup margin in the last repair round (t19), lower hold margins
-  (t21) and a tighter slew limit in the flow (t22) did not lift them ([runs/README.rst](runs/README.rst)). The
+  (t21), a tighter slew limit in the flow (t22) and stronger drivers for slow edges at the registers (t23) did not lift
+  them ([runs/README.rst](runs/README.rst)). The
   hand-off's read-back of run15's top into OpenROAD at SS, the sign-off's timer, reads -0.91 ps (TNS -2.26 ps) on a
   stream input into a band capture register behind a 142 ps edge, where the flow reads +0.73 ps, so the top's
   sign-off of run15 will most likely fail its slack check by about a ps
