@@ -12,10 +12,10 @@ stage (run15)             engine          top             flat, both levels
 ========================= =============== =============== ===============
 setup at SS, flow         +2.25 ps        +0.73 ps        +0.73 ps
 hold at FF, flow          +5.60 ps        +4.98 ps        +4.98 ps
-setup at SS, sign-off     +12.56 ps       see "The top"
-hold at FF, sign-off      +6.08 ps        see "The top"
+setup at SS, sign-off     +12.56 ps       -0.91 ps
+hold at FF, sign-off      +6.08 ps        met
 router DRC markers        0               0
-verdict                   SIGNOFF PASS    see "The top"
+verdict                   SIGNOFF PASS    fails on slack
 ========================= =============== =============== ===============
 
 How the run went
@@ -100,11 +100,33 @@ The top's box is 743.904 x 464.94 um, 345,871 um2, within the goal of 346,000 um
 The top
 -------
 
-The top's whole run began at 15:14 and had not ended when this record was written; see below for what had
-reported. A sign-off slack check alone on trial t18c's layout, which differs from run15's only in its last
-engineering-change round, read -0.95 ps of setup at SS on ``m_axi_rdata[148]`` into ``u_axi_port.r_data[148]``, where
-the flow read +0.28 ps; run15's flow reads +0.73 ps on its worst end, so the top's setup at SS in the sign-off is
-expected within about a ps of zero either way.
+``-j 12``, from 15:14. This record was written at about 17:10, while the run was still in its last checks. By then::
+
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  equiv        6 of 6 items passed, 181 s
+    PASS  rtl          6 of 6 items passed, 250 s
+    PASS  coverage     3 of 3 items passed, 251 s
+    PASS  gatesim      24 of 24 items passed, 478 s
+    PASS  crossings    8 of 8 items passed, 897 s
+    PASS  grid         7 of 7 items passed, 1148 s
+    PASS  mutants      2 of 2 items passed, 1807 s
+    PASS  lvs          7 of 7 items passed, 4457 s
+    PASS  placement    4 of 4 items passed, 5167 s
+    PASS  power        4 of 4 items passed, 5435 s
+    PASS  parasitics   3 of 3 items passed, 6328 s
+    FAIL  slack        52 of 54 items passed, 6332 s
+            fail setup/func/SS: -0.000912 ns (at least 0), in2_data[3] to g_band[2].u_in_port.capture_data[18]$_DFF_P_/D; 7 of 24946 endpoints miss, by 0.002262 ns in all
+            fail setup/mbist/SS: -0.000912 ns (at least 0), in2_data[3] to g_band[2].u_in_port.capture_data[18]$_DFF_P_/D; 7 of 24995 endpoints miss, by 0.002262 ns in all
+    PASS  corners      14 of 14 items passed, 6332 s
+    PASS  macros       19 of 19 items passed, 6333 s
+    PASS  drc          3 of 3 items passed, 6401 s
+
+(``lock``, ``size``, ``structure`` and ``design`` passed as well, and ``electrical`` between ``power`` and
+``parasitics``.) The top's setup at SS in ``func`` and ``mbist`` misses by 0.91 ps on 7 endpoints, 2.26 ps in all,
+on the stream inputs into the band's capture registers; every other slack item passes, hold in every mode and corner
+among them. So the top's verdict of run15 is SIGNOFF FAIL whatever the checks still to report (IR, routing,
+exceptions, clocks, sdc, levels and goals) give. The miss equals, to the hundredth of a ps, what the hand-off's
+read-back below gave in 6.5 minutes, against 105 minutes for the sign-off's slack check.
 
 ``make handoff THREADS=2 ENGINE_RUN=run15 TOP_RUN=run15`` on this build wrote its 25 files in 6 min 32 s (the
 manifest marks the commit ``-dirty`` because the working tree held the run's regenerated ``runs/signoff.csv`` and
@@ -121,4 +143,4 @@ setup slack -0.91 ps and total -2.26 ps, on ``in2_data[3]`` into ``g_band[2].u_i
                             -0.91   slack (VIOLATED)
 
 The flow read +0.73 ps on its own worst end. The 142 ps edge at the D pin makes the register's setup time 55 ps, and
-it is where the two timers part: the top's sign-off will most likely fail its slack check on run15 by about a ps.
+it is where the two timers part; the sign-off's slack check (above) gives the same end and figures.
