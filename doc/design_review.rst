@@ -335,7 +335,10 @@ fixes were built in run11 and run12.
        stages, as the sign-off does; a third ECO round and single-end hold buffers mend the last ends.
      - ``runs/flow_signoff_gap.rst``, the top's last timing report, whole sign-off of run13
      - pass on run14: the flow read +0.90 ps of setup at SS and the sign-off +0.10 ps, on the same worst end
-       (``m_axi_rdata[48]`` into ``u_axi_port.r_data[48]``); the flow's hold +5.31 ps against the sign-off's +4.98 ps at FF
+       (``m_axi_rdata[48]`` into ``u_axi_port.r_data[48]``); the flow's hold +5.31 ps against the sign-off's +4.98 ps at FF.
+       Open again on run15: the flow read +0.73 ps and the sign-off -0.91 ps, on an end behind a 142 ps edge at a
+       register's D pin, where the two timers part by 1.6 ps; the hand-off's read-back into OpenROAD gives the
+       sign-off's figure
    * - R11
      - The engine's port constraints (0.3 T in, 0.5 T out) gave it 22 to 220 ps more than the routed top can spare
        on most interfaces.
@@ -367,7 +370,8 @@ fixes were built in run11 and run12.
        +4.94 ps hold).
      - the engine's floorplan stage, the top's goals in its whole sign-off
      - pass on run15 for the box (345,871 um2, the floorplan log) and the engine (SIGNOFF PASS, 42,816 um2); the
-       top's whole run of run15, whose goals check judges the box, had not reported when this was written
+       top's whole run of run15 fails on setup at SS by 0.91 ps (R8, R10), and its goals check had not reported
+       when this was written
 
 Review of the changed plan
 --------------------------
