@@ -669,8 +669,8 @@ Other open items
 ~~~~~~~~~~~~~~~~
 
 * The top's box on run15 is 743.90 x 464.94 um (345,871 um2), within the limit of 346,000 um2, with the engine's core
-  kept at its size at RTL freeze. The engine of run15 passes its whole sign-off; the top's whole run of run15 had
-  not reported when these notes were written, and its setup at SS stands within about a ps of zero. The chip's views
+  kept at its size at RTL freeze. The engine of run15 passes its whole sign-off; the top's whole run of run15 misses
+  setup at SS by 0.91 ps on seven stream-input ends into the band's capture registers. The chip's views
   must come from the layout that the README names as signed off, and none is yet.
 * Three logic cells of the top stand in channel 0 beside its port buffers and repeaters, because legalization after
   repair may put a cell there. They do not change the channel's width or its pins.
