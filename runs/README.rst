@@ -91,6 +91,7 @@ trial t19 7b86108*   skerry_ldm ECO x3      --       10,813          +0.27    0 
 trial t21 0585328*   skerry_ldm ECO x3      --       10,813          +0.58    0         +2.30  --       0     --
 trial t22 0de43fd*   skerry_ldm ECO x3      --       10,813          -4.94    -13.23    +7.00  --       0     --
 trial t23 95d17ce*   skerry_ldm ECO x3      --       10,813          -17.69   -96.97    +4.96  --       0     --
+trial t24 2cc2c61*   skerry_ldm ECO x3      --       10,813          -9.98    -28.04    +4.28  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -154,7 +155,12 @@ round alone from run15's second round. It changed 16 drivers, all on the band's 
 of 102 to 162 ps), and the round's own estimate went from -0.13 to +0.37 ps; but on the extracted wires the top ended
 at -17.69 ps (TNS -97.0 ps) on the memory-port inputs, whose last hold buffers' nets came out of the round slower
 (35.6 and 47.7 ps against 28.7 and 39.2 ps on run15). It was not kept; the step needs the changed nets' neighbours
-held, and was not tried further in this session.
+held.
+
+Trial t24 (2cc2c61 with the same step in the second round, on ends within 10 ps of zero, so that the last round
+mends what it moves) reran the three rounds from run15's routed top at six threads: it changed 40 drivers, the
+second round's estimate fell to -3.31 ps, the last round began at -0.64 ps, and the extracted top ended at -9.98 ps
+(TNS -28.0 ps) with hold +4.28 ps. It was not kept.
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four

@@ -103,7 +103,7 @@ Open:
   of setup and 5 ps of hold), and the top's registers sit at 745 to 762 ps of insertion because they are balanced
   against the engines' trees, so the clock derate takes much of each port path's window (design review R8). A
   clock trunk of the engines' own (trial t20), a setup margin in the last repair round (t19), lower hold margins
-  (t21), a tighter slew limit in the flow (t22) and stronger drivers for slow edges at the registers (t23) did not lift
+  (t21), a tighter slew limit in the flow (t22) and stronger drivers for slow edges at the registers (t23, t24) did not lift
   them ([runs/README.rst](runs/README.rst)). The hand-off's read-back of the top into OpenROAD at SS gives the
   sign-off's figures in 6.5 minutes ([runs/signoff_run15.rst](runs/signoff_run15.rst)), so it can judge the next
   fixes before a whole run.
