@@ -59,16 +59,16 @@ skerry_ldm,bench_rready_low_cycles,319
 skerry_ldm,bench_split_candidate_reads,23
 skerry_ldm,bench_switch_cycles_max,6916
 skerry_ldm,bench_switch_cycles_mean,3367
-skerry_ldm,cell_area_um2,9861.56
+skerry_ldm,cell_area_um2,9539.15
 skerry_ldm,core_area_um2,332932
 skerry_ldm,die_area_um2,345871
 skerry_ldm,excepted_endpoints,300
 skerry_ldm,exceptions,14
-skerry_ldm,hold_slack_ns,0.00711
+skerry_ldm,hold_slack_ns,0.004963
 skerry_ldm,max_delays_ns,10.7407
 skerry_ldm,period_ns,0.7407
-skerry_ldm,power_mw,97.3284
-skerry_ldm,setup_slack_ns,-0.041395
-skerry_ldm,synth_cells,42282
-skerry_ldm,timed_endpoints,76825
-skerry_ldm,wire_length_um,1.52145e+06
+skerry_ldm,power_mw,579.356
+skerry_ldm,setup_slack_ns,-0.000912
+skerry_ldm,synth_cells,42533
+skerry_ldm,timed_endpoints,76921
+skerry_ldm,wire_length_um,1.64508e+06

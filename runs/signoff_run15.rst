@@ -13,9 +13,9 @@ stage (run15)             engine          top             flat, both levels
 setup at SS, flow         +2.25 ps        +0.73 ps        +0.73 ps
 hold at FF, flow          +5.60 ps        +4.98 ps        +4.98 ps
 setup at SS, sign-off     +12.56 ps       -0.91 ps
-hold at FF, sign-off      +6.08 ps        met
+hold at FF, sign-off      +6.08 ps        +4.96 ps
 router DRC markers        0               0
-verdict                   SIGNOFF PASS    fails on slack
+verdict                   SIGNOFF PASS    SIGNOFF FAIL (slack)
 ========================= =============== =============== ===============
 
 How the run went
@@ -100,7 +100,7 @@ The top's box is 743.904 x 464.94 um, 345,871 um2, within the goal of 346,000 um
 The top
 -------
 
-``-j 12``, from 15:14. This record was written at about 17:10, while the run was still in its last checks. By then::
+``-j 12``, from 15:14 to about 19:03 (13,707 s). By about 17:10::
 
     PASS  bench        16 of 16 items passed, 176 s
     PASS  equiv        6 of 6 items passed, 181 s
@@ -122,10 +122,23 @@ The top
     PASS  drc          3 of 3 items passed, 6401 s
 
 (``lock``, ``size``, ``structure`` and ``design`` passed as well, and ``electrical`` between ``power`` and
-``parasitics``.) The top's setup at SS in ``func`` and ``mbist`` misses by 0.91 ps on 7 endpoints, 2.26 ps in all,
-on the stream inputs into the band's capture registers; every other slack item passes, hold in every mode and corner
-among them. So the top's verdict of run15 is SIGNOFF FAIL whatever the checks still to report (IR, routing,
-exceptions, clocks, sdc, levels and goals) give. The miss equals, to the hundredth of a ps, what the hand-off's
+``parasitics``.) The rest reported after this record was first written::
+
+    PASS  exceptions   3 of 3 items passed, 11443 s
+    PASS  constrained  26 of 26 items passed, 11443 s
+    PASS  clocks       24 of 24 items passed, 11444 s
+    PASS  sdc          30 of 30 items passed, 11448 s
+    PASS  ir           2 of 2 items passed, 12568 s
+    PASS  routing      6 of 6 items passed, 13707 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL skerry_ldm (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's setup at SS in ``func`` and ``mbist`` misses by 0.91 ps on 7 endpoints, 2.26 ps in all, on the stream
+inputs into the band's capture registers; every other item passes: hold +4.96 ps at FF (``m_axi_rdata[108]``),
++11.86 ps at TT and +18.46 ps at SS, setup +73.7 ps at TT and +114.7 ps at FF; IR 1.85% on VDD (12.9 mV) and 1.71% on
+VSS against 2%; 579.4 mW at workload; the goals (box 345,871 um2, 31.97 bytes a cycle, BIST in 4,495 cycles) and
+``levels``. The top's verdict of run15 is SIGNOFF FAIL, on slack alone. The miss equals, to the hundredth of a ps, what the hand-off's
 read-back below gave in 6.5 minutes, against 105 minutes for the sign-off's slack check.
 
 ``make handoff THREADS=2 ENGINE_RUN=run15 TOP_RUN=run15`` on this build wrote its 25 files in 6 min 32 s (the

@@ -28,8 +28,8 @@ um2). The engine's first whole run inside `make signoff` was killed for memory b
 beside it, so the engine's and the top's whole runs were repeated by hand with `make signoff`'s own commands on the
 same build ([runs/signoff_run15.rst](runs/signoff_run15.rst)). The top's whole run of run15 **fails** on setup at
 SS by 0.91 ps (7 endpoints in func and mbist, stream inputs into the band's capture registers), where the flow reads
-+0.73 ps; its other checks that had reported when this README was written passed, among them hold in every mode,
-DRC, LVS, power and grid. The figures below come from run15 unless a row names run14; the commits after 7b86108 change documents and
++0.73 ps, and ends in SIGNOFF FAIL on that check alone: its 28 other checks pass, among them hold in every mode, DRC,
+LVS, IR (1.85%), levels and goals (the box). The figures below come from run15 unless a row names run14; the commits after 7b86108 change documents and
 records only. Every miss stands in [signoff/pending](signoff/pending) or in the Open list below with its figure and
 cause; see [runs/README.rst](runs/README.rst).
 
@@ -37,13 +37,13 @@ cause; see [runs/README.rst](runs/README.rst).
 |---|---|---|---|
 | core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +2.25 ps; top +0.73 ps, 0 endpoints below zero | run15, flow reports on extracted wires (the top on OpenROAD's extraction) |
 | hold at FF | no negative slack | engine +5.60 ps; top +4.98 ps | run15, flow reports |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +12.56 ps setup at SS, +6.08 ps hold at FF, every mode (run15); top **-0.91 ps** setup at SS in func and mbist (`in2_data[3]` into `g_band[2].u_in_port.capture_data[18]`, 7 endpoints, -2.26 ps in all), hold met in every mode (run15) | whole runs on run15 and run14 |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +12.56 ps setup at SS, +6.08 ps hold at FF, every mode (run15); top **-0.91 ps** setup at SS in func and mbist (`in2_data[3]` into `g_band[2].u_in_port.capture_data[18]`, 7 endpoints, -2.26 ps in all), hold +4.96 ps at FF, every mode (run15) | whole runs on run15 and run14 |
 | flat timing | setup and hold across both levels | setup +0.73 ps at SS (+1.21 ps between registers), hold +4.98 ps at FF and +9.76 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run15 |
 | clock trees | insertion and skew measured at each level | engine registers 323.8 to 356.3 ps, skew 32.4 ps, its SRAMs 336.4 to 355.1 ps; top registers 745.3 to 762.3 ps, skew 17.0 ps, its SRAMs 762.6 to 798.9 ps; the engines' clock pins 394.7 to 403.1 ps; `lite_clk` 788.3 to 797.5 ps | `make clock-report-*` on run15 |
 | routing | no DRC marker | 0 router markers at both levels; the sign-off's DRC and LVS pass at both levels (run15) | whole runs |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` in the engine's whole run on run15 |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of run15, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` in `make signoff` on run15; bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV) and 0.56% on VSS, power 119.9 mW (run15); top on run14 1.86% on VDD (13.0 mV at `u_read_buffer.g_macro[1]`, block power 570 mW) in the analysis's own log, its verdict not reached | whole runs on run15 and run14 |
+| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV) and 0.56% on VSS, power 119.9 mW (run15); top 1.85% on VDD (12.9 mV at `u_read_buffer.g_macro[1]`) and 1.71% on VSS, block power 579.4 mW (run15) | whole runs on run15 |
 | collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run15 |
 | SLVT share | at most 25% of cells | 8.2% engine, 10.2% all levels, routed | `make checks` on run15 |
 | scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; shift simulation through every chain (1,577 and 1,692 cycles); chain lists in [runs/scan_chains.rst](runs/scan_chains.rst) | `make checks`, `make scan-lists` on run15 |
@@ -54,7 +54,7 @@ cause; see [runs/README.rst](runs/README.rst).
 | equivalence | every netlist proved equal to the RTL | pass at both levels | whole runs on run15 |
 | size | about 320,000 cells as placed | 495,207 routed cells of all levels (engine 105,158) at LANES = 2 | run15, the SLVT check's count |
 | dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 450 of 687 anchors looked up (387 to 481 over eight seeds), one per 55 input bytes; one per 16: 398 of 1,328 | bench run `dense`, `+anchor_every=32` |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks, run15); top fails on slack (setup at SS, -0.91 ps), its last checks still running when this was written | whole runs on run15, [runs/signoff_run15.rst](runs/signoff_run15.rst) |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks, run15); top SIGNOFF FAIL on slack alone (setup at SS, -0.91 ps; 28 checks pass) | whole runs on run15, [runs/signoff_run15.rst](runs/signoff_run15.rst) |
 
 Closed:
 
@@ -95,8 +95,7 @@ Open:
 
 - The top is not signed off: its whole run of run15 (7b86108) misses setup at SS by 0.91 ps on the stream inputs into
   the band's capture registers (7 endpoints, -2.26 ps in all), behind a 142 ps edge at the D pin that makes the
-  register's setup time 55 ps; IR, routing, exceptions, clocks, sdc, levels and goals had not reported when this
-  README was written. The flow reads +0.73 ps on that layout, and across run15 and
+  register's setup time 55 ps; every other check of the top's whole run passes. The flow reads +0.73 ps on that layout, and across run15 and
   trials t17 to t21 the top's worst ends (memory-port and stream inputs, the engines' outputs) stand within 2 ps of
   zero whatever the repair's settings, while the sign-off read a layout of this kind 1.2 ps below the flow (t18c:
   -0.95 ps on `m_axi_rdata[148]`). The memory-port inputs sit between setup and hold (seven hold buffers, about 1 ps
