@@ -15,7 +15,7 @@ hold at FF, flow          +5.60 ps        +4.98 ps        +4.98 ps
 setup at SS, sign-off     +12.56 ps       -0.91 ps
 hold at FF, sign-off      +6.08 ps        +4.96 ps
 router DRC markers        0               0
-verdict                   SIGNOFF PASS    SIGNOFF FAIL (slack)
+verdict                   SIGNOFF PASS    FAIL (slack)
 ========================= =============== =============== ===============
 
 How the run went
