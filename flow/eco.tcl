@@ -178,6 +178,74 @@ if {[info exists eco_hold_buffer]} {
   puts "$added hold buffers put in front of single ends"
 }
 
+# in the rounds that eco_vt_swap_rounds names, the cells on the paths of the ends within eco_vt_swap_margin of zero
+# setup slack take the fastest threshold voltage of their own layout (eco_vt_swap_to), one cell at a time, end by
+# end. A swap keeps the cell's pins and place, so no wire is drawn again and the extracted wires stay valid; it is
+# undone where it takes the cell's own end's setup back, or the worst hold slack of the layout below the hold margin
+# (or below what it was, where that was lower). On run15 the sign-off's timer read the top's worst stream input
+# 1.6 ps below the flow's, behind a slow edge that a threshold-voltage-R buffer drove into the capture register. In
+# a trial (t25), a check of the hold paths through the swapped cell alone let hold buffers of the memory port's
+# inputs become SLVT and left the fast corner's hold at +0.03 ps, so the check takes the layout's worst hold.
+proc faster_master {master} {
+  global eco_vt_swap_to
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] || $flavour eq $eco_vt_swap_to} {
+    return ""
+  }
+  set name $stem$eco_vt_swap_to
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    return ""
+  }
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  return $name
+}
+
+proc setup_at {end} {
+  sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
+}
+
+if {[info exists eco_vt_swap_margin] && [lsearch -exact $eco_vt_swap_rounds $out] >= 0} {
+  set swapped 0
+  set undone 0
+  set tried [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_vt_swap_margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set pin_name [get_full_name $pin]
+      set slash [string last / $pin_name]
+      if {$slash < 0 || [get_property $pin direction] ne "output"} continue
+      set cell [$pin instance]
+      set name [get_full_name $cell]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      set master [[$inst getMaster] getName]
+      set faster [faster_master $master]
+      if {$faster eq ""} continue
+      set setup_before [setup_at $end]
+      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      replace_cell $cell $faster
+      set setup_after [setup_at $end]
+      set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$setup_after <= $setup_before || $hold_after < min($eco_hold_margin, $hold_before)} {
+        replace_cell $cell $master
+        incr undone
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts "threshold voltage: $swapped cells swapped to $eco_vt_swap_to on the paths of the ends within\
+    $eco_vt_swap_margin ps, $undone swaps undone"
+  report_limits "threshold voltage"
+}
+
 # unchanged cells are locked while the new and resized ones are legalized, so that only those move
 set changed_cells [dict create]
 set locked {}

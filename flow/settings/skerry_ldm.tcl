@@ -126,3 +126,8 @@ set eco_hold_margin 5
 # the cell put in front of a register whose hold miss the repair leaves, and the setup slack that must remain for it
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_buffer_setup_room 25
+# in the last round, the cells on the paths of the ends within 10 ps of zero setup slack take SLVT cells of the same
+# layout where that gains setup and keeps hold (flow/eco.tcl); the wires stay as routed
+set eco_vt_swap_rounds {final}
+set eco_vt_swap_margin 10
+set eco_vt_swap_to SL
