@@ -1,8 +1,13 @@
 #!/usr/bin/env bash
 # usage, from the repository's root:
 #   tools/equiv.sh [--clock NAME].. [--blackbox MODULE].. [--lib LIBERTY].. [--hold PORT=VALUE].. [--drop PORT]..
-#                  LEVEL STAGE SOURCES...
+#                  [--cloned-gates] LEVEL STAGE SOURCES...
 # proves BUILD/LEVEL/STAGE.v equal to the RTL with eqcheck; exit 0 only on a proof
+# --cloned-gates: the netlist's clock tree holds copies of the RTL's clock gates (laypnr's clock_tree_synthesis
+# -clone_clock_gates), which scripts/merge_gate_copies joins back into their originals in the netlist copy, so that
+# the proof holds from the first cycle in which the gates' latches have captured their enables. With the copies in
+# place (cloned_gates: allow, with or without a reset of 4 or 8 cycles), eqcheck found no relation between the
+# registers of either level within its budget at two threads (2,343 s for the engine, 2,289 s for the top)
 
 set -euo pipefail
 
@@ -11,8 +16,10 @@ boxes=()
 box_libraries=()
 holds=()
 drops=()
+cloned_gates=no
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
+    --cloned-gates) cloned_gates=yes; shift; continue ;;
     --clock) clocks+=("$2") ;;
     --blackbox) boxes+=("$2") ;;
     --lib) box_libraries+=("$2") ;;
@@ -105,6 +112,10 @@ text, taps = re.subn(r'^\s*[A-Za-z_][\w$]*\s+[A-Za-z_\\][^\s(]*\s*\(\s*\)\s*;\n'
 open(target, 'w').write(text)
 print(f'equiv: netlist copy without {len(drops)} output(s) and {taps} unconnected cell(s)')
 EOF
+if [[ $cloned_gates == yes ]]; then
+  scripts/merge_gate_copies "$work/in/netlist.v" "$work/in/netlist_joined.v" | sed 's/^merge_gate_copies/equiv/'
+  mv "$work/in/netlist_joined.v" "$work/in/netlist.v"
+fi
 
 # an x of the RTL (a read past an end, an x constant) is a don't care, where the reference has one
 golden_x=free

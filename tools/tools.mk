@@ -17,15 +17,17 @@ EQUIV = BUILD=$(BUILD) THREADS=$(THREADS) tools/equiv.sh
 
 # scan flops come in with the floorplan: shift is held off and the chains' outputs, which the RTL ties low, are left out
 EQUIV_SCAN = $(if $(filter synth,$(EQUIV_STAGE)),,--hold scan_en=0 --drop scan_out)
+# from the clock tree on, the tree builder copies clock gates, and the copies are joined to their originals
+EQUIV_CLONES = $(if $(filter synth place,$(EQUIV_STAGE)),,--cloned-gates)
 
 .PHONY: equiv-engine equiv-top
 
 equiv-engine:
-	$(EQUIV) --clock clk $(EQUIV_SCAN) ldm_engine $(EQUIV_STAGE) $(ENGINE_RTL)
+	$(EQUIV) --clock clk $(EQUIV_SCAN) $(EQUIV_CLONES) ldm_engine $(EQUIV_STAGE) $(ENGINE_RTL)
 
 equiv-top:
 	$(EQUIV) --clock clk --clock lite_clk --blackbox ldm_engine --lib $(ENGINE_DIR)/ldm_engine_slow.lib \
-		$(EQUIV_SCAN) skerry_ldm $(EQUIV_STAGE) $(TOP_RTL)
+		$(EQUIV_SCAN) $(EQUIV_CLONES) skerry_ldm $(EQUIV_STAGE) $(TOP_RTL)
 
 # four-state runs of the gate-level March test
 GATE_SIM ?= tools/gate_sim.sh
