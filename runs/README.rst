@@ -92,6 +92,7 @@ trial t21 0585328*   skerry_ldm ECO x3      --       10,813          +0.58    0 
 trial t22 0de43fd*   skerry_ldm ECO x3      --       10,813          -4.94    -13.23    +7.00  --       0     --
 trial t23 95d17ce*   skerry_ldm ECO x3      --       10,813          -17.69   -96.97    +4.96  --       0     --
 trial t24 2cc2c61*   skerry_ldm ECO x3      --       10,813          -9.98    -28.04    +4.28  --       0     --
+trial t25 361de69    skerry_ldm ECO x3      --       10,813          +1.86    0         +4.96  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -161,6 +162,16 @@ Trial t24 (2cc2c61 with the same step in the second round, on ends within 10 ps 
 mends what it moves) reran the three rounds from run15's routed top at six threads: it changed 40 drivers, the
 second round's estimate fell to -3.31 ps, the last round began at -0.64 ps, and the extracted top ended at -9.98 ps
 (TNS -28.0 ps) with hold +4.28 ps. It was not kept.
+
+Trial t25 (361de69 as committed; the first try of its step, with a hold check on the paths through the swapped cell
+alone, is described in flow/eco.tcl) reran the last engineering-change round alone from run15's second round, on a
+rebuild of 7b86108 at eight threads whose flow figures equal run15's. Its new step swaps cells on the paths of the
+ends within 10 ps of zero setup slack to SLVT cells of the same layout, one at a time, and undoes a swap that does
+not gain its end's setup or that takes the layout's worst hold below the margin: 410 swaps kept and 379 undone. The
+round changed and rerouted what run15's did (24 cells, 32 nets), so the swaps moved no wire. The flow read +1.86 ps
+of setup and +4.96 ps of hold; the hand-off's read-back into OpenROAD at SS, with run15's engine views, read
++0.19 ps of setup (``in2_sid[0]`` into ``g_band[2].u_in_port.capture_data[1]``, every cell on it SLVT, a 76 ps edge
+at the D pin) and no end below zero, against -0.91 ps on run15. It was kept (361de69) and run16 builds it.
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four

@@ -279,3 +279,39 @@ Not checked
 -----------
 
 The parse of an unreadable slack or path report was not provoked.
+
+Joining clock-gate copies for the equivalence proof
+---------------------------------------------------
+
+``scripts/merge_gate_copies`` joins the clock tree's copies of clock gates back into their originals before the
+final stage's equivalence proof (``make equiv-engine`` and ``make equiv-top`` with ``EQUIV_STAGE=final``). It was
+run on run15's final engine netlist, rebuilt at f68e463, and on two copies of it spoiled by hand outside the
+repository; the second copy was also taken through the whole proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 35 5
+
+   * - input
+     - change
+     - result
+     - exit
+   * - engine, final
+     - none
+     - 82 copies of 9 clock gates joined to their originals, 132 gates without copies; the proof then passes in 33 s
+     - 0
+   * - engine, final
+     - enable of ``clone_10_u_lanes_g_lane_0__u_lane_g_entry_0__u_entry_u_gate_high_u_icg`` moved to a data net
+       (``_019140_``)
+     - copy ... has no original among the gates whose clock, enable and test enable start on clk, _019140_, scan_en
+     - 2
+   * - engine, final, through ``tools/equiv.sh``
+     - the same copy's enable moved to the enable of ``u_gate_low``'s copy (``net19991``), so that the copy joins
+       ``u_gate_low``'s original and clocks ``u_gate_high``'s registers with the wrong enable
+     - the copy is joined (to ``u_gate_low``), and the proof fails: undecided after 839 s, 1,616 points that differ,
+       the first at ``u_tracker.g_payload[1]``'s write data
+     - 2
+
+The second spoiled copy shows that the script joins by function and not by name: a copy whose inputs start where
+another gate's do is joined to that gate, and the proof, not the script, finds that the registers it clocks then
+differ from the RTL.
