@@ -315,8 +315,9 @@ fixes were built in run11 and run12.
      - ``make clock-derate-share``, ``runs/clock_derate_share.rst``
      - recorded; the top's registers came down to 648 to 689 ps on run12 with the engine's tree and stand at 745
        to 762 ps on run15. A clock trunk of the engines' own from the clock port (trial t20) reached their pins
-       later than the tree builder does, so a shallower top tree is not built; the top's port paths keep about a ps
-       of setup (open)
+       later than the tree builder does, so a shallower top tree is not built. On run16 the top's port paths meet
+       the sign-off's setup at SS by +0.19 ps (the stream inputs) after the last ECO round's threshold-voltage
+       step; the insertion itself stands, so these paths keep little margin
    * - R9
      - The dense rate was measured only at one anchor per 16 bytes.
      - moderate
@@ -338,7 +339,9 @@ fixes were built in run11 and run12.
        (``m_axi_rdata[48]`` into ``u_axi_port.r_data[48]``); the flow's hold +5.31 ps against the sign-off's +4.98 ps at FF.
        Open again on run15: the flow read +0.73 ps and the sign-off -0.91 ps, on an end behind a 142 ps edge at a
        register's D pin, where the two timers part by 1.6 ps; the hand-off's read-back into OpenROAD gives the
-       sign-off's figure
+       sign-off's figure. Pass on run16: the last ECO round swaps the cells of the ends within 10 ps of zero to
+       SLVT cells of the same layout (trial t25), and the flow reads +1.86 ps where the read-back and the
+       sign-off read +0.19 ps; the timers still part by 1.7 ps
    * - R11
      - The engine's port constraints (0.3 T in, 0.5 T out) gave it 22 to 220 ps more than the routed top can spare
        on most interfaces.
@@ -370,8 +373,8 @@ fixes were built in run11 and run12.
        +4.94 ps hold).
      - the engine's floorplan stage, the top's goals in its whole sign-off
      - pass on run15 for the box (345,871 um2, the floorplan log) and the engine (SIGNOFF PASS, 42,816 um2); the
-       top's whole run of run15 fails on setup at SS by 0.91 ps (R8, R10), and its goals check had not reported
-       when this was written
+       top's whole run of run15 failed on setup at SS by 0.91 ps (R8, R10). Pass on run16: both levels end in
+       SIGNOFF PASS, the top's goals check with the box at 345,871 um2
 
 Review of the changed plan
 --------------------------

@@ -48,7 +48,8 @@ mean register arrival to that of ``clk`` over the slow and fast corners. Each SR
 beside the leaf that feeds it. Clock gates are the kit's ICG cells, held open by ``scan_en`` in ``shift``.
 
 The insertion delays below are those of the README's Status table (``make clock-report-engine`` and ``make
-clock-report-top`` on run15), at SS on extracted wires, as the mean of the early and late arrival at each pin.
+clock-report-top`` on run15; run16 gives the same figures), at SS on extracted wires, as the mean of the early and
+late arrival at each pin.
 
 .. list-table::
    :header-rows: 1
@@ -668,20 +669,21 @@ estimate, and real macros need both levels hardened again.
 Other open items
 ~~~~~~~~~~~~~~~~
 
-* The top's box on run15 is 743.90 x 464.94 um (345,871 um2), within the limit of 346,000 um2, with the engine's core
-  kept at its size at RTL freeze. The engine of run15 passes its whole sign-off; the top's whole run of run15 misses
-  setup at SS by 0.91 ps on seven stream-input ends into the band's capture registers. The chip's views
-  must come from the layout that the README names as signed off, and none is yet.
+* The top's box on run15 and run16 is 743.90 x 464.94 um (345,871 um2), within the limit of 346,000 um2, with the
+  engine's core kept at its size at RTL freeze. Both levels of run16 (361de69) pass their whole sign-off; the top
+  meets setup at SS by only 0.19 ps, on a stream input into a band capture register, and its next ends by 1.5 and
+  1.6 ps, so a chip timing change at these ports (a later input, a slower clock tree above the block) has almost no
+  room. No release is tagged yet.
 * Three logic cells of the top stand in channel 0 beside its port buffers and repeaters, because legalization after
   repair may put a cell there. They do not change the channel's width or its pins.
-* The top's SRAMs are clocked up to 37 ps after the top's latest register on run15.
+* The top's SRAMs are clocked up to 37 ps after the top's latest register on run15 and run16.
 * The engine's port constraints come from the partition budgets derived on run12's layout. Derived again on
   run15's, thirteen directions are shorter than the constraints by 7.6 to 130.1 ps, mostly through the clock
   offset between the levels (the specification's "Partition budgets" section). Both levels still meet timing, because the engine's own delays at
   those pins are shorter than its constraints allow.
 * Eight mutant survivors of the whole bench fail unit tests of their own (``make survivor-tests``), and three are
   equivalent. The sign-off's mutant check does not run the unit tests, so it still counts these eleven.
-* The block has 495,207 routed cells (run15) against the planned 320,000, with ``LANES`` already at its lowest
+* The block has 495,207 routed cells (run15 and run16) against the planned 320,000, with ``LANES`` already at its lowest
   value.
 * 13 inputs have no logic behind them: ``m_axi_bid[7:5]``, ``m_axi_bid[3:2]``, ``m_axi_bresp``, ``m_axi_rresp``,
   ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``. The router's timer lists them as unconstrained endpoints.

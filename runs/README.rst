@@ -93,6 +93,8 @@ trial t22 0de43fd*   skerry_ldm ECO x3      --       10,813          -4.94    -1
 trial t23 95d17ce*   skerry_ldm ECO x3      --       10,813          -17.69   -96.97    +4.96  --       0     --
 trial t24 2cc2c61*   skerry_ldm ECO x3      --       10,813          -9.98    -28.04    +4.28  --       0     --
 trial t25 361de69    skerry_ldm ECO x3      --       10,813          +1.86    0         +4.96  --       0     --
+run16 (361de69)      ldm_engine routed      --       22,028          +2.25    0         +5.60  --       0     --
+run16 (361de69)      skerry_ldm ECO x3      --       10,813          +1.86    0         +4.96  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
@@ -172,6 +174,11 @@ round changed and rerouted what run15's did (24 cells, 32 nets), so the swaps mo
 of setup and +4.96 ps of hold; the hand-off's read-back into OpenROAD at SS, with run15's engine views, read
 +0.19 ps of setup (``in2_sid[0]`` into ``g_band[2].u_in_port.capture_data[1]``, every cell on it SLVT, a 76 ps edge
 at the D pin) and no end below zero, against -0.91 ps on run15. It was kept (361de69) and run16 builds it.
+
+run16 is ``make signoff`` at 361de69 from an empty build folder at eight threads, run to its end in one go. Its
+engine repeats run15's, and its top repeats t25's figures. Both levels end in SIGNOFF PASS: the engine with setup
++12.56 ps at SS and hold +6.08 ps at FF, the top with setup +0.19 ps at SS and hold +4.93 ps at FF; flat timing and
+every target script pass (``runs/signoff_run16.rst``).
 
 The area of the top is its core's area; the engine's is the placed cell area. The two run6 variants (no timing
 repair on global-route wires; setup repair there with a hold margin of -90 ps) started from run6's clock tree at four

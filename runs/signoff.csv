@@ -64,11 +64,11 @@ skerry_ldm,core_area_um2,332932
 skerry_ldm,die_area_um2,345871
 skerry_ldm,excepted_endpoints,300
 skerry_ldm,exceptions,14
-skerry_ldm,hold_slack_ns,0.004963
+skerry_ldm,hold_slack_ns,0.004927
 skerry_ldm,max_delays_ns,10.7407
 skerry_ldm,period_ns,0.7407
-skerry_ldm,power_mw,579.356
-skerry_ldm,setup_slack_ns,-0.000912
+skerry_ldm,power_mw,579.374
+skerry_ldm,setup_slack_ns,0.000191
 skerry_ldm,synth_cells,42533
 skerry_ldm,timed_endpoints,76921
-skerry_ldm,wire_length_um,1.64508e+06
+skerry_ldm,wire_length_um,1.64507e+06
