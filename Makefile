@@ -41,8 +41,10 @@ SIGNOFF_THREADS ?= $(THREADS)
 # the engine's whole run keeps to six jobs, as in its earlier whole runs, because its checks at about 100,000 cells
 # come near the machine's memory; the top's checks read the engine as a macro and take all eight
 ENGINE_SIGNOFF_THREADS ?= 6
-# flags for both whole runs, such as SIGNOFF_FLAGS=--release for the release bars
+# flags for both whole runs, such as SIGNOFF_FLAGS=--release for the release bars; a release run compares its figures
+# with runs/signoff.csv, so it writes no record
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 TARGET_SCRIPTS := check-flow-routed check-floorplan-engine check-floorplan-top checks flat-timing clock-report-engine \
 	clock-report-top bist-sim scan-lists check-bist-map
 signoff:
@@ -55,10 +57,11 @@ signoff:
 	  done; \
 	  echo "$$failed" > $(SIGNOFF_OUT)/targets.failed ) > $(SIGNOFF_OUT)/targets.log 2>&1 & \
 	failed=""; \
-	signoff run -j $(ENGINE_SIGNOFF_THREADS) --record $(SIGNOFF_FLAGS) signoff/ldm_engine.toml \
+	signoff run -j $(ENGINE_SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) signoff/ldm_engine.toml \
 	  --out $(SIGNOFF_OUT)/ldm_engine \
 	  || failed="$$failed ldm_engine"; \
-	signoff run -j $(SIGNOFF_THREADS) --record $(SIGNOFF_FLAGS) signoff/skerry_ldm.toml --out $(SIGNOFF_OUT)/skerry_ldm \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) signoff/skerry_ldm.toml \
+	  --out $(SIGNOFF_OUT)/skerry_ldm \
 	  || failed="$$failed skerry_ldm"; \
 	wait; \
 	[ -f $(SIGNOFF_OUT)/targets.failed ] || failed="$$failed target-scripts"; \
