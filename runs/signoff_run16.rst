@@ -144,8 +144,21 @@ Hand-off
 +0.19 ps on the same end and total 0, as the sign-off's slack check does. The scan table (``runs/scan_chains.rst``)
 was written again afterwards with the run names, on the clean tree at 361de69.
 
-What this run does not settle
------------------------------
+Release bars
+------------
 
-No ``--release`` run of either level had ended when this record was written, and the commit is not tagged. The
-items that stay open are in the README.
+After the top's whole run, the engine's whole run was repeated with the release bars on the same build, alone on
+the machine: ``signoff run -j 10 --release signoff/ldm_engine.toml --out build/signoff_release/ldm_engine`` in the
+checkout of 361de69 with run16's ``runs/signoff.csv``, 2,182 s (00:45 to 01:22)::
+
+    PASS  mutants      2 of 2 items passed, 1551 s
+    PASS  sdc          29 of 29 items passed, 2182 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       38 of 38 items passed, 0 s
+    SIGNOFF PASS ldm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run. At the release the mutant and coverage bars count the design's own
+bench alone: 93.3% of the engine's mutants and 75.0% in control logic. The top's run with the release bars was not
+made, since it takes about 2.4 hours, so the release is open and no commit is tagged. ``make signoff
+SIGNOFF_FLAGS=--release`` (a113b6b) now runs both levels' whole runs with the release bars and without writing a
+record, so that the release needs one ``make signoff`` at the release commit.

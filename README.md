@@ -96,9 +96,10 @@ Closed:
 
 Open:
 
-- No release: the `--release` runs of both levels and the `v1.0` tag are open. A release needs one `make signoff` at
-  the release commit and a passing `--release` run of each level: on run16's machine `make signoff` took 3.3 hours
-  and the two whole runs in it 3 hours.
+- No release: the top's `--release` run and the `v1.0` tag are open. The engine's whole run with the release bars
+  passed on run16's build ([runs/signoff_run16.rst](runs/signoff_run16.rst)); the top's takes about 2.4 hours and
+  was not made. `make signoff SIGNOFF_FLAGS=--release` runs both levels' whole runs with the release bars, so the
+  release needs one such run at the release commit (3.3 hours on run16's machine).
 - The top's setup margin at SS is 0.19 ps (the next ends 1.5 and 1.6 ps), on the stream inputs into the band's
   capture registers. The flow reads the same layout 1.7 ps better than the sign-off, as on run14 and run15, and the
   top's registers sit at 745 to 762 ps of insertion because they are balanced against the engines' trees, so the
@@ -146,7 +147,7 @@ Other targets:
 | `make cases` | rewrites `tests/cases/` from the reference model (`model/`) |
 | `make model` | the two Murphi ordering models (outside CI; needs the Debian package rumur) |
 | `make gds-top` | both levels from RTL to GDS into `build/`, the engine's views on the way |
-| `make signoff` | `make gds-top`, then the whole sign-off of the engine and then of the top, with every target script below running beside them |
+| `make signoff` | `make gds-top`, then the whole sign-off of the engine and then of the top, with every target script below running beside them; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make checks` | the collar, SLVT, scan chain (with a shift simulation) and four-state checks |
 | `make survivor-tests` | the unit tests of the mutants that the whole bench leaves alive, each on the clean RTL and on its mutant |
 | `make bist-sim` | the March test of all 49 macros on both levels' routed netlists, clean and with one faulty macro in each engine and in each group of the top |
