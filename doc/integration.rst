@@ -689,9 +689,11 @@ Other open items
   ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``. The router's timer lists them as unconstrained endpoints.
 * While any read-return queue is nearly full, RREADY is low for every engine, so one engine that stops taking read
   data stalls R for all four.
-* An engine holds 8 bytes a cycle only with runs of about 144 KB of a stream between switches at a DRAM round trip of
-  200 cycles, and of about 390 KB at the mean switch time of 3,318 cycles that the top-level testbench measured on
-  commit e4c691d (the specification's "Stream switches" section).
+* An engine holds the workload's 7.5 bytes a cycle only with runs of about 184 KB of a stream between switches at the
+  switch time of up to 1,573 cycles between two free streams, measured with reads and B responses both answered 200
+  cycles after the request. At the mean switch time of 3,318 cycles that the top-level testbench measured on commit
+  e4c691d, with reads answered 40 to 80 cycles after the AR and B responses 20 to 50 cycles after the last W beat, the
+  runs need about 390 KB (the specification's "Stream switches" section).
 * The hand-off views were read back only into OpenROAD, only at the top and only at SS.
 * The memory BIST on the routed netlists ran without delays and with one seed, gave seven of the 49 macros a single
   stuck bit, and read the results at the ports rather than through the registers.

@@ -89,7 +89,8 @@ Four ports, ``in0_`` to ``in3_``, each on ``clk`` with a budget of 335 ps. Port 
    * - ``in<k>_ready``
      - out
      - 1
-     - low while the core domain is in reset, during a stream switch, and while the window rule stops input
+     - low while the core domain is in reset, and once the port's buffers are full during a stream switch or while
+       the window rule stops input
    * - ``in<k>_data``
      - in
      - 64
@@ -862,7 +863,8 @@ idle, anchor queue empty, partial history line written, record path empty on its
    * - ``cx_done``
      - in
      - 1
-     - one-cycle pulse, the switch is complete on the top's side. The fields below are valid with it
+     - one-cycle pulse, the switch is complete on the top's side. It is sent only after every save beat of the switch
+       has left on ``mw_`` and its B response is back. The fields below are valid with it
    * - ``cx_pos``, ``cx_hash``
      - in
      - 32, 32

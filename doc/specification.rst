@@ -429,7 +429,7 @@ Switches
 * A save never waits, and a restore that waits for its stream holds nothing but its own job.
 * A stream becomes free when the last B response of its save is back, not when the last save beat is sent.
 * A restore of row ``r`` waits until the same engine's save has read row ``r``. A first-use clear waits until that
-  save has read every row, and a release-only switch ends once its save has read every row.
+  save has read every row.
 * Every record of the old engine, in its record path and in its queue in the record ordering, leaves before the saved
   stream is free and before the switch completes. The engine sends its request only once its own record path is
   empty, and the mover waits for the ordering queue.
@@ -682,24 +682,32 @@ beats a cycle on W. The workload run measures the input rate of the four ports o
 Stream switches
 ~~~~~~~~~~~~~~~
 
-A switch takes ``T_s`` of about 1,024 cycles plus one DRAM round trip ``T_rt``, because the save and the restore
-overlap and the restore's first beat arrives one round trip after the drained engine's request. The restore follows
-the save by one burst at most, which the estimate takes as part of ``T_rt``. A switch to a stream that is resident in
-another engine also waits for that engine's next packet boundary and its whole save, so it takes about twice as
-long. An engine takes no input during its own switch, so over runs of ``L`` bytes between switches its rate is
+A switch between two free streams in one engine takes ``T_s`` cycles. The save writes 1,024 beats and the restore
+overlaps it. The restore's first beat arrives one DRAM round trip after the drained engine's request, and the restore
+trails the save by up to one burst. The switch ends only when the save's last B response is back. With reads and B
+responses both answered 200 cycles (148 ns) after the request, ``T_s`` is 1,450 to 1,573 cycles, measured as below. A
+switch to a stream that is resident in another engine also waits for that engine's next packet boundary and its whole
+save, so it takes about twice as long. An engine takes no input during its own switch, so over runs of ``L`` bytes
+between switches its rate is
 
 ::
 
    r(L) = 8 L / (L + 8 T_s)   bytes a cycle
 
-An engine is held to 8 bytes a cycle within the workload figure's share (7.5 bytes a cycle, 30 over four ports),
-which needs ``L >= 120 T_s``. With ``T_rt`` of 200 cycles (150 ns), ``T_s`` is about 1,224 cycles and the run length
-is about 147,000 bytes (144 KB). The memory port does not bind first: four engines switching once every ``L`` bytes
-read ``32768 / L`` restore beats a cycle, which with the anchors' 0.5 beats fits the R channel for ``L`` of 64 KB and
-more. The switches run measures ``T_s`` as the extra cycles of a packet of at least 512 bytes that starts a switch,
-over one cycle a beat, and prints ``switch_cycles_max`` and ``switch_cycles_mean``. Most of its switches move a stream
-that is resident in another engine. With the RTL and bench of commit e4c691d the mean is 3,318 cycles and the
-maximum 6,990, which by the same rule need runs of about 390 KB and 820 KB.
+An engine is held to 8 bytes a cycle within the workload figure's share (7.5 bytes a cycle, 30 over four ports):
+
+::
+
+   r(L) >= 7.5    needs   0.5 L >= 60 T_s,  so  L >= 120 T_s
+   T_s = 1,573    gives   L >= 120 x 1,573 = 188,760 bytes (184 KB)
+
+The memory port does not bind first: four engines switching once every ``L`` bytes read ``32768 / L`` restore beats a
+cycle, which with the anchors' 0.5 beats fits the R channel for ``L`` of 64 KB and more. The switches run measures
+``T_s`` as the extra cycles of a packet of at least 512 bytes that starts a switch, over one cycle a beat, and prints
+``switch_cycles_max`` and ``switch_cycles_mean``. Most of its switches move a stream that is resident in another
+engine. With the RTL and bench of commit e4c691d, reads answered 40 to 80 cycles after the AR and B responses 20 to 50
+cycles after the last W beat, the mean is 3,318 cycles and the maximum 6,990, which by the same rule need runs of
+about 390 KB and 820 KB.
 
 Dense anchors
 ~~~~~~~~~~~~~
