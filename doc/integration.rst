@@ -628,7 +628,8 @@ The statement of work asks for one anchor per 16 input bytes of an engine with f
 two. The block has two lanes, and an engine falls well short of either figure. The input keeps its rate, and anchors
 that find the anchor queue full are dropped and counted in ANCHOR_DROP_COUNT, so matches are lost, not input.
 The figures are those of the specification's "Dense anchors" section, one engine alone on port 0 in the top-level
-testbench on commit 9b4975b.
+testbench on commit 9b4975b, with reads answered 40 to 80 cycles after the AR and B responses 20 to 50 cycles after
+the last W beat.
 
 .. list-table::
    :header-rows: 1

@@ -457,7 +457,7 @@ a write to one is dropped with SLVERR. Bits not listed read 0.
      - 31:0
      - RO
      - 0
-     - switches completed, wrapping
+     - switch requests completed (one for each ``cx_done``), discards and release-only saves included, wrapping
    * - 0x048
      - DROP_COUNT
      - 31:0
@@ -502,7 +502,7 @@ a write to one is dropped with SLVERR. Bits not listed read 0.
    * - bits
      - field
    * - 0
-     - set when the last commit was refused, written by every commit and read back
+     - set when the last command was a refused commit, so a read back clears it
    * - 1
      - enabled
    * - 2
@@ -518,8 +518,9 @@ Stream table commands
 ~~~~~~~~~~~~~~~~~~~~~
 
 The staging registers hold one table entry. A write to ENTRY_COMMAND starts a command, and its write response comes
-only when the core has finished it, a few core cycles later. A command that the core has not finished when a core
-reset starts is carried out when the core leaves reset, and its response waits for that.
+only when the core has finished it, a few core cycles later. A command whose write is accepted after ``rst_n``
+falls, or at the last rising ``clk`` edge before it falls, is carried out when the core leaves reset, and its response
+waits for that. One accepted earlier may finish first, and the reset then disables its stream.
 
 * A commit is taken only while the stream is free, that is neither resident, loading nor being saved. It writes the
   staged entry into the context table, clears the stream's position and hash, discards any saved context, and marks
@@ -550,7 +551,9 @@ Register resets
 
 DROP_COUNT counts at the input ports, once for each packet whose first beat is accepted while its stream is disabled.
 A packet already inside the port's register slice when its stream is committed can be counted and still be processed,
-so software commits a stream before it sends it.
+so software commits a stream before it sends it. The rest of a packet cut by a core reset is taken as a packet of its
+own, so it is dropped and counted once unless its stream has been committed again. Beats that the port or the engine
+holds when ``rst_n`` falls, or takes after it, are lost.
 
 Partition ports
 ---------------

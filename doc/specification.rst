@@ -611,9 +611,10 @@ synchronous reset.
    * - core alone
      - Clears the engines, scheduler, mover, read-return buffer, record ordering, BIST state and every stream's flops,
        so every stream is disabled. The configuration registers and the stream context table keep their contents.
-       The memory port's quiesce stage finishes a write burst already started with its remaining beats at
-       WSTRB = 0, takes the outstanding R beats and B responses, and holds the core's internal reset until nothing
-       is owed on AXI.
+       The memory port's quiesce stage finishes every write burst whose AW it has taken. Beats already handed to
+       the pin register leave with their data and strobes. The rest of the burst follows at WSTRB = 0. The stage
+       takes the outstanding R beats and B responses, and holds the core's internal reset until nothing is owed on
+       AXI.
    * - control alone
      - Clears the AXI4-Lite state and the status registers. The core keeps running on the configuration registers.
    * - both
@@ -638,6 +639,9 @@ answer an asserted reset within these bounds.
      - low 3 ``lite_clk`` cycles after ``lite_rst_n`` falls, or 6 ``clk`` cycles after ``rst_n`` falls
    * - a burst finished at WSTRB = 0
      - only one whose AW was accepted no later than 8 ``clk`` cycles after ``rst_n`` fell
+   * - ``m_axi_awvalid``, ``m_axi_arvalid``
+     - no new request enters the pin registers later than 8 ``clk`` cycles after ``rst_n`` falls. A request already
+       there stays offered until it is accepted, and a second read held behind the first follows it
 
 After a reset ends, each port becomes ready in the first cycle in which the logic behind it is out of reset.
 
@@ -738,19 +742,21 @@ fetched per anchor and a slice miss ratio ``m``:
 At one anchor per 16 bytes every bound reaches 8 bytes a cycle only when the slice hits and the first candidate
 matches (``B`` = 2, ``C`` = 1, ``m`` = 0), and then only for one engine at a time. An anchor that arrives while these
 stages are full is dropped on the full anchor queue, so the input keeps its rate and the anchor rate falls. A cold
-slice, after a first use, keeps up with about one anchor per 70 bytes at full input rate.
+slice, after a first use, keeps up with about one anchor per 70 bytes at full input rate and the dense runs' memory
+latency.
 
-The dense run measures one engine alone on port 0 at one anchor per 16 bytes. It prints ``dense_in_bytes_per_cycle``
-and the records against those of the reference model without drops. The engine's sustained anchor rate is the
-anchors found less those dropped (ANCHOR_DROP_COUNT), per input byte, and it is reported against the statement's
-figure and the bounds above for the run's own mix. At the first measurements the engine took 7.34 bytes a cycle and
-looked up 361 to 383 of 1,328 anchors, one anchor per about 55 to 59 input bytes against the statement's 16 (or 32
-with two lanes). This finding stays open in the design review.
+The dense run measures one engine alone on port 0 at one anchor per 16 bytes, with reads answered 40 to 80 cycles
+after the AR and B responses 20 to 50 cycles after the last W beat. It prints ``dense_in_bytes_per_cycle`` and the
+records against those of the reference model without drops. The engine's sustained anchor rate is the anchors found
+less those dropped (ANCHOR_DROP_COUNT), per input byte, and it is reported against the statement's figure and the
+bounds above for the run's own mix. At the first measurements the engine took 7.34 bytes a cycle and looked up 361 to
+383 of 1,328 anchors, one anchor per about 55 to 59 input bytes against the statement's 16 (or 32 with two lanes).
+This finding stays open in the design review.
 
 A second dense run (``+anchor_every=32``, case ``dense32``) gives the same stream with the anchor mask ``7C000000``,
 one anchor per 32 bytes, the statement's figure for two lanes. Its records are checked against the model's stream
 in the same way. The sign-off's bench takes at most twelve runs, so this one runs in the top-level testbench alone
-(``make bench``). The figures below are from that testbench on commit 9b4975b.
+(``make bench``). The figures below are from that testbench on commit 9b4975b, at the same latency.
 
 .. list-table::
    :header-rows: 1
@@ -775,9 +781,9 @@ in the same way. The sign-off's bench takes at most twelve runs, so this one run
      - 139 of 713
      - 190 of 352
 
-The memory model's order of returns is drawn from the simulator's seed. Over seeds 1 to 8 (on commit 698ab5e) the
-32-byte run looked up 387 to 481 of its 687 anchors (206 to 300 dropped) and gave 145 to 226 of the model's 352
-records, and the 16-byte run looked up 331 to 413 of 1,328. Every run passed its record check.
+The memory model's order of returns is drawn from the simulator's seed. Over seeds 1 to 8 (on commit 698ab5e, at the
+same latency) the 32-byte run looked up 387 to 481 of its 687 anchors (206 to 300 dropped) and gave 145 to 226 of the
+model's 352 records, and the 16-byte run looked up 331 to 413 of 1,328. Every run passed its record check.
 
 At one anchor per 32 bytes the engine still drops about a third of its anchors and looks up one anchor per 51 to 64
 input bytes. The slice is the bound. In the model 376 of the 687 anchors miss the slice, and each fill holds the tracker's
