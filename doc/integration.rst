@@ -105,6 +105,12 @@ inside the block by two flops of its own clock. A reset must be held for at leas
 * Power-on: assert both resets together, with both clocks running, for at least four ``lite_clk`` cycles. Only the two
   resets together clear the configuration registers and the memory port's quiesce stage. They may be released in
   either order, and the control port becomes ready once both domains are out of reset.
+* Reset of both domains: the memory port's pin registers and burst counters are cleared whatever the NoC's ready
+  signals are doing, so a burst whose AW has left loses the rest of its W beats. The NoC's port to the block is held
+  in reset whenever both resets of the block are asserted, and the sequence encoder's record input whenever ``rst_n``
+  is asserted, because ``rec_valid`` falls at a core reset alone too. Both leave reset no earlier than the block. At
+  power-on the memory port's valids and ``rec_valid`` are undefined until the bound that the specification's "Resets"
+  section gives.
 * Core reset alone: the block clears the core and disables every stream, finishes or absorbs whatever it owes on AXI,
   and keeps every input port not ready until nothing is owed. The AXI4-Lite port is not ready meanwhile. Software
   must then commit every stream's table entry again before the stream is sent. Packets of a stream that is not
@@ -587,6 +593,7 @@ The block relies on these and checks none of them.
 * It returns the beats of a read burst together, without beats of other IDs between them, and keeps AXI4's order
   between requests of one ID. Reads and writes of different IDs may pass each other.
 * The NoC ties AxLOCK, AxCACHE, AxPROT, AxQOS and AxREGION to their defaults, since the port has none of them.
+* The NoC's port to the block is reset with the block, as "Resets" above gives.
 * The NoC answers every request with OKAY, because the block takes an error response as a normal one (see "Memory
   port error responses" below).
 * The input DMA keeps a stream's packets in order and starts a packet of a stream, on any port, only after the

@@ -642,6 +642,9 @@ answer an asserted reset within these bounds.
    * - ``m_axi_awvalid``, ``m_axi_arvalid``
      - no new request enters the pin registers later than 8 ``clk`` cycles after ``rst_n`` falls. A request already
        there stays offered until it is accepted, and a second read held behind the first follows it
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid`` and ``rec_valid`` at a reset of both domains
+     - low 6 ``clk`` cycles after the later of ``rst_n`` and ``lite_rst_n`` falls, and undefined before that at
+       power-on
 
 After a reset ends, each port becomes ready in the first cycle in which the logic behind it is out of reset.
 
