@@ -80,6 +80,8 @@ module ldm_axi_port (
   logic [1:0]      burst_head;
   logic [1:0]      burst_tail;
   logic [2:0]      burst_count;
+  logic [2:0]      bursts_open;
+  logic            w_pin_last;
   logic [7:0]      beat_count;
   logic [2:0]      address_sent;
   logic            burst_open;
@@ -109,7 +111,9 @@ module ldm_axi_port (
   assign aw_pin_take = m_axi_awvalid && m_axi_awready;
   assign beat_last = beat_count == burst_len[burst_head];
 
-  assign aw_ready = aw_slice_ready && !active && burst_count != 3'd4 && writes_owed != 8'hFF;
+  // a burst stays open until its WLAST has left the pins, beats waiting in the W slice included
+  assign w_pin_last = m_axi_wvalid && m_axi_wready && m_axi_wlast;
+  assign aw_ready = aw_slice_ready && !active && bursts_open != 3'd4 && writes_owed != 8'hFF;
   assign ar_ready = ar_slice_ready && !active && reads_owed != 10'h3FF;
   assign w_ready = w_slice_ready && !active && burst_open;
 
@@ -151,6 +155,7 @@ module ldm_axi_port (
       burst_head <= '0;
       burst_tail <= '0;
       burst_count <= '0;
+      bursts_open <= '0;
       address_sent <= '0;
       beat_count <= '0;
     end else begin
@@ -174,6 +179,7 @@ module ldm_axi_port (
         beat_count <= beat_count + 8'd1;
       end
       burst_count <= burst_count + 3'(aw_take) - 3'(w_push && beat_last);
+      bursts_open <= bursts_open + 3'(aw_take) - 3'(w_pin_last);
       address_sent <= address_sent + 3'(aw_pin_take) - 3'(w_push && beat_last);
     end
   end

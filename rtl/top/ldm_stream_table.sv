@@ -133,6 +133,7 @@ module ldm_stream_table (
   logic       commit_ok;
   logic       cmd_busy;
   logic [1:0] cmd_wait;
+  logic       cmd_cut;
 
   assign cmd_start = cmd_pending && !cmd_done && !cmd_busy && !op_valid && update_phase == UPDATE_IDLE;
   assign cmd_commit = cmd_start && cmd_op == 2'd1;
@@ -198,22 +199,30 @@ module ldm_stream_table (
       cmd_busy <= 1'b0;
       cmd_wait <= '0;
       cmd_refused <= 1'b0;
+      cmd_cut <= 1'b0;
     end else begin
-      if (!cmd_pending) begin
+      // a read back ends on its own count even when a control reset has withdrawn the command meanwhile,
+      // so the port is freed and the next command starts afresh instead of taking this one's answer
+      if (cmd_busy && cmd_wait == 2'd0) begin
+        cmd_done <= cmd_pending && !cmd_cut;
+        cmd_busy <= 1'b0;
+        cmd_refused <= 1'b0;
+      end else if (!cmd_pending) begin
         cmd_done <= 1'b0;
       end else if (cmd_start && !cmd_read) begin
         cmd_done <= 1'b1;
         cmd_refused <= cmd_commit && !commit_ok;
-      end else if (cmd_busy && cmd_wait == 2'd0) begin
-        cmd_done <= 1'b1;
-        cmd_busy <= 1'b0;
-        cmd_refused <= 1'b0;
       end
       if (cmd_read) begin
         cmd_busy <= 1'b1;
         cmd_wait <= 2'd3;
       end else if (cmd_wait != 2'd0) begin
         cmd_wait <= cmd_wait - 2'd1;
+      end
+      if (cmd_read) begin
+        cmd_cut <= 1'b0;
+      end else if (cmd_busy && !cmd_pending) begin
+        cmd_cut <= 1'b1;
       end
     end
   end
