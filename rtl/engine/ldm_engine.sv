@@ -145,6 +145,8 @@ module ldm_engine #(
   logic        head_valid;
   logic        head_first;
   logic        head_other;
+  logic        head_fence;
+  logic        input_empty;
   logic [63:0] head_data;
   logic [3:0]  head_count;
   logic [5:0]  head_sid;
@@ -163,14 +165,17 @@ module ldm_engine #(
     .in_sid(in_sid),
     .in_last(in_last),
     .stream_id(stream_id),
+    .beat_fence(release_request),
     .head_valid(head_valid),
     .head_first(head_first),
     .head_other(head_other),
+    .head_fence(head_fence),
     .head_data(head_data),
     .head_count(head_count),
     .head_sid(head_sid),
     .head_last(head_last),
-    .head_pop(head_pop)
+    .head_pop(head_pop),
+    .empty(input_empty)
   );
 
   assign head_pop = front_pop || discard_pop;
@@ -188,8 +193,6 @@ module ldm_engine #(
 
   switch_state_t switch_state;
   logic          resident;
-  logic          discard_valid;
-  logic [5:0]    discard_id;
   logic          load_request;
   logic          save_request;
   logic [5:0]    next_id;
@@ -214,9 +217,12 @@ module ldm_engine #(
   logic          stream_load;
   logic          new_stream;
   logic          leave_stream;
+  logic          fence_met;
 
-  assign new_stream = head_valid && head_first && head_other;
-  assign leave_stream = head_first && (new_stream || release_request);
+  // a packet start taken with cx_release high is switched to even when it is of the resident stream, and a release
+  // that comes with no beat gives the stream up once every beat taken has run
+  assign new_stream = head_valid && head_first && (head_other || (head_fence && !fence_met));
+  assign leave_stream = head_first && (new_stream || (release_request && input_empty));
   assign discard_pop = (switch_state == DISCARD) && head_valid;
   assign stream_load = switching && done_seen && (!clear_seen || clear_done) && tracker_quiet
     && load_request && !done_discard;
@@ -235,31 +241,31 @@ module ldm_engine #(
     if (!rst_n) begin
       switch_state <= EMPTY;
       resident <= 1'b0;
-      discard_valid <= 1'b0;
       cx_req_valid <= 1'b0;
       done_seen <= 1'b0;
       clear_seen <= 1'b0;
       reload_issue <= 1'b0;
       reload_wait <= 1'b0;
       switching <= 1'b0;
+      fence_met <= 1'b0;
     end else begin
       reload_issue <= 1'b0;
+      if (head_pop) begin
+        fence_met <= 1'b0;
+      end
       case (switch_state)
         EMPTY: begin
           if (head_valid && head_first) begin
-            if (discard_valid && (head_sid == discard_id)) begin
-              switch_state <= DISCARD;
-            end else begin
-              discard_valid <= 1'b0;
-              save_request <= 1'b0;
-              load_request <= 1'b1;
-              next_id <= head_sid;
-              switch_state <= DRAIN;
-            end
+            fence_met <= 1'b1;
+            save_request <= 1'b0;
+            load_request <= 1'b1;
+            next_id <= head_sid;
+            switch_state <= DRAIN;
           end
         end
         RUN: begin
           if (leave_stream) begin
+            fence_met <= new_stream;
             save_request <= 1'b1;
             load_request <= new_stream;
             next_id <= head_sid;
@@ -295,9 +301,7 @@ module ldm_engine #(
               switch_state <= EMPTY;
             end else if (done_discard) begin
               resident <= 1'b0;
-              discard_valid <= 1'b1;
-              discard_id <= next_id;
-              switch_state <= EMPTY;
+              switch_state <= DISCARD;
             end else begin
               resident <= 1'b1;
               stream_id <= next_id;
@@ -364,7 +368,7 @@ module ldm_engine #(
     .position(front_position),
     .hash(front_hash),
     .idle(front_idle),
-    .take_enable((switch_state == RUN) && (!head_first || (!head_other && !release_request))),
+    .take_enable((switch_state == RUN) && (!head_first || (!head_other && (!head_fence || fence_met)))),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_count(head_count),

@@ -10,15 +10,18 @@ module ldm_input (
   input  logic        in_last,
 
   input  logic [5:0]  stream_id,
+  input  logic        beat_fence,
 
   output logic        head_valid,
   output logic        head_first,
   output logic        head_other,
+  output logic        head_fence,
   output logic [63:0] head_data,
   output logic [3:0]  head_count,
   output logic [5:0]  head_sid,
   output logic        head_last,
-  input  logic        head_pop
+  input  logic        head_pop,
+  output logic        empty
 );
 
   localparam int DEPTH = 4;
@@ -58,20 +61,20 @@ module ldm_input (
   end
 
   // beat queue
-  logic [74:0] queue_word;
+  logic [75:0] queue_word;
   logic        queue_valid;
   logic        queue_pop;
   logic [2:0]  count;
   logic [2:0]  count_next;
 
   ldm_fifo #(
-    .WIDTH(75),
+    .WIDTH(76),
     .DEPTH(DEPTH)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .push(beat_valid),
-    .push_data({beat_data, beat_count, beat_sid, beat_last}),
+    .push_data({beat_fence, beat_data, beat_count, beat_sid, beat_last}),
     .pop(queue_pop),
     .head_data(queue_word),
     .head_valid(queue_valid),
@@ -109,12 +112,15 @@ module ldm_input (
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
+      head_fence <= queue_word[75];
       head_data <= queue_word[74:11];
       head_count <= queue_word[10:7];
       head_sid <= queue_word[6:1];
       head_last <= queue_word[0];
     end
   end
+
+  assign empty = !beat_valid && !queue_valid && !head_valid;
 
   // ready assumes a beat is taken in the cycle it is raised, so a beat in the port register always has room
   assign count_next = count + 3'(beat_valid) - 3'(queue_pop);

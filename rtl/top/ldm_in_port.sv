@@ -13,11 +13,13 @@ module ldm_in_port (
   output logic        out_valid,
   input  logic        out_ready,
   output logic [78:0] out_data,
+  output logic        out_fence,
 
   // a beat taken at the pins, one cycle later
   output logic        taken,
   output logic [5:0]  taken_sid,
-  output logic        taken_last
+  output logic        taken_last,
+  input  logic        taken_fence
 );
 
   // the pins go straight into a plain register on a gated clock, so the wire over the engine has
@@ -91,19 +93,32 @@ module ldm_in_port (
     in_ready <= early_rst_n && !(main_next && skid_next && capture_next);
   end
 
+  // the fence of a beat is known the cycle after it is taken, so the capture stage keeps its own copy
+  logic capture_fence;
+  logic capture_fence_held;
+  logic skid_fence;
+  logic main_fence;
+
+  assign capture_fence = capture_valid ? taken_fence : capture_fence_held;
+
   always_ff @(posedge clk) begin
+    capture_fence_held <= capture_fence;
     if (main_take) begin
       main_data <= skid_valid ? skid_data : capture_data;
+      main_fence <= skid_valid ? skid_fence : capture_fence;
     end
     if (capture_move && !main_take) begin
       skid_data <= capture_data;
+      skid_fence <= capture_fence;
     end else if (capture_move && skid_valid) begin
       skid_data <= capture_data;
+      skid_fence <= capture_fence;
     end
   end
 
   assign out_valid = main_valid;
   assign out_data = main_data;
+  assign out_fence = main_fence;
   assign taken = capture_valid;
   assign taken_sid = capture_data[6:1];
   assign taken_last = capture_data[0];

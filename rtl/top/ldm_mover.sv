@@ -59,6 +59,8 @@ module ldm_mover (
   input  logic [1:0]         result_owner,
   input  logic               result_first_use,
   input  logic               save_busy,
+  input  logic [3:0]         claim_wait,
+  output logic [3:0]         claim_done,
 
   // scheduler
   output logic               save_valid,
@@ -153,6 +155,8 @@ module ldm_mover (
       .result_state(result_state),
       .result_owner(result_owner),
       .result_first_use(result_first_use),
+      .claim_wait(claim_wait[e]),
+      .claim_done(claim_done[e]),
       .aw_valid(job_aw_valid[e]),
       .aw_ready(job_aw_ready[e]),
       .aw_addr(job_aw_addr[e]),

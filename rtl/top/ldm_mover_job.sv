@@ -52,6 +52,8 @@ module ldm_mover_job #(
   input  logic [1:0]  result_state,
   input  logic [1:0]  result_owner,
   input  logic        result_first_use,
+  input  logic        claim_wait,
+  output logic        claim_done,
 
   // bursts
   output logic        aw_valid,
@@ -159,7 +161,7 @@ module ldm_mover_job #(
         op_valid = 1'b1;
         op_kind = OP_FREE;
         op_sid = old_sid;
-      end else if (load_phase == LOAD_CLAIM && retry == 4'd0) begin
+      end else if (load_phase == LOAD_CLAIM && retry == 4'd0 && !claim_wait) begin
         op_valid = 1'b1;
         op_kind = OP_CLAIM;
       end else if (finish_ready && done_discard == 1'b0 && do_load && !loaded_op_done) begin
@@ -168,6 +170,8 @@ module ldm_mover_job #(
       end
     end
   end
+
+  assign claim_done = result_valid && op_outstanding_kind == OP_CLAIM && (result_disabled || result_grant);
 
   assign op_position = old_pos;
   assign op_hash = old_hash;

@@ -243,6 +243,15 @@ module skerry_ldm (
   logic [3:0]         packet_dropped;
   logic [63:0]        stream_enabled;
 
+  // packet starts in stream order
+  logic [3:0]         packet_start;
+  logic [3:0][5:0]    packet_sid;
+  logic [3:0]         packet_fence;
+  logic [3:0]         port_fence;
+  logic [3:0]         mover_release;
+  logic [3:0]         claim_wait;
+  logic [3:0]         claim_done;
+
   // read-return stage beside u_engine1 and u_engine2. u_engine0 and u_engine3 sit beside the
   // buffer's capture register and take the bus from it.
   logic [3:0]         band_rd_valid;
@@ -279,10 +288,18 @@ module skerry_ldm (
       .out_valid(in_valid[e]),
       .out_ready(in_ready[e]),
       .out_data({in_data[e], in_keep[e], in_sid[e], in_last[e]}),
+      .out_fence(port_fence[e]),
       .taken(taken),
       .taken_sid(taken_sid),
-      .taken_last(taken_last)
+      .taken_last(taken_last),
+      .taken_fence(packet_fence[e])
     );
+
+    assign packet_start[e] = taken && packet_first[e];
+    assign packet_sid[e] = taken_sid;
+
+    // cx_release goes with each beat as its fence, and between beats it carries the mover's release
+    assign cx_release[e] = in_valid[e] ? port_fence[e] : mover_release[e];
 
     always_ff @(posedge clk) begin
       if (!unit_rst_n[UNIT_PORTS]) begin
@@ -692,6 +709,17 @@ module skerry_ldm (
     .macro_rdata(table_rd_out)
   );
 
+  ldm_stream_order u_stream_order (
+    .clk(clk),
+    .rst_n(unit_rst_n[UNIT_PORTS]),
+    .start(packet_start),
+    .start_sid(packet_sid),
+    .enabled(stream_enabled),
+    .fence(packet_fence),
+    .claim_done(claim_done),
+    .claim_wait(claim_wait)
+  );
+
   // context mover
   logic [3:0]       records_empty;
   logic [3:0]       engine_drained;
@@ -712,7 +740,7 @@ module skerry_ldm (
     .req_old_hash(cx_req_old_hash),
     .req_load(cx_req_load),
     .req_new_sid(cx_req_new_sid),
-    .cx_release(cx_release),
+    .cx_release(mover_release),
     .cx_save_valid(cx_save_valid),
     .cx_save_ready(cx_save_ready),
     .cx_save_line_even(cx_save_line_even),
@@ -756,6 +784,8 @@ module skerry_ldm (
     .result_owner(result_owner),
     .result_first_use(result_first_use),
     .save_busy(save_busy),
+    .claim_wait(claim_wait),
+    .claim_done(claim_done),
     .save_valid(save_valid),
     .save_ready(save_ready),
     .save_engine(save_engine),
