@@ -456,7 +456,7 @@ a write to one is dropped with SLVERR. Bits not listed read 0.
      - 31:0
      - RO
      - 0
-     - switches completed, wrapping
+     - switches completed, wrapping. Each packet of a disabled stream that reaches an engine counts one
    * - 0x048
      - DROP_COUNT
      - 31:0
@@ -820,8 +820,9 @@ idle, anchor queue empty, partial history line written, record path empty on its
    * - ``cx_release``
      - in
      - 1
-     - level. The engine gives up its resident stream at its next packet boundary, or at once when its input is idle,
-       by a request with save 1 and load 0
+     - level. With a beat that the engine takes on ``in_`` it marks the beat, and a marked packet start is loaded by
+       a switch of its own, even when its stream is resident. In a cycle without a beat it asks for the resident
+       stream, which the engine gives up by a request with save 1 and load 0
    * - ``cx_save_valid``, ``cx_save_ready``
      - in, out
      - 1, 1
@@ -882,22 +883,23 @@ idle, anchor queue empty, partial history line written, record path empty on its
    * - ``cx_discard``
      - in
      - 1
-     - the stream is not enabled. The engine stays empty and drops the stream's packets until a packet of another
-       stream starts
+     - the stream is not enabled. The engine stays empty and drops the packet that the request was made for, so the
+       next packet start is a new request
    * - ``cx_anchor_drop``
      - out
      - 1
      - one-cycle pulse for each anchor dropped on a full anchor queue
 
 The engine expects ``cx_done`` after every accepted request, a release-only request and a discard included. The last
-restore beat must reach ``rd_`` no later than the cycle after ``cx_done``, because a later beat is taken as a probe
-beat once the switch has ended. It honours ``cx_release`` between packets, at the head of the next packet start of any
-stream, or at once when the last beat it took ended a packet. A save command is taken only with room for its beat, so
-save data waits only for ``mw_ready``, and a save runs at about one beat a cycle. Restore beats are written in arrival
-order, and a restore beat for a line must not come before that line's save command, because a restore write that needs
-a macro in the cycle of a save read waits one cycle behind it. After ``cx_clear`` the engine zeroes its macros in 256
-cycles, and where the switch saves a stream the clear waits until the save command marked last has been read. A slice
-write-back's ``mq_`` request and its two ``mw_`` beats are offered independently, and either may come first.
+restore beat must reach ``rd_`` no later than the cycle after ``cx_done``, because a later beat is taken as a probe beat
+once the switch has ended. It honours a release that comes without a beat once its input is empty and the last beat it
+took ended a packet, so every packet that it took unmarked runs in the resident stream first. A save command is taken
+only with room for its beat, so save data waits only for ``mw_ready``, and a save runs at about one beat a cycle.
+Restore beats are written in arrival order, and a restore beat for a line must not come before that line's save command,
+because a restore write that needs a macro in the cycle of a save read waits one cycle behind it. After ``cx_clear`` the
+engine zeroes its macros in 256 cycles, and where the switch saves a stream the clear waits until the save command
+marked last has been read. A slice write-back's ``mq_`` request and its two ``mw_`` beats are offered independently, and
+either may come first.
 
 Save and restore beats address the engine's SRAMs by line. The eight 256-word SRAMs form 2,048 halves of 16 bytes.
 Half ``h`` lies in group ``h / 1024`` (0 history, 1 slice), macro ``k = h mod 4`` of the group and row
@@ -951,10 +953,13 @@ Requests that meet
    * - requests
      - outcome
    * - one stream on two input ports
-     - A packet start on a port whose engine does not hold the stream waits with ``ready`` low. The mover sends a
-       release to the resident engine, which saves the stream at its next packet boundary, and the restore then
-       loads it into the waiting engine. Bytes are numbered in the order in which the engines accept the packets,
-       which under the interface rules is the stream's order
+     - The top marks every packet start that does not follow a packet of its stream on the same port with none on
+       another port in between, and the engine switches to a marked packet start even when its stream is resident.
+       Its claim waits until the port of the stream's previous packet start has settled every claim that it owed
+       when the packet came, so waiting engines get the stream in the order in which their ports took its packets.
+       The mover sends a release to the resident engine, which saves the stream once it has run every packet that
+       it took unmarked, and the restore then loads it into the waiting engine. Bytes are numbered in the order in
+       which the ports accept the packets, which under the interface rules is the stream's order
    * - save and restore of one stream
      - The restore waits until every B response of the stream's save is back. The save always goes first
    * - save read and restore write in one engine

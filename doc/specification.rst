@@ -348,25 +348,30 @@ Top
 Stream switch
 ~~~~~~~~~~~~~
 
-An engine switches when a packet start shows a stream ID other than its resident stream, or when it is empty. It
-stops taking input, drains its tracker, lanes, slice pipeline, anchor queue and record path, writes its partial
-history line, and sends one request on ``cx_`` that names the stream to save and the stream to load. The mover splits
-it into a save job and a restore job.
+An engine switches when a packet start shows a stream ID other than its resident stream or is marked by the top, or
+when it is empty. The top marks every packet start that does not follow a packet of its stream on the same port with
+none on another port in between. The engine stops taking input, drains its tracker, lanes, slice pipeline, anchor
+queue and record path, writes its partial history line, and sends one request on ``cx_`` that names the stream to save
+and the stream to load. The mover splits it into a save job and a restore job.
 
 * A save never waits. It writes the old stream's 1,024 beats to its save area, and the stream becomes free when every
   write response of the save is back.
 * A restore whose stream is free reads the stream's 1,024 beats into the engine, overlapped row by row with the save
   of the same engine. On the stream's first use the engine clears its eight SRAMs (256 cycles) instead.
-* A restore whose stream is resident in another engine sends that engine a release. The other engine honours it at
-  its next packet boundary, or at once when its input is idle, by saving the stream without loading another.
+* A restore whose stream is resident in another engine sends that engine a release. The other engine honours it once
+  its input is empty at a packet boundary, by saving the stream without loading another, so every packet that it
+  took unmarked runs first.
+* A restore's claim waits until the port of its stream's previous packet start has settled every claim that it owed
+  when the packet came, so engines that wait for one stream get it in the order in which their ports took its
+  packets.
 * A waiting restore never holds the mover, so two engines that swap streams cannot deadlock.
 * The switch completes only when the old engine's record path and its queue in the record ordering are empty, so a
   stream's records never overtake each other across engines.
 
 With the switch done, the engine receives the stream's position, hash, data address, table address and size and match
 distance on ``cx_``. A stream that is not enabled is answered with ``cx_discard``. The engine then stays empty and
-accepts and drops the stream's packets until a packet of another stream starts. The top counts each dropped packet in
-DROP_COUNT.
+drops that packet, and its next packet start is a new request, so a stream committed meanwhile is processed. The top
+counts each dropped packet in DROP_COUNT, and SWITCH_COUNT counts each discarded packet as a switch.
 
 The save area holds the 32 KB context image. Byte ``32L + 16j`` of the image is SRAM half ``2L + j``. Image lines 0 to
 511 are the history lines in history-line order, and image bytes ``16384 + 64r`` to ``16384 + 64r + 63`` are slice
@@ -685,8 +690,9 @@ Stream switches
 A switch takes ``T_s`` of about 1,024 cycles plus one DRAM round trip ``T_rt``, because the save and the restore
 overlap and the restore's first beat arrives one round trip after the drained engine's request. The restore follows
 the save by one burst at most, which the estimate takes as part of ``T_rt``. A switch to a stream that is resident in
-another engine also waits for that engine's next packet boundary and its whole save, so it takes about twice as
-long. An engine takes no input during its own switch, so over runs of ``L`` bytes between switches its rate is
+another engine also waits until that engine has run the packets that its port took first and for its whole save, so
+it takes about twice as long. An engine takes no input during its own switch, so over runs of ``L`` bytes between
+switches its rate is
 
 ::
 
