@@ -142,9 +142,8 @@ module ldm_tracker (
     oldest_line <= low_position[retire_pointer][14:5];
   end
 
-  // read-return port register
+  // read-return port register, loaded only with this engine's beats
   logic         port_valid;
-  logic [1:0]   port_engine;
   logic [5:0]   port_tag;
   logic [255:0] port_data;
   logic [22:0]  port_restore;
@@ -153,12 +152,11 @@ module ldm_tracker (
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= rd_valid;
+      port_valid <= rd_valid && (rd_engine == engine_id);
     end
   end
 
   always_ff @(posedge clk) begin
-    port_engine <= rd_engine;
     port_tag <= rd_tag;
     port_data <= rd_data;
     port_restore <= {cx_rest_line_even, cx_rest_line_odd, cx_rest_mask, cx_rest_swap};
@@ -179,7 +177,7 @@ module ldm_tracker (
   logic         queue_pop;
   logic [3:0]   queue_count_next;
 
-  assign push_beat = port_valid && (port_engine == engine_id);
+  assign push_beat = port_valid;
   assign push_first = !beat_seen[port_tag];
 
   // a restore beat carries its rows and halves, a candidate beat the facts that its lane starts with
