@@ -129,14 +129,43 @@ module ldm_slice (
   logic         install_write;
   logic [2:0]   request_count;
   logic         writeback_busy;
+  logic         writeback_clock;
+  logic [511:0] writeback_row;
+  logic [1:0]   writeback_beats;
   logic         select_install;
+  logic         select_replay;
   logic         select_lookup;
   logic         select_room;
 
+  // Lookups set aside: a lookup whose row has a fill outstanding, or a lookup set aside before it, commits with
+  // its slot and waits here, so that later lookups of other rows go on. The oldest is done again once its row
+  // has no fill outstanding, and the rest keep their order behind it.
+  localparam int ASIDE = 4;
+  localparam int AP = $clog2(ASIDE);
+
+  logic [ASIDE-1:0]        aside_valid;
+  logic [ASIDE-1:0][5:0]   aside_slot;
+  logic [ASIDE-1:0][31:0]  aside_position;
+  logic [ASIDE-1:0][31:0]  aside_key;
+  logic [AP-1:0]           aside_head;
+  logic [AP-1:0]           aside_tail;
+  logic [AP:0]             aside_count;
+  logic                    aside_room;
+  logic                    aside_match;
+  logic                    replay_busy;
+  logic                    replay_ready;
+  logic                    replay_row_pending;
+  logic                    set_aside;
+  logic                    replay_done;
+
+  assign aside_room = aside_count != (AP+1)'(ASIDE);
+  assign replay_ready = aside_count != '0 && !replay_busy && !replay_row_pending;
+
   assign select_room = phase && !hold_select && !context_mode && (request_count <= 3'd1);
   assign select_install = select_room && install_valid && !install_busy && !writeback_busy;
-  assign select_lookup = select_room && !select_install && look_valid && look_resolved
-    && !pending[look_key[7:0]] && slot_room;
+  assign select_replay = select_room && !select_install && replay_ready;
+  assign select_lookup = select_room && !select_install && !select_replay && look_valid && look_resolved
+    && (!pending[look_key[7:0]] || aside_room) && slot_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,7 +178,7 @@ module ldm_slice (
       if (abort) begin
         lookups_in_flight <= '0;
       end else begin
-        lookups_in_flight <= lookups_in_flight + 4'(select_lookup) - 4'(commit_lookup);
+        lookups_in_flight <= lookups_in_flight + 4'(select_lookup) - 4'(queue_pop);
       end
     end
   end
@@ -157,6 +186,7 @@ module ldm_slice (
   // operation pipeline: select, macro read, read register, compare
   typedef struct packed {
     logic        install;
+    logic        replay;
     logic [5:0]  slot;
     logic [7:0]  row;
     logic [11:0] tag;
@@ -174,15 +204,25 @@ module ldm_slice (
   logic       op2_valid;
   logic       op3_valid;
   logic       op3_pending;
+  logic       op3_victim;
+  logic       op3_fill;
+  logic       victim_valid;
+  logic [7:0] victim_row;
+  logic       victim_match;
   logic [32:0] op2_limit;
   logic [32:0] op3_limit;
 
   always_comb begin
     select_op.install = select_install;
-    select_op.slot = install_slot;
+    select_op.replay = select_replay;
+    select_op.slot = select_install ? install_slot : aside_slot[aside_head];
     if (select_install) begin
       select_op.position = install_position;
       select_op.key = install_key;
+      select_op.available = 7'd0;
+    end else if (select_replay) begin
+      select_op.position = aside_position[aside_head];
+      select_op.key = aside_key[aside_head];
       select_op.available = 7'd0;
     end else begin
       select_op.position = look_position;
@@ -201,9 +241,9 @@ module ldm_slice (
       op3_valid <= 1'b0;
       install_busy <= 1'b0;
     end else begin
-      op1_valid <= select_install || select_lookup;
-      op2_valid <= op1_valid && !(abort && !op1.install);
-      op3_valid <= op2_valid && !(abort && !op2.install);
+      op1_valid <= select_install || select_replay || select_lookup;
+      op2_valid <= op1_valid && !(abort && !op1.install && !op1.replay);
+      op3_valid <= op2_valid && !(abort && !op2.install && !op2.replay);
       if (select_install) begin
         install_busy <= 1'b1;
       end else if (install_write) begin
@@ -236,7 +276,10 @@ module ldm_slice (
     op2_limit <= {1'b0, op1.position} - {1'b0, distance};
     op3_limit <= op2_limit;
     // a miss reaches the pending bits a cycle late, so it is also compared here
-    op3_pending <= pending[op2.row] || (pending_set && (pending_row == op2.row));
+    op3_pending <= pending[op2.row] || (pending_set && (pending_row == op2.row)) || (!op2.replay && aside_match)
+      || (!op2.install && victim_match && writeback_busy);
+    op3_victim <= victim_match;
+    op3_fill <= op2.install || victim_match;
   end
 
   // macro input registers
@@ -255,7 +298,7 @@ module ldm_slice (
       sram_enable <= context_enable;
       sram_write <= context_write;
     end else begin
-      sram_enable <= {4{select_install || select_lookup || row_write}};
+      sram_enable <= {4{select_install || select_replay || select_lookup || row_write}};
       sram_write <= {4{row_write}};
     end
   end
@@ -340,24 +383,32 @@ module ldm_slice (
 
   assign row_old = bypass ? sram_data : read_data;
 
+  // A lookup of the bucket last written back takes that row from the write-back buffer as its fill, so a
+  // bucket that two anchors of one row take in turn needs no probe behind its own write-back. The buffer
+  // holds the bucket's newest image while it is valid, because the bucket is not in the slice then.
+  logic [511:0] fill_row;
+  logic         victim_fill;
+
   always_comb begin
-    row_base = row_old;
-    if (op3.install) begin
-      row_base = '0;
-      row_base[POINTER_LSB+2:0] = install_row;
-      row_base[TAG_LSB +: 12] = op3.tag;
-      row_base[ROW_VALID] = 1'b1;
-    end
+    fill_row = '0;
+    fill_row[POINTER_LSB+2:0] = op3.install ? install_row : writeback_row[POINTER_LSB+2:0];
+    fill_row[TAG_LSB +: 12] = op3.tag;
+    fill_row[ROW_VALID] = 1'b1;
   end
 
+  assign row_base = op3_fill ? fill_row : row_old;
+
   assign tag_match = row_old[ROW_VALID] && (row_old[TAG_LSB +: 12] == op3.tag);
-  assign abort = op3_valid && !op3.install && op3_pending;
-  assign hit = op3_valid && !op3.install && !op3_pending && tag_match;
-  assign miss = op3_valid && !op3.install && !op3_pending && !tag_match;
-  assign commit_lookup = hit || miss;
+  assign set_aside = op3_valid && !op3.install && !op3.replay && op3_pending && aside_room;
+  assign abort = op3_valid && !op3.install && !op3.replay && op3_pending && !aside_room;
+  assign victim_fill = op3_valid && !op3.install && !op3_pending && op3_victim;
+  assign hit = op3_valid && !op3.install && !op3_pending && !op3_victim && tag_match;
+  assign miss = op3_valid && !op3.install && !op3_pending && !op3_victim && !tag_match;
+  assign commit_lookup = hit || miss || victim_fill;
+  assign replay_done = commit_lookup && op3.replay;
   assign install_write = op3_valid && op3.install;
-  assign writeback_needed = install_write && row_old[ROW_VALID] && row_old[DIRTY];
-  assign row_write = hit || install_write;
+  assign writeback_needed = (install_write || victim_fill) && row_old[ROW_VALID] && row_old[DIRTY];
+  assign row_write = hit || install_write || victim_fill;
   assign pointer = row_base[POINTER_LSB +: 3];
 
   always_comb begin
@@ -377,8 +428,8 @@ module ldm_slice (
     end
   end
 
-  assign queue_pop = commit_lookup;
-  assign allocate = commit_lookup;
+  assign queue_pop = (commit_lookup && !op3.replay) || set_aside;
+  assign allocate = queue_pop;
   assign allocate_position = op3.position[14:0];
   assign allocate_available = op3.available;
 
@@ -412,6 +463,73 @@ module ldm_slice (
     pending_row <= op3.row;
   end
 
+  // set-aside lookups
+  always_comb begin
+    aside_match = 1'b0;
+    for (int i = 0; i < ASIDE; i++) begin
+      if (aside_valid[i] && aside_key[i][7:0] == op2.row) begin
+        aside_match = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aside_valid <= '0;
+      aside_head <= '0;
+      aside_tail <= '0;
+      aside_count <= '0;
+      replay_busy <= 1'b0;
+      replay_row_pending <= 1'b0;
+    end else begin
+      if (set_aside) begin
+        aside_valid[aside_tail] <= 1'b1;
+        aside_tail <= aside_tail + 1'b1;
+      end
+      if (replay_done) begin
+        aside_valid[aside_head] <= 1'b0;
+        aside_head <= aside_head + 1'b1;
+      end
+      aside_count <= aside_count + (AP+1)'(set_aside) - (AP+1)'(replay_done);
+      // registered for timing: a replay chosen on a stale bit finds its row pending at compare and stays
+      replay_row_pending <= pending[aside_key[aside_head][7:0]];
+      if (select_replay) begin
+        replay_busy <= 1'b1;
+      end else if (op3_valid && op3.replay) begin
+        replay_busy <= 1'b0;
+      end
+    end
+  end
+
+  // bucket held in the write-back buffer
+  assign victim_match = victim_valid && (victim_row == op2.row) && (writeback_row[TAG_LSB +: 12] == op2.tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_valid <= 1'b0;
+    end else if (context_mode) begin
+      victim_valid <= 1'b0;
+    end else if (writeback_needed) begin
+      victim_valid <= 1'b1;
+    end else if ((install_write || victim_fill) && op3_victim) begin
+      victim_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_needed) begin
+      victim_row <= op3.row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_aside) begin
+      aside_slot[aside_tail] <= slot_next;
+      aside_position[aside_tail] <= op3.position;
+      aside_key[aside_tail] <= op3.key;
+    end
+  end
+
   // candidate window stage
   logic        near_valid;
   logic        near_miss;
@@ -438,23 +556,19 @@ module ldm_slice (
   always_ff @(posedge clk) begin
     near_miss <= miss;
     near_writeback <= writeback_needed;
-    near_slot <= op3.install ? op3.slot : slot_next;
+    near_slot <= (op3.install || op3.replay) ? op3.slot : slot_next;
     near_row <= op3.row;
     near_old_tag <= row_old[TAG_LSB +: 12];
     near_tag <= op3.tag;
     near_position <= op3.position;
     near_key <= op3.key;
     near_limit <= op3_limit;
-    near_match <= hit || install_write ? way_match : 8'd0;
+    near_match <= row_write ? way_match : 8'd0;
     near_pointer <= pointer;
     near_old_position <= row_base[48*pointer +: 32];
   end
 
   // write-back buffer, loaded only on an eviction of a dirty row
-  logic         writeback_clock;
-  logic [511:0] writeback_row;
-  logic [1:0]   writeback_beats;
-
   ldm_clock_gate u_writeback_gate (
     .clk(clk),
     .enable(writeback_needed),
@@ -635,6 +749,7 @@ module ldm_slice (
   end
 
   assign idle = !op1_valid && !op2_valid && !op3_valid && !near_valid && !order_valid && !choose_valid && !result_valid
-    && (request_count == 3'd0) && !writeback_busy && !install_busy && (lookups_in_flight == 4'd0);
+    && (request_count == 3'd0) && !writeback_busy && !install_busy && (lookups_in_flight == 4'd0)
+    && (aside_count == '0);
 
 endmodule

@@ -53,25 +53,71 @@ module ldm_scheduler (
   output logic [3:0]          save_response
 );
 
-  // write-backs without B, four per engine, for the read hazard check. only block address bits 25:6
+  // write-backs without B, eight per engine, for the read hazard check. only block address bits 25:6
   // are kept. they tell apart every bucket of a table up to 2^20 rows, and a read that matches another
   // region 64 MB away only waits for a B it did not need.
-  logic [3:0][3:0][25:6] pending_block;
-  logic [3:0][3:0]       pending_valid;
-  logic [3:0][1:0]       pending_tail;
-  logic [3:0][1:0]       pending_head;
-  logic [15:0]           block_match;
-  logic                  hazard;
+  logic [3:0][7:0][25:6] pending_block;
+  logic [3:0][7:0]       pending_valid;
+  logic [3:0][2:0]       pending_tail;
+  logic [3:0][2:0]       pending_head;
+  logic [31:0]           block_match;
+  logic [31:0]           block_clear;
+  logic [1:0]            response_engine;
+  logic                  response_writeback;
+
+  assign response_engine = b_id[1:0];
+  assign response_writeback = b_valid && !b_id[4];
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      for (int i = 0; i < 4; i++) begin
-        block_match[4*e + i] = pending_valid[e][i] && pending_block[e][i] == req_addr[25:6];
+      for (int i = 0; i < 8; i++) begin
+        block_match[8*e + i] = pending_valid[e][i] && pending_block[e][i] == req_addr[25:6];
+        block_clear[8*e + i] = response_writeback && response_engine == 2'(e) && pending_head[e] == 3'(i);
       end
     end
   end
 
-  assign hazard = block_match != 16'd0;
+  // Engine reads wait in a few entries, each with the write-back entries it must see answered first. A read
+  // held there lets every later request pass, so one engine's hazard stalls no other engine.
+  localparam int READS = 2;
+  localparam int RP = (READS > 1) ? $clog2(READS) : 1;
+
+  logic [READS-1:0]        read_valid;
+  logic [READS-1:0]        read_ready;
+  logic [READS-1:0][31:0]  read_wait;
+  logic [READS-1:0][31:0]  read_wait_next;
+  logic [READS-1:0][1:0]   read_engine;
+  logic [READS-1:0][5:0]   read_tag;
+  logic [READS-1:0][39:5]  read_address;
+  logic [READS-1:0]        read_pair;
+  logic [READS-1:0]        read_cross;
+  logic [READS-1:0]        read_take;
+  logic [READS-1:0]        read_finish;
+  logic                    read_room;
+  logic                    take_read;
+  logic [RP-1:0]           pick_index;
+  logic [RP-1:0]           split_index;
+  logic [RP-1:0]           issue_index;
+
+  assign read_room = !(&read_valid);
+  assign take_read = req_valid && !req_write && read_room;
+
+  // lowest free entry takes the read, lowest ready entry goes to AR
+  always_comb begin
+    read_take = '0;
+    for (int i = READS - 1; i >= 0; i--) begin
+      if (!read_valid[i]) begin
+        read_take = '0;
+        read_take[i] = take_read;
+      end
+    end
+    pick_index = '0;
+    for (int i = READS - 1; i >= 0; i--) begin
+      if (read_ready[i]) begin
+        pick_index = RP'(i);
+      end
+    end
+  end
 
   // AR choice
   logic       ar_free;
@@ -82,11 +128,11 @@ module ldm_scheduler (
   logic       grant_read;
   logic       grant_load;
   logic       read_done;
-  logic [39:0] read_addr;
-  logic [7:0]  read_len;
+  logic [7:0] read_len;
 
-  assign engine_read = req_valid && !req_write && !hazard;
-  assign crossing = req_beats == 2'd2 && req_addr[11:5] == 7'h7F;
+  assign issue_index = second_half ? split_index : pick_index;
+  assign engine_read = read_ready != '0;
+  assign crossing = read_cross[issue_index];
 
   // a restore goes first unless it has already taken its share of beats, or a split read is half out
   always_comb begin
@@ -103,8 +149,7 @@ module ldm_scheduler (
 
   assign read_done = grant_read && (!crossing || second_half);
   assign load_ready = grant_load;
-  assign read_addr = second_half ? {req_addr[39:12] + 28'd1, 12'h000} : req_addr;
-  assign read_len = (crossing || req_beats == 2'd1) ? 8'd0 : 8'd1;
+  assign read_len = (crossing || !read_pair[issue_index]) ? 8'd0 : 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,11 +172,18 @@ module ldm_scheduler (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (grant_read && !second_half) begin
+      split_index <= pick_index;
+    end
+  end
+
   // the choice goes straight into the port's two-entry AR slice, so reads keep one burst a cycle
   assign ar_free = ar_ready;
   assign ar_valid = grant_read || grant_load;
-  assign {ar_id, ar_addr, ar_len} = grant_read ? {req_engine, req_tag, read_addr, read_len}
-                                               : {load_engine, 6'd0, load_addr, load_len};
+  assign {ar_id, ar_addr, ar_len} = grant_read
+    ? {read_engine[issue_index], read_tag[issue_index], read_address[issue_index], 5'd0, read_len}
+    : {load_engine, 6'd0, load_addr, load_len};
 
   // AW choice, alternating between write-backs and saves
   logic       aw_free;
@@ -160,7 +212,7 @@ module ldm_scheduler (
   end
 
   assign save_ready = grant_save;
-  assign req_ready = read_done || grant_write;
+  assign req_ready = take_read || grant_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,12 +236,6 @@ module ldm_scheduler (
   );
 
   // write-back table
-  logic [1:0] response_engine;
-  logic       response_writeback;
-
-  assign response_engine = b_id[1:0];
-  assign response_writeback = b_valid && !b_id[4];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= '0;
@@ -199,11 +245,11 @@ module ldm_scheduler (
       for (int e = 0; e < 4; e++) begin
         if (grant_write && req_engine == 2'(e)) begin
           pending_valid[e][pending_tail[e]] <= 1'b1;
-          pending_tail[e] <= pending_tail[e] + 2'd1;
+          pending_tail[e] <= pending_tail[e] + 3'd1;
         end
         if (response_writeback && response_engine == 2'(e)) begin
           pending_valid[e][pending_head[e]] <= 1'b0;
-          pending_head[e] <= pending_head[e] + 2'd1;
+          pending_head[e] <= pending_head[e] + 3'd1;
         end
       end
     end
@@ -212,6 +258,50 @@ module ldm_scheduler (
   always_ff @(posedge clk) begin
     if (grant_write) begin
       pending_block[req_engine][pending_tail[req_engine]] <= req_addr[25:6];
+    end
+  end
+
+  // read entries. A write-back accepted while a read of its block waits is added to that read's wait.
+  always_comb begin
+    read_finish = '0;
+    read_finish[issue_index] = read_done;
+    for (int i = 0; i < READS; i++) begin
+      read_wait_next[i] = read_take[i] ? block_match & ~block_clear : read_wait[i] & ~block_clear;
+      if (grant_write && read_valid[i] && read_address[i][25:6] == req_addr[25:6]) begin
+        read_wait_next[i][{req_engine, pending_tail[req_engine]}] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_ready <= '0;
+    end else begin
+      for (int i = 0; i < READS; i++) begin
+        if (read_take[i]) begin
+          read_valid[i] <= 1'b1;
+        end else if (read_finish[i]) begin
+          read_valid[i] <= 1'b0;
+        end
+        read_ready[i] <= (read_take[i] || (read_valid[i] && !read_finish[i])) && read_wait_next[i] == 32'd0;
+      end
+    end
+  end
+
+  // the first half of a split pair moves the entry on to the next page
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < READS; i++) begin
+      read_wait[i] <= read_wait_next[i];
+      if (read_take[i]) begin
+        read_engine[i] <= req_engine;
+        read_tag[i] <= req_tag;
+        read_address[i] <= req_addr[39:5];
+        read_pair[i] <= req_beats == 2'd2;
+        read_cross[i] <= req_beats == 2'd2 && req_addr[11:5] == 7'h7F;
+      end else if (grant_read && !read_done && issue_index == RP'(i)) begin
+        read_address[i] <= read_address[i] + 35'd1;
+      end
     end
   end
 
