@@ -653,9 +653,10 @@ testbench on commit 9b4975b.
      - 139 of 713
      - 190 of 352
 
-At either density an engine looks up about one anchor per 55 to 59 input bytes. The slice is the bound, because a
-lookup whose slice row has a fill outstanding holds every later lookup. The memory port bounds the figure in any case,
-at two read beats for each candidate. At the workload's density of one anchor per 256 bytes no anchor is dropped.
+The slice is the bound, because each fill holds the tracker's fill buffer for 8 or 9 cycles and a lookup of a row
+with a fill outstanding waits for it. The memory port bounds the figure in any case, at two read beats for each
+candidate. At the workload's density of one anchor per 256 bytes no anchor is dropped with reads answered up to 220
+cycles after AR and B responses up to 200 cycles after a burst's last W beat.
 
 SRAM models
 ~~~~~~~~~~~

@@ -269,7 +269,7 @@ AXI IDs
      - up to 128 a burst
    * - slice write-back of engine ``e``
      - AW ``8'h00 + e``
-     - 2, at most four of an engine without a B response
+     - 2, at most eight of an engine without a B response
    * - save from engine ``e``
      - AW ``8'h10 + e``
      - up to 128 a burst
@@ -963,8 +963,8 @@ Requests that meet
    * - slice write-back and probe of one bucket
      - A read (AR) whose address bits 25:6 match those of a slice write-back without its B response waits for that
        B, whichever engine issued either, and returns the written bucket. These bits tell apart every bucket of a
-       table of up to 2^20 rows, so a read elsewhere that matches by chance only waits longer. Requests behind the
-       held read on the merged request bus wait with it
+       table of up to 2^20 rows, so a read elsewhere that matches by chance only waits longer. The held read waits
+       in the scheduler, and later requests of every engine pass it
    * - context table reads and writes
      - A commit is refused with SLVERR unless its stream is free, that is neither resident, loading nor being
        saved. A commit therefore never meets a save or restore of its own stream. Commands and the mover's reads
@@ -973,7 +973,8 @@ Requests that meet
        stream's last save
    * - two engines' requests on one AXI channel
      - AR and AW are granted by beats among the engines and the mover, with restores first. The order between
-       engines is free. Each engine's own requests keep their order. W carries one burst at a time in AW order
+       engines is free. Each engine's write-backs keep their order, and its reads may leave in another order, the
+       two bursts of a split candidate read one after the other. W carries one burst at a time in AW order
    * - read returns of two engines on R
      - Beats go to their engine's queue in the order the NoC returns them. While any queue is nearly full, RREADY is
        low and every engine's beats wait, so one slow engine stalls R for all

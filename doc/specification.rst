@@ -100,8 +100,11 @@ The slice cache holds 256 rows, direct mapped and write-back. A lookup whose row
 is not valid, misses. The bucket is then read from DRAM (a probe of two beats). When the probe returns, the old row
 is written back to its own bucket address if it is dirty, the fill is installed with its tag, row valid set and
 dirty clear, and the anchor's lookup and insert are done on the new row. A lookup of a row that has a probe
-outstanding waits in order until that fill is installed. The slice therefore behaves exactly as a sequential
-direct-mapped write-back cache. An all-zero row is not valid, so a cleared slice misses on every row.
+outstanding is set aside until that fill is installed, and later lookups of that row follow it in order, while
+lookups of other rows go on. A lookup of the bucket that the slice last wrote back, while that bucket is not in the
+slice, takes its fill from the write-back buffer, which holds the image that a probe would return once the
+write-back's B response is back. The slice therefore behaves exactly as a sequential direct-mapped write-back
+cache. An all-zero row is not valid, so a cleared slice misses on every row.
 
 The lookup of anchor ``(p, b, chk)`` sees every earlier insert of its stream and runs in anchor order:
 
@@ -325,8 +328,8 @@ Top
      - four ``fakeregfile_128x64`` side by side
    * - stream scheduler
      - arbitrates the engines' and the mover's requests onto AR and AW by beats, gives restores the first place on
-       AR, passes one write burst at a time on W, splits 4 KB-crossing candidate pairs, holds a probe behind an
-       unanswered write-back of its bucket
+       AR, passes one write burst at a time on W, splits 4 KB-crossing candidate pairs, holds a read behind an
+       unanswered write-back of its block in one of two entries that later requests pass
      - none
    * - context mover
      - saves and restores an engine's 32 KB context in aligned bursts that never cross a 4 KB boundary
@@ -417,7 +420,8 @@ workload that always completes.
        two, three tracker slots, two lanes
      - 2.1 million
      - the check hash and the position and distance filters, byte offsets, the input rate, the memory port,
-       candidate data, and the write-back against probe order, which the message model covers
+       candidate data, the write-back against probe order, which the message model covers, the set-aside lookups
+       and the fill from the write-back buffer
 
 The design keeps the following rules, which the models showed to be needed or decided.
 
@@ -447,13 +451,16 @@ Slice and tracker
 
 * The slice selects an operation, a lookup or a fill, at most every other cycle. The one-entry bypass of the last
   written row and the pending bit depend on this cadence.
-* A lookup whose row has a probe outstanding is stalled at select. At compare the pending bit is checked again, and a
-  lookup that finds its row pending is aborted with every younger lookup and selected again from the queue. The check
-  at compare keeps the slice correct, and the check at select avoids replays.
+* A lookup whose row has a probe outstanding, or has a lookup set aside, is set aside at compare with its tracker
+  slot. Up to four wait in anchor order, and the oldest is done again once its row has no probe outstanding. While
+  all four are taken, a lookup whose row is pending is stalled at select, and one that finds its row pending at
+  compare is aborted with every younger lookup and selected again from the queue.
 * A fill reads the old row through the lookup path, writes it back when it is valid and dirty, installs the fill and
-  then performs the anchor's lookup and insert.
-* A tracker slot is allocated when a lookup commits, hit or miss, and a lookup is selected only while the slots in use
-  and the lookups in flight leave a slot for each. The engine keeps this as a static margin of 60 slots in use.
+  then performs the anchor's lookup and insert. A lookup of the bucket held in the write-back buffer does the same
+  with the buffer as its fill, and is set aside while the buffer's beats are still being sent.
+* A tracker slot is allocated when a lookup commits, hit, miss or set aside, and a lookup is selected only while the
+  slots in use and the lookups in flight leave a slot for each. The engine keeps this as a static margin of 60 slots
+  in use.
 * An anchor keeps its slot from its lookup until it retires and reads one candidate line at a time, which is the
   reservation for the oldest anchor's candidates in its strongest form.
 * The input stop rule counts the anchors in the anchor queue as well as those in the tracker.
