@@ -111,8 +111,16 @@ module ldm_axi_port (
   assign aw_pin_take = m_axi_awvalid && m_axi_awready;
   assign beat_last = beat_count == burst_len[burst_head];
 
-  // a burst stays open until its WLAST has left the pins, beats waiting in the W slice included
-  assign w_pin_last = m_axi_wvalid && m_axi_wready && m_axi_wlast;
+  // a burst stays open until its WLAST has left the pins, beats waiting in the W slice included. the pin's
+  // handshake is registered before the count, because WREADY arrives late in the cycle
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      w_pin_last <= 1'b0;
+    end else begin
+      w_pin_last <= m_axi_wvalid && m_axi_wready && m_axi_wlast;
+    end
+  end
+
   assign aw_ready = aw_slice_ready && !active && bursts_open != 3'd4 && writes_owed != 8'hFF;
   assign ar_ready = ar_slice_ready && !active && reads_owed != 10'h3FF;
   assign w_ready = w_slice_ready && !active && burst_open;
