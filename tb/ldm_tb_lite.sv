@@ -87,6 +87,42 @@ module ldm_tb_lite (
     end
   endtask
 
+  // a write whose response is left to a reset: it returns once AW and W have both been taken, with BREADY low
+  task automatic write_unanswered(input logic [11:0] address, input logic [31:0] value);
+    int waited;
+    bit address_taken;
+    bit data_taken;
+    @(negedge clk);
+    awvalid = 1'b1;
+    awaddr = address;
+    wvalid = 1'b1;
+    wdata = value;
+    wstrb = 4'hF;
+    bready = 1'b0;
+    address_taken = 0;
+    data_taken = 0;
+    waited = 0;
+    do begin
+      @(posedge lite_clk);
+      address_taken |= awvalid && awready;
+      data_taken |= wvalid && wready;
+      waited++;
+      @(negedge clk);
+      if (address_taken) begin
+        awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        wvalid = 1'b0;
+      end
+    end while (!(address_taken && data_taken) && waited < TIMEOUT);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    if (!(address_taken && data_taken)) begin
+      errors++;
+      $display("control port error: write to %h not taken within %0d cycles", address, TIMEOUT);
+    end
+  endtask
+
   task automatic read_word(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response);
     int waited;
     bit data_taken;

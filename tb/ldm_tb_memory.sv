@@ -44,7 +44,8 @@ module ldm_tb_memory (
   output int           writes_outstanding,
   output logic         save_burst_open,
   output int           crossing_pairs,
-  output int           reads_after_write
+  output int           reads_after_write,
+  output int           writes_open_max
 );
 
   // behaviour switches, set by the bench through mode
@@ -56,6 +57,7 @@ module ldm_tb_memory (
   localparam int unsigned LATE_WRITES = 1 << 5;
   localparam int unsigned SLOW = 1 << 6;
   localparam int unsigned HOLD_DATA = 1 << 7;
+  localparam int unsigned SLOW_W = 1 << 8;
 
   localparam longint RESET_SEEN = 8;
   localparam longint unsigned SAVE_BASE = 64'h30_0000_0000;
@@ -144,9 +146,31 @@ module ldm_tb_memory (
   longint unsigned late_address [$];
   int read_active;
 
+  // +read_latency=LOW:HIGH and +write_latency=LOW:HIGH replace the plain read latency and the delay of B after
+  // a burst's last W beat; the behaviour switches still apply on top
+  int read_low;
+  int read_high;
+  int write_low;
+  int write_high;
+
+  function automatic void latency_range(string name, int low_default, int high_default, output int low,
+                                        output int high);
+    string text;
+    low = low_default;
+    high = high_default;
+    if ($value$plusargs({name, "=%s"}, text) && ($sscanf(text, "%d:%d", low, high) != 2 || low > high)) begin
+      $fatal(1, "+%s=%s is not LOW:HIGH", name, text);
+    end
+  endfunction
+
+  initial begin
+    latency_range("read_latency", 40, 80, read_low, read_high);
+    latency_range("write_latency", 20, 50, write_low, write_high);
+  end
+
   function automatic longint latency(bit long_burst);
     longint base;
-    base = 40 + $urandom_range(0, 40);
+    base = $urandom_range(read_low, read_high);
     if ((mode & SLOW) != 0) begin
       base = 200 + $urandom_range(0, 200);
     end
@@ -211,6 +235,13 @@ module ldm_tb_memory (
 
   int ar_stall;
   int aw_stall;
+  bit limit_writes;
+  bit trace_writes;
+
+  initial begin
+    limit_writes = 1'b0;
+    trace_writes = $test$plusargs("trace_writes");
+  end
 
   logic [7:0]      previous_arid;
   longint unsigned previous_araddr;
@@ -254,6 +285,7 @@ module ldm_tb_memory (
     reads_outstanding = 0;
     writes_outstanding = 0;
     save_burst_open = 1'b0;
+    writes_open_max = 0;
     ar_stall = 0;
     aw_stall = 0;
     for (int i = 0; i < 4; i++) begin
@@ -323,7 +355,7 @@ module ldm_tb_memory (
           fail($sformatf("AW %h overlaps a read of %h still in flight", write.address, reads[i].address));
         end
       end
-      if (watching && overlaps(write.address, write.beats, watch, 2)) begin
+      if (trace_writes || (watching && overlaps(write.address, write.beats, watch, 2))) begin
         $display("memory: cycle %0d AW %h ID %h, %0d beats", cycle, write.address, write.id, write.beats);
       end
       writes.push_back(write);
@@ -370,9 +402,14 @@ module ldm_tb_memory (
         writes[open].done++;
         if (writes[open].done == writes[open].beats) begin
           burst_t response;
+          if (trace_writes) begin
+            $display("memory: cycle %0d WLAST %h ID %h, %0d open", cycle, writes[open].address, writes[open].id,
+                     writes.size() - 1);
+          end
           response = writes[open];
           response.data_done = 1'b1;
-          response.ready_at = cycle + (((mode & LATE_WRITES) != 0) ? 200 + $urandom_range(0, 200) : 20 + $urandom_range(0, 30));
+          response.ready_at = cycle + (((mode & LATE_WRITES) != 0) ? 200 + $urandom_range(0, 200)
+                                                                    : $urandom_range(write_low, write_high));
           responses.push_back(response);
           writes.delete(open);
         end
@@ -425,6 +462,14 @@ module ldm_tb_memory (
       end
     end
 
+    // open write bursts: AW taken, WLAST not yet taken. The limit of four is checked in the runs that set limit_writes.
+    if (writes.size() > writes_open_max) begin
+      writes_open_max <= writes.size();
+    end
+    if (limit_writes && writes.size() > 4 && writes.size() > writes_open_max) begin
+      fail($sformatf("%0d write bursts open at the pins, more than four", writes.size()));
+    end
+
     // status for the bench
     reads_outstanding <= reads.size();
     writes_outstanding <= writes.size() + responses.size();
@@ -457,11 +502,11 @@ module ldm_tb_memory (
     end else if ((mode & STALL) != 0) begin
       arready <= ar_stall == 0 && $urandom_range(0, 3) != 0;
       awready <= aw_stall == 0 && $urandom_range(0, 3) != 0;
-      wready <= $urandom_range(0, 4) != 0;
+      wready <= $urandom_range(0, 4) != 0 && ((mode & SLOW_W) == 0 || cycle % 32 == 0);
     end else begin
       arready <= ar_stall == 0;
       awready <= aw_stall == 0;
-      wready <= 1'b1;
+      wready <= (mode & SLOW_W) == 0 || cycle % 32 == 0;
     end
   end
 

@@ -7,8 +7,8 @@ build=${BUILD:-build/tb}
 period_ns=0.7407
 mkdir -p "$build/logs"
 
-# one line per run, as the sign-off configuration lists them, except the last: the sign-off takes at most twelve
-# runs, so the dense run at one anchor per 32 bytes runs here alone
+# one line per run, as the sign-off configuration lists them, except the dense run at one anchor per 32 bytes and the
+# directed runs after it: the sign-off takes at most twelve runs, so these run here alone
 runs=(
   "+test=workload"
   "+test=mbist"
@@ -23,6 +23,12 @@ runs=(
   "+test=edges"
   "+test=reuse"
   "+test=dense +anchor_every=32"
+  "+test=order_release"
+  "+test=order_waiting"
+  "+test=discard_commit"
+  "+test=ctrl_reset_readback"
+  "+test=write_bursts"
+  "+test=workload_dram +read_latency=180:220 +write_latency=100:200"
 )
 
 run_name() {

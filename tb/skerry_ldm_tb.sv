@@ -6,7 +6,7 @@ module skerry_ldm_tb;
   localparam int MAX_PACKETS = 1024;
   localparam int MAX_RECORDS = 4096;
   localparam int MAX_ANCHORS = 4096;
-  localparam int MAX_BEATS = 8192;
+  localparam int MAX_BEATS = 16384;
   localparam int MAX_TABLES = 2048;
   localparam int MAX_SLICE_ROWS = 4096;
   localparam int RUN_LIMIT = 60000;
@@ -55,6 +55,7 @@ module skerry_ldm_tb;
   localparam int unsigned LATE_WRITES = 1 << 5;
   localparam int unsigned SLOW = 1 << 6;
   localparam int unsigned HOLD_DATA = 1 << 7;
+  localparam int unsigned SLOW_W = 1 << 8;
 
   // clocks and resets
   real  period_ns;
@@ -197,6 +198,7 @@ module skerry_ldm_tb;
   logic        save_burst_open;
   int          crossing_pairs;
   int          reads_after_write;
+  int          writes_open_max;
   int          lite_errors;
 
   ldm_tb_memory u_memory (
@@ -221,7 +223,8 @@ module skerry_ldm_tb;
     .writes_outstanding(writes_outstanding),
     .save_burst_open(save_burst_open),
     .crossing_pairs(crossing_pairs),
-    .reads_after_write(reads_after_write)
+    .reads_after_write(reads_after_write),
+    .writes_open_max(writes_open_max)
   );
 
   ldm_tb_lite u_lite (
@@ -250,6 +253,7 @@ module skerry_ldm_tb;
   int          anchor_drops;
   int          life_count;
   int          packet_count;
+  int          anchor_total;
   int          table_count;
   logic [31:0] anchor_mask;
   logic [6:0]  min_match;
@@ -343,6 +347,9 @@ module skerry_ldm_tb;
   // per-packet and per-life state
   int packet_sequence [MAX_PACKETS];
   int packet_start [MAX_PACKETS];
+  // a packet may wait for another packet's last beat, and then for a delay in cycles
+  int packet_after [MAX_PACKETS];
+  int packet_delay [MAX_PACKETS];
   int life_packets [MAX_LIVES];
   int life_packets_done [MAX_LIVES];
   int life_records_seen [MAX_LIVES];
@@ -422,11 +429,15 @@ module skerry_ldm_tb;
   longint rec_hold_until;
   longint packet_accept_start [MAX_PACKETS];
   longint packet_accept_end [MAX_PACKETS];
+  longint packet_offered [MAX_PACKETS];
 
   function automatic bit packet_may_start(int index);
     int life;
+    int after;
     life = packet_life(index);
-    return life_phase(life) == phase && life_packets_done[life] == packet_sequence[index];
+    after = packet_after[index];
+    return life_phase(life) == phase && life_packets_done[life] == packet_sequence[index]
+           && (after < 0 || (packet_accept_end[after] >= 0 && cycle >= packet_accept_end[after] + packet_delay[index]));
   endfunction
 
   task automatic present_beat(int port);
@@ -511,6 +522,7 @@ module skerry_ldm_tb;
           if (next_packet[port] < packet_count && packet_may_start(next_packet[port])) begin
             current_packet[port] = next_packet[port];
             current_offset[port] = 0;
+            packet_offered[current_packet[port]] = cycle + 1;
             next_packet[port]++;
             if (previous_life[port] != packet_life(current_packet[port])) begin
               offered_at[port] = cycle + 1;
@@ -751,6 +763,7 @@ module skerry_ldm_tb;
     end
     anchor_mask = case_config[0][31:0];
     min_match = case_config[1][6:0];
+    anchor_total = int'(case_config[6]);
 
     for (int life = 0; life < life_count; life++) begin
       longint base;
@@ -758,6 +771,22 @@ module skerry_ldm_tb;
       for (int k = 0; k < life_beat_count(life); k++) begin
         u_memory.store(base + 32 * k, data_beats[life_beat_first(life) + k]);
       end
+    end
+    for (int i = 0; i < packet_count; i++) begin
+      packet_after[i] = -1;
+      packet_delay[i] = 0;
+    end
+    index_packets();
+    for (int t = 0; t < table_count; t++) begin
+      u_memory.expect_bucket(longint'(table_addr[t]));
+    end
+    $display("bench: case %s, %0d streams, %0d packets, %0d records expected", name, life_count,
+             packet_count, case_config[5]);
+  endtask
+
+  // packet order within each life, and the per-packet state of the drivers
+  function automatic void index_packets();
+    for (int life = 0; life < life_count; life++) begin
       life_packets[life] = 0;
       life_packets_done[life] = 0;
       life_records_seen[life] = 0;
@@ -776,13 +805,173 @@ module skerry_ldm_tb;
       life_packets[life]++;
       packet_accept_start[i] = -1;
       packet_accept_end[i] = -1;
+      packet_offered[i] = -1;
     end
-    for (int t = 0; t < table_count; t++) begin
-      u_memory.expect_bucket(longint'(table_addr[t]));
+  endfunction
+
+  // directed runs: a packet list of their own over the case's lives, whose records do not depend on the ports
+  int saved_lengths [$];
+
+  function automatic void keep_lengths(int life);
+    saved_lengths.delete();
+    for (int i = 0; i < packet_count; i++) begin
+      if (packet_life(i) == life) begin
+        saved_lengths.push_back(packet_length(i));
+      end
     end
-    $display("bench: case %s, %0d streams, %0d packets, %0d records expected", name, life_count,
-             packet_count, case_config[5]);
+  endfunction
+
+  function automatic int add_packet(int port, int life, int length, int after = -1, int delay = 0);
+    packets[packet_count] = {32'(length), 16'd0, 8'(life), 8'(port)};
+    packet_after[packet_count] = after;
+    packet_delay[packet_count] = delay;
+    packet_count++;
+    return packet_count - 1;
+  endfunction
+
+  function automatic void set_life(int life, int which, int mode);
+    lives[life][15:8] = 8'(which);
+    lives[life][23:16] = 8'(mode);
+  endfunction
+
+  // every life left out of a directed run is never sent and never checked
+  function automatic void drop_lives();
+    for (int life = 0; life < life_count; life++) begin
+      set_life(life, 99, DISCARD);
+    end
+  endfunction
+
+  function automatic int copy_life(int life);
+    lives[life_count] = lives[life];
+    life_count++;
+    return life_count - 1;
+  endfunction
+
+  // every packet a life has is in the list and its lengths add up to the life's bytes
+  task automatic start_packets();
+    for (int life = 0; life < life_count; life++) begin
+      int bytes;
+      bytes = 0;
+      for (int i = 0; i < packet_count; i++) begin
+        if (packet_life(i) == life) begin
+          bytes += packet_length(i);
+        end
+      end
+      if (bytes != 0 && bytes != life_bytes(life)) begin
+        fail($sformatf("sid %0d: the packet list gives %0d bytes of %0d", life_sid(life), bytes,
+                       life_bytes(life)));
+        finish_run();
+      end
+    end
+    index_packets();
   endtask
+
+  function automatic logic [31:0] gear(logic [7:0] value);
+    return ({4{value}}) ^ 32'h9E37_79B9;
+  endfunction
+
+  // anchors of a life cut into packets other than the model's, for the checks of a VALID life: at most one anchor a
+  // beat, and a match never runs past the end of its packet
+  function automatic void find_life_anchors(int life);
+    logic [31:0] h;
+    int first;
+    int done;
+    first = anchor_total;
+    h = '0;
+    done = 0;
+    for (int i = 0; i < packet_count; i++) begin
+      int packet_end;
+      if (packet_life(i) != life) begin
+        continue;
+      end
+      packet_end = done + packet_length(i);
+      for (int beat = done; beat < packet_end; beat += 8) begin
+        bit found;
+        found = 1'b0;
+        for (int q = beat; q < beat + 8 && q < packet_end; q++) begin
+          h = (h << 1) ^ gear(stream_byte(life, q));
+          if (!found && q >= 31 && (h & anchor_mask) == anchor_mask) begin
+            logic [31:0] key;
+            int position;
+            int available;
+            key = h ^ {h[24:0], h[31:25]} ^ {h[12:0], h[31:13]};
+            position = q - 31;
+            available = packet_end - position < 64 ? packet_end - position : 64;
+            anchors[anchor_total] = {8'd0, 8'(available), key[31:16], 32'(position)};
+            anchor_total++;
+            found = 1'b1;
+          end
+        end
+      end
+      done = packet_end;
+    end
+    if (h != life_hash(life)) begin
+      fail($sformatf("sid %0d: the bench's rolling hash %h differs from the model's %h", life_sid(life), h,
+                     life_hash(life)));
+    end
+    lives[life][415:384] = 32'(first);
+    lives[life][447:416] = 32'(anchor_total - first);
+    lives[life][23:16] = 8'(VALID);
+  endfunction
+
+  // stream bytes made by the bench: literal runs and copies from 256 bytes back or more, some bytes changed, as the
+  // reference model makes its workload. A generator of its own keeps the bytes alike in every simulator.
+  logic [31:0] random_state;
+
+  function automatic int random_below(int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % 32'(limit));
+  endfunction
+
+  function automatic void make_life_bytes(int life, int bytes, int beat_first);
+    int offset;
+    int size;
+    logic [7:0] data [];
+    logic [31:0] h;
+    longint base;
+    data = new[bytes];
+    size = 0;
+    while (size < bytes) begin
+      if (size < 512 || random_below(100) >= 45) begin
+        int length;
+        length = 64 + random_below(637);
+        for (int k = 0; k < length && size < bytes; k++) begin
+          data[size] = 8'(random_below(256));
+          size++;
+        end
+      end else begin
+        int length;
+        int back;
+        length = 80 + random_below(821);
+        back = 256 + random_below((size < 60000 ? size : 60000) - 255);
+        for (int k = 0; k < length && size < bytes; k++) begin
+          data[size] = data[size - back];
+          if (random_below(1000) < 4) begin
+            data[size] ^= 8'(1 + random_below(127));
+          end
+          size++;
+        end
+      end
+    end
+    offset = int'(life_data_addr(life) % 32);
+    for (int k = 0; k < (offset + bytes + 31) / 32; k++) begin
+      data_beats[beat_first + k] = '0;
+    end
+    h = '0;
+    for (int k = 0; k < bytes; k++) begin
+      data_beats[beat_first + (offset + k) / 32][8 * ((offset + k) % 32) +: 8] = data[k];
+      h = (h << 1) ^ gear(data[k]);
+    end
+    base = longint'(life_data_addr(life)) & ~longint'(31);
+    for (int k = 0; k < (offset + bytes + 31) / 32; k++) begin
+      u_memory.store(base + 32 * k, data_beats[beat_first + k]);
+    end
+    lives[life][63:32] = h;
+    lives[life][127:96] = 32'(bytes);
+    lives[life][511:448] = {32'((offset + bytes + 31) / 32), 32'(beat_first)};
+  endfunction
 
   // control port access
   task automatic write_register(logic [11:0] address, logic [31:0] value);
@@ -1011,7 +1200,7 @@ module skerry_ldm_tb;
   // the save area of a stream that is no longer resident holds its state after
   // its last packet: the last 16 KB of bytes by history line and the slice rows
   // as the model leaves them
-  task automatic check_save_area(int life);
+  task automatic check_save_area(int life, bit with_rows = 1'b1);
     longint unsigned save;
     int position;
     int oldest_line;
@@ -1033,7 +1222,7 @@ module skerry_ldm_tb;
     end
     slice_misses = 0;
     listed = 0;
-    for (int row = 0; row < 256; row++) begin
+    for (int row = 0; row < (with_rows ? 256 : 0); row++) begin
       logic [511:0] expected;
       logic [511:0] saved;
       expected = '0;
@@ -1058,6 +1247,23 @@ module skerry_ldm_tb;
                      history_misses, slice_misses));
     end
     $display("bench: sid %0d save area checked (%0d bytes, %0d rows in use)", life_sid(life), position, listed);
+  endtask
+
+  // a life that a directed run moves between engines must end saved, with its bytes in order
+  task automatic expect_saved(int life);
+    logic [31:0] status;
+    logic [31:0] position;
+    logic [31:0] hash;
+    read_back(life, status, position, hash);
+    if (!status[1] || status[5:4] != 2'd0) begin
+      fail($sformatf("sid %0d reads back with status %h, expected enabled and saved", life_sid(life), status));
+      return;
+    end
+    if (position != 32'(life_bytes(life)) || hash != life_hash(life)) begin
+      fail($sformatf("sid %0d saved at position %0d hash %h, expected %0d and %h", life_sid(life), position, hash,
+                     life_bytes(life), life_hash(life)));
+    end
+    check_save_area(life, life_mode(life) == EXACT);
   endtask
 
   // a stream that is no longer resident was saved after its last packet
@@ -1205,7 +1411,10 @@ module skerry_ldm_tb;
 
   // runs
 
-  task automatic run_workload();
+  // +test=workload_dram: four streams of 96 KB made by the bench, tables of 2^16 buckets and a minimum match of 16, so
+  // that most anchors miss in the slice and evict a dirty row once the slice has filled, with the DRAM latencies given
+  // by +read_latency and +write_latency. The records are checked against the anchors, and no anchor may be dropped.
+  task automatic run_workload(bit dram = 1'b0);
     longint window_start;
     longint window_end;
     longint bytes_start;
@@ -1213,7 +1422,38 @@ module skerry_ldm_tb;
     longint bytes_end;
     longint beats_end;
     memory_mode = SHUFFLE;
-    start_data_run("workload");
+    if (dram) begin
+      int beat_first;
+      load_case("workload");
+      min_match = 7'd16;
+      random_state = 32'd1001;
+      beat_first = 0;
+      packet_count = 0;
+      for (int life = 0; life < life_count; life++) begin
+        int remaining;
+        make_life_bytes(life, 96 * 1024, beat_first);
+        beat_first += life_beat_count(life);
+        lives[life][31:24] = 8'd16;
+        lives[life][95:64] = 32'h0010_0000;
+        remaining = life_bytes(life);
+        while (remaining > 0) begin
+          int length;
+          length = 1500 + random_below(2601);
+          length = length < remaining ? length : remaining;
+          void'(add_packet(life, life, length));
+          remaining -= length;
+        end
+      end
+      start_packets();
+      for (int life = 0; life < life_count; life++) begin
+        find_life_anchors(life);
+      end
+      reset_all();
+      configure();
+      commit_phase(0);
+    end else begin
+      start_data_run("workload");
+    end
     phase = 0;
     drivers_enabled = 1'b1;
 
@@ -1248,6 +1488,9 @@ module skerry_ldm_tb;
     finish_data_run(5000);
     expect_counts(records_total, 0);
     check_saved_state();
+    if (dram && anchor_drops != 0) begin
+      fail($sformatf("%0d anchors dropped at one anchor per 256 bytes", anchor_drops));
+    end
   endtask
 
   task automatic run_switches();
@@ -1693,6 +1936,296 @@ module skerry_ldm_tb;
     expect_register(RECORD_COUNT, 32'(records_total - records_before), "record count after the core reset");
   endtask
 
+  // directed runs
+
+  // a packet of three beats of sid 40 taken by engine 0 while sid 40 is free, and the stream's next packet on port 1
+  // as soon as its last beat is taken, 0 to 15 cycles later in turn. Engine 1 holds sid 41 in between, so that sid 40
+  // is saved before each round, and the first round finds sid 40 at first use. Four rounds more start with sid 40
+  // idle in engine 2 at a position other than zero. Every byte must run in the order the ports took them.
+  task automatic run_order_release();
+    int stream;
+    int other;
+    int last;
+    int remaining;
+    int other_remaining;
+    memory_mode = SHUFFLE;
+    run_limit = 300000;
+    load_case("reset_ctrl");
+    stream = 0;
+    other = 1;
+    drop_lives();
+    set_life(stream, 0, EXACT);
+    set_life(other, 0, EXACT);
+    packet_count = 0;
+    last = -1;
+    remaining = life_bytes(stream);
+    other_remaining = life_bytes(other);
+    for (int round = 0; round < 16; round++) begin
+      last = add_packet(0, stream, 17, last, 500);
+      last = add_packet(1, stream, 35, last, round);
+      last = add_packet(1, other, 1200, last, 500);
+      remaining -= 52;
+      other_remaining -= 1200;
+    end
+    for (int round = 0; round < 4; round++) begin
+      last = add_packet(2, stream, 1000, last, 500);
+      last = add_packet(0, stream, 17, last, 500);
+      last = add_packet(1, stream, 35, last, round);
+      remaining -= 1052;
+    end
+
+    // the rest, and another stream on the last engine, which saves this one
+    last = add_packet(1, stream, remaining, last, 500);
+    void'(add_packet(1, other, other_remaining, last, 1000));
+    start_packets();
+    find_life_anchors(stream);
+    find_life_anchors(other);
+
+    reset_all();
+    configure();
+    commit_phase(0);
+    run_phase(0, 250000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    expect_saved(stream);
+  endtask
+
+  // engines that wait for one stream: sid 40 idle in one engine, then a packet of three beats on a second port and
+  // the next packet on a third, 0 to 7 cycles after the first one's last beat, eight times over
+  task automatic run_order_waiting();
+    int stream;
+    int last;
+    int remaining;
+    int resident;
+    int closing;
+    memory_mode = SHUFFLE;
+    run_limit = 150000;
+    load_case("reset_ctrl");
+    stream = 0;
+    closing = 1;
+    drop_lives();
+    set_life(stream, 0, EXACT);
+    set_life(closing, 0, EXACT);
+    keep_lengths(closing);
+    packet_count = 0;
+    last = add_packet(2, stream, 6021);
+    remaining = life_bytes(stream) - 6021;
+    resident = 2;
+    for (int round = 0; round < 8; round++) begin
+      int first_port;
+      int next_port;
+      int length;
+      first_port = resident == 2 ? 0 : 1;
+      next_port = resident == 2 ? 3 : 2;
+      length = round == 7 ? remaining - 18 : 1700;
+      last = add_packet(first_port, stream, 18, last, 1500);
+      last = add_packet(next_port, stream, length, last, round);
+      remaining -= 18 + length;
+      resident = next_port;
+    end
+
+    // another stream on the last engine saves this one
+    foreach (saved_lengths[k]) begin
+      last = add_packet(resident, closing, saved_lengths[k], k == 0 ? last : -1, 1500);
+    end
+    start_packets();
+    find_life_anchors(stream);
+
+    reset_all();
+    configure();
+    commit_phase(0);
+    run_phase(0, 60000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    expect_saved(stream);
+  endtask
+
+  // a packet of sid 33 before its commit is dropped, and every packet of it after the commit is processed
+  task automatic run_discard_commit();
+    int stream;
+    int early;
+    int last;
+    logic [31:0] status;
+    logic [31:0] position;
+    logic [31:0] hash;
+    memory_mode = SHUFFLE;
+    load_case("switches");
+    stream = 2;
+    early = copy_life(stream);
+    drop_lives();
+    set_life(early, 0, DISCARD);
+    lives[early][127:96] = 32'd200;
+    set_life(stream, 1, EXACT);
+    set_life(5, 1, EXACT);
+    keep_lengths(stream);
+    packet_count = 0;
+    void'(add_packet(0, early, 200));
+    foreach (saved_lengths[k]) begin
+      last = add_packet(0, stream, saved_lengths[k]);
+    end
+    void'(add_packet(0, 5, 64, last, 1000));
+    start_packets();
+
+    reset_all();
+    configure();
+    commit_phase(0);
+    run_phase(0, 10000);
+    expect_register(DROP_COUNT, 1, "packets dropped before the commit");
+
+    commit_phase(1);
+    read_back(stream, status, position, hash);
+    if (status[7:0] != 8'h06 || position != 0 || hash != 0) begin
+      fail($sformatf("sid %0d after its commit: status %h position %0d hash %h", life_sid(stream), status,
+                     position, hash));
+    end
+    run_phase(1, 30000);
+    finish_data_run(5000);
+    expect_counts(records_total, 1);
+    expect_saved(stream);
+  endtask
+
+  // a read back cut by a control reset: sid 40 and 41 take turns on port 0, each switch meets a read back of the
+  // stream being saved, and a control reset follows the command's acceptance by 0 to 3 cycles. The cut command may be
+  // finished or dropped, but the next command and every switch must go on.
+  task automatic run_ctrl_reset_readback();
+    int first;
+    int second;
+    int index;
+    int later;
+    int count;
+    int first_lengths [$];
+    int second_lengths [$];
+    logic [31:0] status;
+    logic [31:0] position;
+    logic [31:0] hash;
+    logic [31:0] value;
+    memory_mode = SHUFFLE;
+    run_limit = 150000;
+    load_case("reset_ctrl");
+    first = 0;
+    second = 1;
+    later = 2;
+    drop_lives();
+    set_life(first, 0, EXACT);
+    set_life(second, 0, EXACT);
+    set_life(later, 1, EXACT);
+    keep_lengths(first);
+    first_lengths = saved_lengths;
+    keep_lengths(second);
+    second_lengths = saved_lengths;
+    keep_lengths(later);
+    packet_count = 0;
+    index = -1;
+    for (int k = 0; k < first_lengths.size(); k++) begin
+      index = add_packet(0, first, first_lengths[k], index, 500);
+      if (k < second_lengths.size()) begin
+        index = add_packet(0, second, second_lengths[k], index, 500);
+      end
+    end
+    count = packet_count;
+    foreach (saved_lengths[k]) begin
+      void'(add_packet(1, later, saved_lengths[k]));
+    end
+    start_packets();
+
+    reset_all();
+    configure();
+    commit_phase(0);
+    fork
+      for (int k = 1; k < count && cycle < run_limit; k++) begin
+        int saved;
+        int loaded;
+        int offset;
+        int wait_cycles;
+        int held;
+        saved = packet_life(k - 1);
+        loaded = packet_life(k);
+        offset = (k - 1) % 11;
+        wait_cycles = (k - 1) % 4;
+        held = 4 + (k - 1) % 5;
+        while (packet_offered[k] < 0 || cycle < packet_offered[k] + offset) begin
+          @(posedge clk);
+        end
+        u_lite.write_unanswered(ENTRY_COMMAND, 32'(life_sid(saved)) | 32'h200);
+        repeat (wait_cycles) @(posedge clk);
+        @(negedge clk);
+        lite_rst_n = 1'b0;
+        repeat (held) @(posedge lite_clk);
+        @(negedge clk);
+        lite_rst_n = 1'b1;
+
+        // the stream being loaded reads back as itself
+        read_back(loaded, status, position, hash);
+        read_register(ENTRY_DATA_LO, value);
+        if (!status[1] || value != life_data_addr(loaded)[31:0]) begin
+          fail($sformatf("switch %0d: read back of sid %0d after a control reset gives status %h data address %h",
+                         k, life_sid(loaded), status, value));
+        end
+      end
+      run_phase(0, 120000);
+    join
+
+    // a commit after the cuts is carried out
+    commit_phase(1);
+    read_back(later, status, position, hash);
+    read_register(ENTRY_DATA_LO, value);
+    if (status[7:0] != 8'h06 || value != life_data_addr(later)[31:0]) begin
+      fail($sformatf("sid %0d after its commit: status %h data address %h", life_sid(later), status, value));
+    end
+    run_phase(1, 30000);
+    finish_data_run(5000);
+    expect_register(DROP_COUNT, 0, "dropped packets");
+    check_saved_state();
+  endtask
+
+  // W taken only one cycle in 32 for 4,000 cycles from the last packet of sid 30, which has evicted dirty rows, while
+  // sid 31 makes engine 0 save it. The memory model counts the write bursts open at the pins. Anchors may be dropped
+  // meanwhile, so both lives are checked against their anchors.
+  task automatic run_write_bursts();
+    int stream;
+    longint aw_count;
+    memory_mode = SHUFFLE;
+    u_memory.limit_writes = 1'b1;
+    load_case("reuse");
+    stream = 0;
+    for (int life = 0; life < life_count; life++) begin
+      if (life_phase(life) != 0) begin
+        set_life(life, 99, DISCARD);
+      end
+    end
+    find_life_anchors(0);
+    find_life_anchors(1);
+    reset_all();
+    configure();
+    commit_phase(0);
+    fork
+      begin
+        longint hold_end;
+        while (life_packets_done[stream] < life_packets[stream] && cycle < run_limit) begin
+          @(posedge clk);
+        end
+        memory_mode = SHUFFLE | SLOW_W;
+        aw_count = 0;
+        hold_end = cycle + 4000;
+        while (cycle < hold_end) begin
+          @(posedge clk);
+          if (m_axi_awvalid && m_axi_awready) begin
+            aw_count++;
+          end
+        end
+        memory_mode = SHUFFLE;
+      end
+      run_phase(0, 40000);
+    join
+    $display("FIGURE write_bursts_open_max %0d", writes_open_max);
+    if (aw_count < 4) begin
+      fail($sformatf("only %0d AW taken while W was slow", aw_count));
+    end
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    expect_saved(stream);
+  endtask
+
   // memory BIST
   string macro_names [49];
 
@@ -1848,6 +2381,12 @@ module skerry_ldm_tb;
       "reuse": run_reuse();
       "reset_ctrl": run_reset_ctrl();
       "reset_core": run_reset_core();
+      "order_release": run_order_release();
+      "order_waiting": run_order_waiting();
+      "discard_commit": run_discard_commit();
+      "ctrl_reset_readback": run_ctrl_reset_readback();
+      "write_bursts": run_write_bursts();
+      "workload_dram": run_workload(1'b1);
       "mbist": run_mbist(1'b0);
       "mbist_fault": run_mbist(1'b1);
       default: fail($sformatf("no run named %s", test));
