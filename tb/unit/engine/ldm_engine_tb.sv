@@ -17,6 +17,7 @@ module ldm_engine_tb #(
   bit          discard_mode;
   bit          full_mode;
   bit          beat_gap_mode;
+  bit          busy_other_mode;
   int          ready_late = 4;
 
   initial begin
@@ -38,6 +39,8 @@ module ldm_engine_tb #(
     full_mode = $test$plusargs("full");
     // beat_gap: up to fifteen idle cycles between the two beats of a read, as the memory port may leave
     beat_gap_mode = $test$plusargs("beat_gap");
+    // busy_other: once the engine is drained, a beat for another engine every seventh cycle must leave cx_busy low
+    busy_other_mode = $test$plusargs("busy_other");
   end
 
   logic   clk = 1'b0;
@@ -741,6 +744,15 @@ module ldm_engine_tb #(
 
   assign ready_seen = ready_delay[ready_late - 1];
 
+  // other engines' beats: none while the drained engine settles, then one every seventh cycle
+  bit other_quiet;
+  bit other_steady;
+
+  initial begin
+    other_quiet = 1'b0;
+    other_steady = 1'b0;
+  end
+
   always @(posedge clk) begin
     if (rst_n && dut.u_tracker.push_beat && !dut.u_tracker.queue_pop && (dut.u_tracker.queue_count == 4'd8)) begin
       $error("read-return queue overflow");
@@ -781,7 +793,7 @@ module ldm_engine_tb #(
         cx_rest_line_odd = beat.line_odd;
         cx_rest_mask = beat.mask;
         cx_rest_swap = beat.swap;
-      end else if ((pick < 0) && (($urandom % 8) == 0)) begin
+      end else if (other_steady ? (cycle % 7 == 0) : (!other_quiet && (pick < 0) && (($urandom % 8) == 0))) begin
         // a beat for another engine
         rd_valid = 1'b1;
         rd_engine = ENGINE ^ 2'd1;
@@ -865,6 +877,37 @@ module ldm_engine_tb #(
       end
     end
     repeat (50) @(posedge clk);
+    if (busy_other_mode) begin
+      int quiet_cycles;
+      int busy_cycles;
+      int other_beats;
+      other_quiet = 1'b1;
+      quiet_cycles = 0;
+      for (int k = 0; k < 2000 && quiet_cycles < 64; k++) begin
+        @(posedge clk);
+        quiet_cycles = cx_busy ? 0 : quiet_cycles + 1;
+      end
+      if (quiet_cycles < 64) begin
+        $error("cx_busy still high 2,000 cycles after the input ended");
+        errors++;
+      end
+      other_steady = 1'b1;
+      busy_cycles = 0;
+      other_beats = 0;
+      repeat (400) begin
+        @(posedge clk);
+        busy_cycles += int'(cx_busy);
+        other_beats += int'(rd_valid && (rd_engine != ENGINE));
+      end
+      other_steady = 1'b0;
+      $display("idle engine: cx_busy high in %0d of 400 cycles, %0d beats of another engine", busy_cycles,
+        other_beats);
+      if ((busy_cycles != 0) || (other_beats == 0)) begin
+        $error("cx_busy of the drained engine high in %0d cycles while %0d beats of another engine passed",
+          busy_cycles, other_beats);
+        errors++;
+      end
+    end
     $display("cycles %0d, beats %0d, switches %0d, probes %0d, candidate reads %0d, write-backs %0d, drops %0d",
       cycle, sent, switches, probe_reads, candidate_reads, writebacks, drops);
     for (int g = 0; g < 4; g++) begin

@@ -50,6 +50,7 @@ done <<RUNS
 +seed=11 +mask=1f +ready_late=5
 +seed=12 +full
 +seed=13 +mask=1f +beat_gap
++seed=14 +busy_other
 RUNS
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
