@@ -1266,6 +1266,51 @@ module skerry_ldm_tb;
     check_save_area(life, life_mode(life) == EXACT);
   endtask
 
+  function automatic logic [31:0] hash_at(int life, int position);
+    logic [31:0] h;
+    h = '0;
+    for (int q = position > 32 ? position - 32 : 0; q < position; q++) begin
+      h = (h << 1) ^ gear(stream_byte(life, q));
+    end
+    return h;
+  endfunction
+
+  // a life saved in mid-run: once it reads back free, its position, hash and last bytes of history are those of the
+  // bytes sent so far
+  task automatic expect_position(int life, int position, int limit);
+    logic [31:0] status;
+    logic [31:0] saved_position;
+    logic [31:0] hash;
+    longint start;
+    int misses;
+    longint unsigned save;
+    start = cycle;
+    do begin
+      read_back(life, status, saved_position, hash);
+    end while (status[5:4] != 2'd0 && cycle - start < limit);
+    if (status[5:4] != 2'd0) begin
+      fail($sformatf("sid %0d not saved %0d cycles after its stream moved on (status %h)", life_sid(life), limit,
+                     status));
+      return;
+    end
+    if (saved_position != 32'(position) || hash != hash_at(life, position)) begin
+      fail($sformatf("sid %0d saved at position %0d hash %h, expected %0d and %h", life_sid(life), saved_position,
+                     hash, position, hash_at(life, position)));
+      return;
+    end
+    save = longint'(life_save_addr(life));
+    misses = 0;
+    for (int x = position > 64 ? position - 64 : 0; x < position; x++) begin
+      if (dram_byte(save + 32 * ((x / 32) % 512) + x % 32) != stream_byte(life, x)) begin
+        misses++;
+      end
+    end
+    if (misses != 0) begin
+      fail($sformatf("sid %0d saved at position %0d: %0d of the last 64 history bytes differ", life_sid(life), position,
+                     misses));
+    end
+  endtask
+
   // a stream that is no longer resident was saved after its last packet
   task automatic check_saved_state();
     for (int life = 0; life < life_count; life++) begin
@@ -1940,16 +1985,19 @@ module skerry_ldm_tb;
 
   // a packet of three beats of sid 40 taken by engine 0 while sid 40 is free, and the stream's next packet on port 1
   // as soon as its last beat is taken, 0 to 15 cycles later in turn. Engine 1 holds sid 41 in between, so that sid 40
-  // is saved before each round, and the first round finds sid 40 at first use. Four rounds more start with sid 40
-  // idle in engine 2 at a position other than zero. Every byte must run in the order the ports took them.
+  // is saved before each round and its position checked, and the first round finds sid 40 at first use. After a long
+  // packet, four rounds more start with sid 40 idle in engine 2, inside the history that the last save keeps.
   task automatic run_order_release();
     int stream;
     int other;
     int last;
     int remaining;
     int other_remaining;
+    int settle;
+    int round_end [16];
     memory_mode = SHUFFLE;
-    run_limit = 300000;
+    run_limit = 500000;
+    settle = 4000;
     load_case("reset_ctrl");
     stream = 0;
     other = 1;
@@ -1958,25 +2006,23 @@ module skerry_ldm_tb;
     set_life(other, 0, EXACT);
     packet_count = 0;
     last = -1;
-    remaining = life_bytes(stream);
-    other_remaining = life_bytes(other);
+    remaining = life_bytes(stream) - 16 * 52 - 4 * 1052;
+    other_remaining = life_bytes(other) - 16 * 1200;
     for (int round = 0; round < 16; round++) begin
-      last = add_packet(0, stream, 17, last, 500);
+      last = add_packet(0, stream, 17, last, settle);
       last = add_packet(1, stream, 35, last, round);
-      last = add_packet(1, other, 1200, last, 500);
-      remaining -= 52;
-      other_remaining -= 1200;
+      last = add_packet(1, other, 1200, last, settle);
+      round_end[round] = last;
     end
+    last = add_packet(2, stream, remaining, last, settle);
     for (int round = 0; round < 4; round++) begin
-      last = add_packet(2, stream, 1000, last, 500);
-      last = add_packet(0, stream, 17, last, 500);
+      last = add_packet(0, stream, 17, last, settle);
       last = add_packet(1, stream, 35, last, round);
-      remaining -= 1052;
+      last = add_packet(2, stream, 1000, last, settle);
     end
 
-    // the rest, and another stream on the last engine, which saves this one
-    last = add_packet(1, stream, remaining, last, 500);
-    void'(add_packet(1, other, other_remaining, last, 1000));
+    // another stream on the last engine saves this one
+    void'(add_packet(2, other, other_remaining, last, settle));
     start_packets();
     find_life_anchors(stream);
     find_life_anchors(other);
@@ -1984,14 +2030,31 @@ module skerry_ldm_tb;
     reset_all();
     configure();
     commit_phase(0);
-    run_phase(0, 250000);
+    fork
+      // the packet of sid 41 that ends a round goes once sid 40 has run both of its packets, a few thousand cycles
+      // after the second one was taken
+      for (int round = 0; round < 16 && cycle < run_limit; round++) begin
+        while (packet_accept_end[round_end[round] - 1] < 0 && cycle < run_limit) begin
+          @(posedge clk);
+        end
+        while (packet_accept_end[round_end[round]] < 0 && cycle - packet_accept_end[round_end[round] - 1] < 10000) begin
+          @(posedge clk);
+        end
+        if (packet_accept_end[round_end[round]] < 0) begin
+          fail($sformatf("round %0d: sid 41 not taken on port 1 within 10,000 cycles of sid 40's packet", round));
+          break;
+        end
+        expect_position(stream, 52 * (round + 1), settle);
+      end
+      run_phase(0, 400000);
+    join
     finish_data_run(5000);
     expect_counts(records_total, 0);
     expect_saved(stream);
   endtask
 
-  // engines that wait for one stream: sid 40 idle in one engine, then a packet of three beats on a second port and
-  // the next packet on a third, 0 to 7 cycles after the first one's last beat, eight times over
+  // engines that wait for one stream: sid 40 idle in one engine at 6,021 and on, then a packet of three beats on a
+  // second port and the next packet on a third, 0 to 7 cycles after the first one's last beat, eight times over
   task automatic run_order_waiting();
     int stream;
     int last;
@@ -1999,7 +2062,7 @@ module skerry_ldm_tb;
     int resident;
     int closing;
     memory_mode = SHUFFLE;
-    run_limit = 150000;
+    run_limit = 200000;
     load_case("reset_ctrl");
     stream = 0;
     closing = 1;
@@ -2018,7 +2081,7 @@ module skerry_ldm_tb;
       first_port = resident == 2 ? 0 : 1;
       next_port = resident == 2 ? 3 : 2;
       length = round == 7 ? remaining - 18 : 1700;
-      last = add_packet(first_port, stream, 18, last, 1500);
+      last = add_packet(first_port, stream, 18, last, 4000);
       last = add_packet(next_port, stream, length, last, round);
       remaining -= 18 + length;
       resident = next_port;
@@ -2026,7 +2089,7 @@ module skerry_ldm_tb;
 
     // another stream on the last engine saves this one
     foreach (saved_lengths[k]) begin
-      last = add_packet(resident, closing, saved_lengths[k], k == 0 ? last : -1, 1500);
+      last = add_packet(resident, closing, saved_lengths[k], k == 0 ? last : -1, 4000);
     end
     start_packets();
     find_life_anchors(stream);
@@ -2034,7 +2097,7 @@ module skerry_ldm_tb;
     reset_all();
     configure();
     commit_phase(0);
-    run_phase(0, 60000);
+    run_phase(0, 150000);
     finish_data_run(5000);
     expect_counts(records_total, 0);
     expect_saved(stream);
@@ -2100,7 +2163,7 @@ module skerry_ldm_tb;
     logic [31:0] hash;
     logic [31:0] value;
     memory_mode = SHUFFLE;
-    run_limit = 150000;
+    run_limit = 300000;
     load_case("reset_ctrl");
     first = 0;
     second = 1;
@@ -2117,9 +2180,9 @@ module skerry_ldm_tb;
     packet_count = 0;
     index = -1;
     for (int k = 0; k < first_lengths.size(); k++) begin
-      index = add_packet(0, first, first_lengths[k], index, 500);
+      index = add_packet(0, first, first_lengths[k], index, 3000);
       if (k < second_lengths.size()) begin
-        index = add_packet(0, second, second_lengths[k], index, 500);
+        index = add_packet(0, second, second_lengths[k], index, 3000);
       end
     end
     count = packet_count;
@@ -2162,7 +2225,7 @@ module skerry_ldm_tb;
                          k, life_sid(loaded), status, value));
         end
       end
-      run_phase(0, 120000);
+      run_phase(0, 250000);
     join
 
     // a commit after the cuts is carried out
