@@ -239,7 +239,7 @@ module ldm_tb_memory (
   bit trace_writes;
 
   initial begin
-    limit_writes = 1'b0;
+    limit_writes = 1'b1;
     trace_writes = $test$plusargs("trace_writes");
   end
 
@@ -462,7 +462,7 @@ module ldm_tb_memory (
       end
     end
 
-    // open write bursts: AW taken, WLAST not yet taken. The limit of four is checked in the runs that set limit_writes.
+    // open write bursts: AW taken, WLAST not yet taken, at most four in every run
     if (writes.size() > writes_open_max) begin
       writes_open_max <= writes.size();
     end

@@ -2248,7 +2248,6 @@ module skerry_ldm_tb;
     int stream;
     longint aw_count;
     memory_mode = SHUFFLE;
-    u_memory.limit_writes = 1'b1;
     load_case("reuse");
     stream = 0;
     for (int life = 0; life < life_count; life++) begin

@@ -369,6 +369,7 @@ module ldm_engine_tb #(
   bit in_fire;
   int in_stream;
   int stream_bytes [2];
+  int packet_starts [2];
   int segment_bytes [4];
   longint segment_first [4];
   longint segment_last [4];
@@ -391,6 +392,8 @@ module ldm_engine_tb #(
     in_fire = 1'b0;
     stream_bytes[0] = 0;
     stream_bytes[1] = 0;
+    packet_starts[0] = 0;
+    packet_starts[1] = 0;
     release_wait = 1'b0;
     wait (rst_n);
     forever begin
@@ -423,6 +426,9 @@ module ldm_engine_tb #(
             memory[data_base[s] + 40'(offered + i)] = stream[s][offered + i];
             count++;
           end
+        end
+        if ((offered == 0) || (packet_end[s][offered - 1] == offered)) begin
+          packet_starts[s]++;
         end
         in_sid = stream_id[s];
         in_stream = s;
@@ -935,7 +941,8 @@ module ldm_engine_tb #(
         errors++;
       end
     end
-    if ((errors != 0) || (switches != (release_mode ? 5 : 4))) begin
+    // each packet of the disabled stream is discarded on a switch request of its own
+    if ((errors != 0) || (switches != (release_mode ? 5 : (discard_mode ? 2 + packet_starts[1] : 4)))) begin
       $display("ENGINE SMOKE FAIL: %0d errors", errors);
       $fatal(1);
     end
