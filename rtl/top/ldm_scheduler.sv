@@ -60,6 +60,7 @@ module ldm_scheduler (
   logic [3:0][7:0]       pending_valid;
   logic [3:0][2:0]       pending_tail;
   logic [3:0][2:0]       pending_head;
+  logic [3:0][3:0]       pending_count;
   logic [31:0]           block_match;
   logic [31:0]           block_clear;
   logic [1:0]            response_engine;
@@ -196,7 +197,9 @@ module ldm_scheduler (
   logic [7:0] write_len;
 
   assign steer_space = steer_count != 3'd4;
-  assign engine_write = req_valid && req_write && pending_valid[req_engine][pending_tail[req_engine]] == 1'b0;
+  // entries free in the order they were taken, so the table of an engine is full exactly when its count
+  // reaches eight, and the flop of that bit is all that the grant reads
+  assign engine_write = req_valid && req_write && !pending_count[req_engine][3];
   assign write_len = {6'd0, req_beats} - 8'd1;
 
   always_comb begin
@@ -241,8 +244,11 @@ module ldm_scheduler (
       pending_valid <= '0;
       pending_tail <= '0;
       pending_head <= '0;
+      pending_count <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
+        pending_count[e] <= pending_count[e] + 4'(grant_write && req_engine == 2'(e))
+          - 4'(response_writeback && response_engine == 2'(e));
         if (grant_write && req_engine == 2'(e)) begin
           pending_valid[e][pending_tail[e]] <= 1'b1;
           pending_tail[e] <= pending_tail[e] + 3'd1;
@@ -408,6 +414,11 @@ module ldm_scheduler (
       steer_save[steer_tail] <= 1'b1;
       steer_len[steer_tail] <= save_len;
     end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_check
+    pending_counted: assert property (@(posedge clk) disable iff (!rst_n)
+      pending_count[e] == 4'($countones(pending_valid[e])));
   end
 
 endmodule

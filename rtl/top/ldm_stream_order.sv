@@ -111,8 +111,30 @@ module ldm_stream_order (
         if (settle[e]) begin
           head[e] <= advance(head[e]);
         end
-        claim_wait[e] <= (owed[e] != 4'd0) && (wait_count[e][head[e]] != 4'd0);
+        claim_wait[e] <= (owed[e] != 4'd0)
+          && ((wait_count[e][head[e]] != 4'd0) || (entry_fence[e] && entry_slot[e] == head[e]));
       end
+    end
+  end
+
+  // the entry of a fenced start is written a cycle later from the registered owner, because the start comes
+  // from the pins' capture register at the far edge. the owner's count then already holds that cycle's own
+  // fence, which is taken off again, and the entry's claim is held meanwhile.
+  logic [3:0]      entry_fence;
+  logic [3:0][3:0] entry_slot;
+  logic [3:0]      entry_waits;
+  logic [3:0][1:0] entry_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_fence <= '0;
+    end else begin
+      entry_fence <= fence;
+    end
+    for (int e = 0; e < 4; e++) begin
+      entry_slot[e] <= tail[e];
+      entry_port[e] <= owner_port[start_sid[e]];
+      entry_waits[e] <= owner_valid[start_sid[e]] && owner_port[start_sid[e]] != 2'(e);
     end
   end
 
@@ -123,12 +145,13 @@ module ldm_stream_order (
           wait_count[e][i] <= wait_count[e][i] - 4'd1;
         end
       end
-      if (fence[e]) begin
-        wait_port[e][tail[e]] <= owner_port[start_sid[e]];
-        if (owner_valid[start_sid[e]] && owner_port[start_sid[e]] != 2'(e)) begin
-          wait_count[e][tail[e]] <= owed[owner_port[start_sid[e]]] - 4'(settle[owner_port[start_sid[e]]]);
+      if (entry_fence[e]) begin
+        wait_port[e][entry_slot[e]] <= entry_port[e];
+        if (entry_waits[e]) begin
+          wait_count[e][entry_slot[e]] <= owed[entry_port[e]] - 4'(entry_fence[entry_port[e]])
+            - 4'(settle[entry_port[e]]);
         end else begin
-          wait_count[e][tail[e]] <= 4'd0;
+          wait_count[e][entry_slot[e]] <= 4'd0;
         end
       end
     end
@@ -139,6 +162,8 @@ module ldm_stream_order (
     claims_match: assert property (@(posedge clk) disable iff (!rst_n) claim_done[e] |-> owed[e] != 4'd0);
     claims_fit: assert property (@(posedge clk) disable iff (!rst_n)
       !(fence[e] && owed[e] == 4'(DEPTH) && !settle[e]));
+    entry_counted: assert property (@(posedge clk) disable iff (!rst_n) entry_fence[e] && entry_waits[e]
+      |-> 5'(owed[entry_port[e]]) >= 5'(entry_fence[entry_port[e]]) + 5'(settle[entry_port[e]]));
   end
 
 endmodule
