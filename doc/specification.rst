@@ -446,7 +446,7 @@ Switches
 Memory order
 ~~~~~~~~~~~~
 
-* A read is held while its address bits 25:6 match those of a slice write-back that the scheduler has accepted and
+* A read is held while its address bits 15:6 match those of a slice write-back that the scheduler has accepted and
   whose B response has not arrived. Every engine's write-backs are compared, those still waiting in the scheduler
   ahead of AW included, because a stream's write-back can still be in flight when the stream is restored in another
   engine.

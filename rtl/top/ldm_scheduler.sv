@@ -53,10 +53,9 @@ module ldm_scheduler (
   output logic [3:0]          save_response
 );
 
-  // write-backs without B, eight per engine, for the read hazard check. only block address bits 25:6
-  // are kept. they tell apart every bucket of a table up to 2^20 rows, and a read that matches another
-  // region 64 MB away only waits for a B it did not need.
-  logic [3:0][7:0][25:6] pending_block;
+  // write-backs without B, eight per engine, for the read hazard check. only block address bits 15:6
+  // are kept, because a read that matches another block 64 KB away only waits for a B it did not need.
+  logic [3:0][7:0][15:6] pending_block;
   logic [3:0][7:0]       pending_valid;
   logic [3:0][2:0]       pending_tail;
   logic [3:0][2:0]       pending_head;
@@ -71,7 +70,7 @@ module ldm_scheduler (
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       for (int i = 0; i < 8; i++) begin
-        block_match[8*e + i] = pending_valid[e][i] && pending_block[e][i] == req_addr[25:6];
+        block_match[8*e + i] = pending_valid[e][i] && pending_block[e][i] == req_addr[15:6];
         block_clear[8*e + i] = response_writeback && response_engine == 2'(e) && pending_head[e] == 3'(i);
       end
     end
@@ -257,7 +256,7 @@ module ldm_scheduler (
 
   always_ff @(posedge clk) begin
     if (grant_write) begin
-      pending_block[req_engine][pending_tail[req_engine]] <= req_addr[25:6];
+      pending_block[req_engine][pending_tail[req_engine]] <= req_addr[15:6];
     end
   end
 
@@ -267,7 +266,7 @@ module ldm_scheduler (
     read_finish[issue_index] = read_done;
     for (int i = 0; i < READS; i++) begin
       read_wait_next[i] = read_take[i] ? block_match & ~block_clear : read_wait[i] & ~block_clear;
-      if (grant_write && read_valid[i] && read_address[i][25:6] == req_addr[25:6]) begin
+      if (grant_write && read_valid[i] && read_address[i][15:6] == req_addr[15:6]) begin
         read_wait_next[i][{req_engine, pending_tail[req_engine]}] = 1'b1;
       end
     end
