@@ -142,6 +142,10 @@ module ldm_mover_job #(
   assign final_entry = final_wait && entry_valid && entry_new;
   assign done = done_pulse || final_entry;
 
+  // an image at a 16-byte offset takes one beat more
+  assign save_total = {1'b1, 9'd0, save_offset};
+  assign rest_total = {1'b1, 9'd0, restore_offset};
+
   assign save_sent = !do_save || (save_known && w_done == save_total);
   assign save_acked = save_known && aw_beat == save_total && b_owed == 5'd0;
   assign free_ready = do_save && !freed && !save_op_needed && save_acked && records_empty;
@@ -293,12 +297,10 @@ module ldm_mover_job #(
       aw_settle <= '0;
       ar_settle <= '0;
       retry <= '0;
-      save_total <= '0;
       aw_beat <= '0;
       cmd_beat <= '0;
       w_done <= '0;
       b_owed <= '0;
-      rest_total <= '0;
       ar_beat <= '0;
       delivered <= '0;
     end else begin
@@ -403,12 +405,10 @@ module ldm_mover_job #(
             load_phase <= LOAD_CLEAR;
           end else begin
             load_phase <= LOAD_RESTORE;
-            rest_total <= entry_save_addr[4] ? 11'd1025 : 11'd1024;
           end
         end else begin
           save_known <= 1'b1;
           save_offset <= entry_save_addr[4];
-          save_total <= entry_save_addr[4] ? 11'd1025 : 11'd1024;
           aw_block <= entry_save_addr[39:5];
           aw_beat <= '0;
           cmd_beat <= '0;
