@@ -27,7 +27,6 @@ module ldm_axi_port (
   input  logic         r_room,
   output logic [7:0]   r_id,
   output logic [255:0] r_data,
-  output logic         r_last,
 
   output logic         b_valid,
   output logic [7:0]   b_id,
@@ -145,7 +144,6 @@ module ldm_axi_port (
     end
     r_id <= m_axi_rid;
     r_data <= m_axi_rdata;
-    r_last <= m_axi_rlast;
   end
 
   always_ff @(posedge clk) begin

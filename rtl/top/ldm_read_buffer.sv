@@ -8,7 +8,6 @@ module ldm_read_buffer (
   output logic               r_room,
   input  logic [7:0]         r_id,
   input  logic [255:0]       r_data,
-  input  logic               r_last,
 
   // read-return bus
   input  logic [3:0]         engine_rd_ready,
@@ -18,7 +17,6 @@ module ldm_read_buffer (
   output logic [1:0]         rd_engine,
   output logic [5:0]         rd_tag,
   output logic [255:0]       rd_data,
-  output logic               rd_last,
   output logic [9:0]         rest_line_even,
   output logic [9:0]         rest_line_odd,
   output logic [1:0]         rest_mask,
@@ -48,8 +46,8 @@ module ldm_read_buffer (
   logic         write_enable_q;
   logic [6:0]   write_address_q;
   logic [255:0] write_data_q;
-  logic [6:0]   write_info_q;
-  logic [127:0][6:0] beat_info;
+  logic [5:0]   write_info_q;
+  logic [127:0][5:0] beat_info;
 
   // rready is a register and each beat waits in the pins' register before it is counted, so a beat is
   // allowed only while every queue has room for three
@@ -77,7 +75,7 @@ module ldm_read_buffer (
     write_data_q <= r_data;
     if (accept) begin
       write_address_q <= {write_queue, write_pointer[write_queue]};
-      write_info_q <= {r_id[5:0], r_last};
+      write_info_q <= r_id[5:0];
     end
     if (write_enable_q) begin
       beat_info[write_address_q] <= write_info_q;
@@ -154,7 +152,7 @@ module ldm_read_buffer (
   logic         offset_q1;
   logic         valid_q2;
   logic [1:0]   engine_q2;
-  logic [6:0]   info_q2;
+  logic [5:0]   info_q2;
   logic         restore_q2;
   logic [9:0]   even_q2;
   logic [9:0]   odd_q2;
@@ -204,8 +202,7 @@ module ldm_read_buffer (
     rd_data <= rdata;
     if (valid_q2) begin
       rd_engine <= engine_q2;
-      rd_tag <= info_q2[6:1];
-      rd_last <= info_q2[0];
+      rd_tag <= info_q2;
       rest_line_even <= even_q2;
       rest_line_odd <= odd_q2;
       rest_mask <= mask_q2;

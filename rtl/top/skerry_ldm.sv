@@ -203,12 +203,11 @@ module skerry_ldm (
   logic [3:0]         engine_mbist_done;
   logic [3:0][9:0]    engine_mbist_fail;
 
-  // read-return bus, broadcast
+  // read-return bus, broadcast. the engines count their beats by tag and leave rd_last unread, so it is tied low
   logic               rd_valid;
   logic [1:0]         rd_engine;
   logic [5:0]         rd_tag;
   logic [255:0]       rd_data;
-  logic               rd_last;
   logic [9:0]         rest_line_even;
   logic [9:0]         rest_line_odd;
   logic [1:0]         rest_mask;
@@ -257,7 +256,6 @@ module skerry_ldm (
   logic [3:0]         band_rd_valid;
   logic [3:0][5:0]    band_rd_tag;
   logic [3:0][255:0]  band_rd_data;
-  logic [3:0]         band_rd_last;
   logic [3:0][22:0]   band_rest;
   logic [3:0]         band_rd_ready;
   logic [3:0]         restore_beat;
@@ -374,7 +372,6 @@ module skerry_ldm (
         if (rd_valid && rd_engine == 2'(e)) begin
           band_rd_tag[e] <= rd_tag;
           band_rd_data[e] <= rd_data;
-          band_rd_last[e] <= rd_last;
           band_rest[e] <= {rest_line_even, rest_line_odd, rest_mask, rest_swap};
         end
       end
@@ -383,7 +380,6 @@ module skerry_ldm (
       assign band_rd_valid[e] = rd_valid && rd_engine == 2'(e);
       assign band_rd_tag[e] = rd_tag;
       assign band_rd_data[e] = rd_data;
-      assign band_rd_last[e] = rd_last;
       assign band_rest[e] = {rest_line_even, rest_line_odd, rest_mask, rest_swap};
     end
   end
@@ -441,7 +437,6 @@ module skerry_ldm (
   logic         port_r_room;
   logic [7:0]   port_r_id;
   logic [255:0] port_r_data;
-  logic         port_r_last;
   logic         port_b_valid;
   logic [7:0]   port_b_id;
 
@@ -469,7 +464,6 @@ module skerry_ldm (
     .r_room(port_r_room),
     .r_id(port_r_id),
     .r_data(port_r_data),
-    .r_last(port_r_last),
     .b_valid(port_b_valid),
     .b_id(port_b_id),
     .m_axi_awvalid(m_axi_awvalid),
@@ -578,7 +572,6 @@ module skerry_ldm (
     .r_room(port_r_room),
     .r_id(port_r_id),
     .r_data(port_r_data),
-    .r_last(port_r_last),
     .engine_rd_ready(band_rd_ready),
     .restoring(restoring),
     .restore_offset(restore_offset),
@@ -586,7 +579,6 @@ module skerry_ldm (
     .rd_engine(rd_engine),
     .rd_tag(rd_tag),
     .rd_data(rd_data),
-    .rd_last(rd_last),
     .rest_line_even(rest_line_even),
     .rest_line_odd(rest_line_odd),
     .rest_mask(rest_mask),
@@ -963,7 +955,7 @@ module skerry_ldm (
     .rd_engine(2'd0),
     .rd_tag(band_rd_tag[0]),
     .rd_data(band_rd_data[0]),
-    .rd_last(band_rd_last[0]),
+    .rd_last(1'b0),
     .rd_ready(engine_rd_ready[0]),
     .rec_valid(rec_engine_valid[0]),
     .rec_ready(rec_engine_ready[0]),
@@ -1035,7 +1027,7 @@ module skerry_ldm (
     .rd_engine(2'd1),
     .rd_tag(band_rd_tag[1]),
     .rd_data(band_rd_data[1]),
-    .rd_last(band_rd_last[1]),
+    .rd_last(1'b0),
     .rd_ready(engine_rd_ready[1]),
     .rec_valid(rec_engine_valid[1]),
     .rec_ready(rec_engine_ready[1]),
@@ -1107,7 +1099,7 @@ module skerry_ldm (
     .rd_engine(2'd2),
     .rd_tag(band_rd_tag[2]),
     .rd_data(band_rd_data[2]),
-    .rd_last(band_rd_last[2]),
+    .rd_last(1'b0),
     .rd_ready(engine_rd_ready[2]),
     .rec_valid(rec_engine_valid[2]),
     .rec_ready(rec_engine_ready[2]),
@@ -1179,7 +1171,7 @@ module skerry_ldm (
     .rd_engine(2'd3),
     .rd_tag(band_rd_tag[3]),
     .rd_data(band_rd_data[3]),
-    .rd_last(band_rd_last[3]),
+    .rd_last(1'b0),
     .rd_ready(engine_rd_ready[3]),
     .rec_valid(rec_engine_valid[3]),
     .rec_ready(rec_engine_ready[3]),
