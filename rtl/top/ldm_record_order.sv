@@ -10,11 +10,11 @@ module ldm_record_order (
   input  logic               in_valid,
   output logic               in_ready,
   input  logic [1:0]         in_engine,
-  input  logic [127:0]       in_data,
+  input  logic [76:0]        in_data,
 
   output logic               out_valid,
   input  logic               out_ready,
-  output logic [127:0]       out_data,
+  output logic [76:0]        out_data,
 
   // BIST side of the four collars
   input  logic               b_ce,
@@ -27,7 +27,7 @@ module ldm_record_order (
   logic [3:0]         queue_in_ready;
   logic [3:0]         queue_out_valid;
   logic [3:0]         queue_out_ready;
-  logic [3:0][127:0]  queue_out_data;
+  logic [3:0][76:0]   queue_out_data;
   logic [3:0][8:0]    owed;
 
   assign in_ready = queue_in_ready[in_engine];

@@ -6,11 +6,11 @@ module ldm_record_queue (
   // the record stays on in_data until it is taken
   input  logic         in_valid,
   output logic         in_ready,
-  input  logic [127:0] in_data,
+  input  logic [76:0]  in_data,
 
   output logic         out_valid,
   input  logic         out_ready,
-  output logic [127:0] out_data,
+  output logic [76:0]  out_data,
 
   // BIST side of the collar
   input  logic         b_ce,
@@ -20,7 +20,8 @@ module ldm_record_queue (
   output logic [63:0]  macro_rdata
 );
 
-  // a record is two words, written and read on consecutive cycles of the single port
+  // a record is two words, written and read on consecutive cycles of the single port. the record comes without
+  // its zero bits 71 and 127:78, and the words keep the record's layout
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WRITE_HIGH,
@@ -35,7 +36,7 @@ module ldm_record_queue (
 
   // one output record, loaded straight from the macro, low word first
   logic         out_full;
-  logic [127:0] out_record;
+  logic [76:0]  out_record;
   logic         reading;
   logic         out_pop;
   logic         out_push;
@@ -120,7 +121,7 @@ module ldm_record_queue (
       port_wd <= in_data[63:0];
     end else begin
       port_addr <= (phase == PORT_WRITE_HIGH) ? {write_record, 1'b1} : {read_record, 1'b1};
-      port_wd <= in_data[127:64];
+      port_wd <= {50'd0, in_data[76:71], 1'b0, in_data[70:64]};
     end
     word_high_q1 <= phase == PORT_READ_HIGH;
     word_high_q2 <= word_high_q1;
@@ -144,7 +145,7 @@ module ldm_record_queue (
       out_record[63:0] <= port_rd;
     end
     if (word_valid_q2 && word_high_q2) begin
-      out_record[127:64] <= port_rd;
+      out_record[76:64] <= {port_rd[13:8], port_rd[6:0]};
     end
   end
 

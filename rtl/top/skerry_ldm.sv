@@ -233,7 +233,7 @@ module skerry_ldm (
   logic [3:0][48:0]   band_mq_data;
   logic [3:0]         band_rec_valid;
   logic [3:0]         band_rec_ready;
-  logic [3:0][127:0]  band_rec_data;
+  logic [3:0][76:0]   band_rec_data;
   logic [3:0]         band_busy;
   logic [3:0]         record_taken;
 
@@ -327,12 +327,13 @@ module skerry_ldm (
       .out_data(band_mq_data[e])
     );
 
-    ldm_reg_slice #(.WIDTH(128), .SKID(1'b0)) u_rec_slice (
+    // a record's bits 71 and 127:78 are zero by the record format, so only its fields travel to the port
+    ldm_reg_slice #(.WIDTH(77), .SKID(1'b0)) u_rec_slice (
       .clk(clk),
       .rst_n(unit_rst_n[UNIT_BAND]),
       .in_valid(rec_engine_valid[e]),
       .in_ready(rec_engine_ready[e]),
-      .in_data(rec_engine_data[e]),
+      .in_data({rec_engine_data[e][77:72], rec_engine_data[e][70:0]}),
       .out_valid(band_rec_valid[e]),
       .out_ready(band_rec_ready[e]),
       .out_data(band_rec_data[e])
@@ -392,7 +393,7 @@ module skerry_ldm (
   logic         merged_rec_valid;
   logic         merged_rec_ready;
   logic [1:0]   merged_rec_engine;
-  logic [127:0] merged_rec_data;
+  logic [76:0]  merged_rec_data;
 
   ldm_band_merge #(.WIDTH(49), .SKID(1'b0)) u_request_merge (
     .clk(clk),
@@ -406,7 +407,7 @@ module skerry_ldm (
     .out_data(req_data)
   );
 
-  ldm_band_merge #(.WIDTH(128), .SKID(1'b0)) u_record_merge (
+  ldm_band_merge #(.WIDTH(77), .SKID(1'b0)) u_record_merge (
     .clk(clk),
     .rst_n(unit_rst_n[UNIT_BAND]),
     .in_valid(band_rec_valid),
@@ -802,7 +803,7 @@ module skerry_ldm (
   // record ordering and the record port
   logic             order_valid;
   logic             order_ready;
-  logic [127:0]     order_data;
+  logic [76:0]      order_data;
   logic             order_b_ce;
   logic             order_b_we;
   logic [7:0]       order_b_addr;
@@ -835,7 +836,7 @@ module skerry_ldm (
     .rst_n(unit_rst_n[UNIT_ORDER]),
     .in_valid(order_valid),
     .in_ready(order_ready),
-    .in_data(order_data),
+    .in_data({50'd0, order_data[76:71], 1'b0, order_data[70:0]}),
     .out_valid(rec_valid),
     .out_ready(rec_ready),
     .out_data(rec_data)
