@@ -416,7 +416,7 @@ module ldm_scheduler (
   end
 
   for (genvar e = 0; e < 4; e++) begin : g_check
-    pending_counted: assert property (@(posedge clk) disable iff (!rst_n)
+    pending_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       pending_count[e] == 4'($countones(pending_valid[e])));
   end
 

@@ -159,10 +159,10 @@ module ldm_stream_order (
 
   // one claim for each fenced packet start, and room for every one that can be in flight
   for (genvar e = 0; e < 4; e++) begin : g_check
-    claims_match: assert property (@(posedge clk) disable iff (!rst_n) claim_done[e] |-> owed[e] != 4'd0);
-    claims_fit: assert property (@(posedge clk) disable iff (!rst_n)
+    claims_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claim_done[e] |-> owed[e] != 4'd0);
+    claims_fit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(fence[e] && owed[e] == 4'(DEPTH) && !settle[e]));
-    entry_counted: assert property (@(posedge clk) disable iff (!rst_n) entry_fence[e] && entry_waits[e]
+    entry_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_fence[e] && entry_waits[e]
       |-> 5'(owed[entry_port[e]]) >= 5'(entry_fence[entry_port[e]]) + 5'(settle[entry_port[e]]));
   end
 
