@@ -91,27 +91,6 @@ to = ["u_engine*.scan_in"]
 modes = ["func", "mbist"]
 reason = "scan_in carries chain data only while scan_en shifts the chains; in func and mbist scan_en is held at 0, every scan flop takes its functional input, and the bench changes scan_in every cycle of those runs on the RTL and on the netlists"
 
-# the record bits outside its fields are tied low in the engine, so the engine's timing views give them no arc
-[[crossing]]
-scheme = "static"
-from = [
-  "u_engine*.rec_data[71]", "u_engine*.rec_data[78]", "u_engine*.rec_data[79]", "u_engine*.rec_data[80]",
-  "u_engine*.rec_data[81]", "u_engine*.rec_data[82]", "u_engine*.rec_data[83]", "u_engine*.rec_data[84]",
-  "u_engine*.rec_data[85]", "u_engine*.rec_data[86]", "u_engine*.rec_data[87]", "u_engine*.rec_data[88]",
-  "u_engine*.rec_data[89]", "u_engine*.rec_data[90]", "u_engine*.rec_data[91]", "u_engine*.rec_data[92]",
-  "u_engine*.rec_data[93]", "u_engine*.rec_data[94]", "u_engine*.rec_data[95]", "u_engine*.rec_data[96]",
-  "u_engine*.rec_data[97]", "u_engine*.rec_data[98]", "u_engine*.rec_data[99]", "u_engine*.rec_data[100]",
-  "u_engine*.rec_data[101]", "u_engine*.rec_data[102]", "u_engine*.rec_data[103]", "u_engine*.rec_data[104]",
-  "u_engine*.rec_data[105]", "u_engine*.rec_data[106]", "u_engine*.rec_data[107]", "u_engine*.rec_data[108]",
-  "u_engine*.rec_data[109]", "u_engine*.rec_data[110]", "u_engine*.rec_data[111]", "u_engine*.rec_data[112]",
-  "u_engine*.rec_data[113]", "u_engine*.rec_data[114]", "u_engine*.rec_data[115]", "u_engine*.rec_data[116]",
-  "u_engine*.rec_data[117]", "u_engine*.rec_data[118]", "u_engine*.rec_data[119]", "u_engine*.rec_data[120]",
-  "u_engine*.rec_data[121]", "u_engine*.rec_data[122]", "u_engine*.rec_data[123]", "u_engine*.rec_data[124]",
-  "u_engine*.rec_data[125]", "u_engine*.rec_data[126]", "u_engine*.rec_data[127]"
-]
-to = ["g_band[*].u_rec_slice.main_data"]
-reason = "bits 71 and 78 to 127 of a match record are zero by the record format, driven constant by each engine"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
