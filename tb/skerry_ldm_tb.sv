@@ -492,6 +492,10 @@ module skerry_ldm_tb;
             waited = cycle - offered_at[port] - (switch_beats[port] - 1);
             switch_cycles_sum += waited;
             switch_count++;
+            if (test == "switch_time") $display("SWITCH port %0d packet %0d sid %0d previous %0d offered %0d last %0d beats %0d waited %0d",
+                     port, index, life_sid(packet_life(index)),
+                     previous_life[port] < 0 ? -1 : life_sid(previous_life[port]), offered_at[port], cycle,
+                     switch_beats[port], waited);
             if (waited > switch_cycles_max) begin
               switch_cycles_max = waited;
             end
@@ -1538,6 +1542,94 @@ module skerry_ldm_tb;
     end
   endtask
 
+  // +test=switch_time: stream switches in engine 0 alone, one packet a visit on port 0. By default two streams take
+  // turns, so every switch after the first two restores a saved context. +switch_first gives every visit a stream of
+  // its own, so every switch after the first clears the engine for a first use. +switch_data seeds the stream bytes.
+  task automatic run_switch_time();
+    int visits;
+    int length;
+    bit first_use;
+    int streams;
+    int beat_first;
+    logic [511:0] template;
+    memory_mode = SHUFFLE;
+    if (!$value$plusargs("switch_visits=%d", visits)) begin
+      visits = 40;
+    end
+    if (!$value$plusargs("switch_bytes=%d", length)) begin
+      length = 4096;
+    end
+    first_use = $test$plusargs("switch_first");
+    load_case("workload");
+    min_match = 7'd16;
+    if (!$value$plusargs("switch_data=%d", random_state)) begin
+      random_state = 32'd1001;
+    end
+    run_limit = 4000000;
+    template = lives[0];
+    streams = first_use ? visits : 2;
+    if (streams > MAX_LIVES) begin
+      fail($sformatf("%0d streams, more than %0d", streams, MAX_LIVES));
+      finish_run();
+    end
+    life_count = streams;
+    beat_first = 0;
+    for (int life = 0; life < streams; life++) begin
+      int bytes;
+      lives[life] = template;
+      lives[life][7:0] = 8'(life);
+      lives[life][15:8] = 8'd0;
+      lives[life][23:16] = 8'(VALID);
+      lives[life][31:24] = 8'd16;
+      lives[life][95:64] = 32'h0010_0000;
+      lives[life][167:128] = 40'h10_0000_0000 + 40'(life) * 40'h10_0000;
+      lives[life][231:192] = 40'h20_0000_0000 + 40'(life) * 40'h100_0000;
+      lives[life][295:256] = 40'h30_0000_0000 + 40'(life) * 40'h1_0000;
+      lives[life][383:320] = '0;
+      bytes = first_use ? length : length * ((visits + 1 - life) / 2);
+      make_life_bytes(life, bytes, beat_first);
+      beat_first += life_beat_count(life);
+      if (beat_first > MAX_BEATS) begin
+        fail($sformatf("%0d beats of stream data, more than %0d", beat_first, MAX_BEATS));
+        finish_run();
+      end
+    end
+    packet_count = 0;
+    for (int visit = 0; visit < visits; visit++) begin
+      void'(add_packet(0, first_use ? visit : visit % 2, length));
+    end
+    start_packets();
+    for (int life = 0; life < streams; life++) begin
+      find_life_anchors(life);
+    end
+    reset_all();
+    configure();
+    commit_phase(0);
+    run_phase(0, 3000000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    if (switch_count > 0) begin
+      $display("FIGURE switch_cycles_max %0d", switch_cycles_max);
+      $display("FIGURE switch_cycles_mean %0d", switch_cycles_sum / switch_count);
+    end
+  endtask
+
+  // engine 0's context requests and their completion, for the switch_time run
+  longint context_request_cycle;
+
+  always @(posedge clk) begin
+    if (test == "switch_time" && !system_reset) begin
+      if (dut.u_engine0.cx_req_valid && dut.u_engine0.cx_req_ready) begin
+        context_request_cycle = cycle;
+        $display("CONTEXT request %0d save %0d old %0d load %0d new %0d", cycle, dut.u_engine0.cx_req_save,
+                 dut.u_engine0.cx_req_old_sid, dut.u_engine0.cx_req_load, dut.u_engine0.cx_req_new_sid);
+      end
+      if (dut.u_engine0.cx_done) begin
+        $display("CONTEXT done %0d after %0d", cycle, cycle - context_request_cycle);
+      end
+    end
+  end
+
   task automatic run_switches();
     logic [31:0] state;
     logic [31:0] expected_state;
@@ -2437,6 +2529,7 @@ module skerry_ldm_tb;
     case (test)
       "workload": run_workload();
       "switches": run_switches();
+      "switch_time": run_switch_time();
       "memory": run_memory();
       "dense": run_dense();
       "edges": run_edges();
