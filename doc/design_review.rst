@@ -106,7 +106,7 @@ First review
      - Save and restore overlap row by row with restores first on R. The specification states the run length for
        8 bytes a cycle.
      - bench run ``switches`` (switch time)
-     - pass (``switch_cycles_mean`` 3,318)
+     - pass (``switch_cycles_mean`` 3,641 on d82b290)
    * - DR12
      - One anchor per 16 bytes needs 128 bytes a cycle of candidate data for four engines, and the port gives 32.
      - serious

@@ -703,9 +703,12 @@ Stream switches
 
 A switch between two free streams in one engine takes ``T_s`` cycles. The save writes 1,024 beats and the restore
 overlaps it. The restore's first beat arrives one DRAM round trip after the drained engine's request, and the restore
-trails the save by up to one burst. The switch ends only when the save's last B response is back. With reads and B
-responses both answered 200 cycles (148 ns) after the request, ``T_s`` is 1,450 to 1,573 cycles, measured as below. A
-switch to a stream that is resident in another engine also waits until that engine has run the packets that its port
+trails the save by up to one burst. The switch ends only when the save's last B response is back. With reads answered
+200 cycles (148 ns) after the AR and B responses 200 cycles after the last W beat, ``T_s`` is 1,587 to 2,282 cycles
+(mean 1,804) when the new stream restores a saved context and 1,356 to 2,405 (mean 1,587) at its first use, measured
+as below by the ``switch_time`` run (``scripts/switch_time``, 60 packets of 4,096 bytes on port 0, seeds 1 to 4, on
+commit d82b290). The mover takes 1,505 and 1,257 of those cycles from the engine's request to ``cx_done``, and the rest
+is the engine's drain before its request. A switch to a stream that is resident in another engine also waits until that engine has run the packets that its port
 took first and for its whole save, so it takes about twice as long. An engine takes no input during its own switch, so
 over runs of ``L`` bytes between switches its rate is
 
@@ -718,15 +721,15 @@ An engine is held to 8 bytes a cycle within the workload figure's share (7.5 byt
 ::
 
    r(L) >= 7.5    needs   0.5 L >= 60 T_s,  so  L >= 120 T_s
-   T_s = 1,573    gives   L >= 120 x 1,573 = 188,760 bytes (184 KB)
+   T_s = 2,405    gives   L >= 120 x 2,405 = 288,600 bytes (282 KB)
 
 The memory port does not bind first: four engines switching once every ``L`` bytes read ``32768 / L`` restore beats a
 cycle, which with the anchors' 0.5 beats fits the R channel for ``L`` of 64 KB and more. The switches run measures
 ``T_s`` as the extra cycles of a packet of at least 512 bytes that starts a switch, over one cycle a beat, and prints
 ``switch_cycles_max`` and ``switch_cycles_mean``. Most of its switches move a stream that is resident in another
-engine. With the RTL and bench of commit e4c691d, reads answered 40 to 80 cycles after the AR and B responses 20 to 50
-cycles after the last W beat, the mean is 3,318 cycles and the maximum 6,990, which by the same rule need runs of
-about 390 KB and 820 KB.
+engine. On commit d82b290, with reads answered 40 to 80 cycles after the AR and B responses 20 to 50 cycles after the
+last W beat, the mean is 3,641 cycles and the maximum 7,321 (2,970 to 3,866 and 5,437 to 7,909 over seeds 1 to 8),
+which by the same rule need runs of about 427 KB and 858 KB.
 
 Dense anchors
 ~~~~~~~~~~~~~
@@ -764,14 +767,15 @@ The dense run measures one engine alone on port 0 at one anchor per 16 bytes, wi
 after the AR and B responses 20 to 50 cycles after the last W beat. It prints ``dense_in_bytes_per_cycle`` and the
 records against those of the reference model without drops. The engine's sustained anchor rate is the anchors found
 less those dropped (ANCHOR_DROP_COUNT), per input byte, and it is reported against the statement's figure and the
-bounds above for the run's own mix. At the first measurements the engine took 7.34 bytes a cycle and looked up 361 to
-383 of 1,328 anchors, one anchor per about 55 to 59 input bytes against the statement's 16 (or 32 with two lanes).
-This finding stays open in the design review.
+bounds above for the run's own mix. On commit d82b290 the engine takes 7.34 bytes a cycle and looks up 497 to 561 of
+1,328 anchors (the default seed and seeds 1 to 8), one anchor per about 38 to 43 input bytes against the statement's
+16 (or 32 with two lanes). This finding stays open in the design review.
 
 A second dense run (``+anchor_every=32``, case ``dense32``) gives the same stream with the anchor mask ``7C000000``,
 one anchor per 32 bytes, the statement's figure for two lanes. Its records are checked against the model's stream
 in the same way. The sign-off's bench takes at most twelve runs, so this one runs in the top-level testbench alone
-(``make bench``). The figures below are from that testbench on commit 9b4975b, at the same latency.
+(``make bench``). The figures below are from that testbench on commit d82b290 at the default seed, at the same
+latency.
 
 .. list-table::
    :header-rows: 1
@@ -784,24 +788,26 @@ in the same way. The sign-off's bench takes at most twelve runs, so this one run
      - 1,328
      - 687
    * - dropped (ANCHOR_DROP_COUNT)
-     - 958
-     - 237
+     - 767
+     - 99
    * - looked up
-     - 370
-     - 450
+     - 561
+     - 588
    * - input bytes a cycle
      - 7.34
      - 7.34
    * - records, against the model's
-     - 139 of 713
-     - 190 of 352
+     - 216 of 713
+     - 278 of 352
 
-The memory model's order of returns is drawn from the simulator's seed. Over seeds 1 to 8 (on commit 698ab5e, at the
-same latency) the 32-byte run looked up 387 to 481 of its 687 anchors (206 to 300 dropped) and gave 145 to 226 of the
-model's 352 records, and the 16-byte run looked up 331 to 413 of 1,328. Every run passed its record check.
+The memory model's order of returns is drawn from the simulator's seed. Over seeds 1 to 8 (on commit d82b290, at the
+same latency) the 32-byte run looked up 562 to 602 of its 687 anchors (85 to 125 dropped) and gave 260 to 295 of the
+model's 352 records, and the 16-byte run looked up 497 to 554 of 1,328. With reads answered 180 to 220 cycles after
+the AR and B responses 100 to 200 cycles after the last W beat, the 32-byte run looked up 340 to 390 (130 to 167
+records) and the 16-byte run 265 to 334 (63 to 113 records). Every run passed its record check.
 
-At one anchor per 32 bytes the engine still drops about a third of its anchors and looks up one anchor per 51 to 64
-input bytes. The slice is the bound. In the model 376 of the 687 anchors miss the slice, and each fill holds the tracker's
+At one anchor per 32 bytes and the bench's latency the engine drops 12 to 18% of its anchors and looks up one anchor per
+37 to 39 input bytes. The slice is the bound. In the model 376 of the 687 anchors miss the slice, and each fill holds the tracker's
 fill buffer for 8 or 9 cycles, so a lookup takes about 7.4 cycles on average at an input rate that brings an anchor
 every 4.4 cycles.
 
