@@ -1472,10 +1472,10 @@ input. The first stage of each reset synchronizer stays out of the chains. In ``
 The chain limit sets the flop budgets. An engine may hold at most 23,000 flops (16 chains of 1,500, less a margin) and
 the top at most 10,000 flops on ``clk`` (seven chains) and 1,500 on ``lite_clk``. The flops are therefore cut where
 they need not be flops: the lanes keep one entry a lane, and the BIST controllers compare straight off the macro outputs
-while the functional side still registers them at once. With four lanes the engine held 34,564 flops. With two lanes
-and these cuts it holds 21,846 in chains of at most 1,365 (run2 of the runs table). The top holds 10,815 flops (run5 e)
-in a ``lite_clk`` chain of 372 and ``clk`` chains of at most 1,492, so it has no room for a register stage on the
-engines' 256-bit write data beside each engine.
+while the functional side still registers them at once, and the record path registers only a record's 77 field
+bits. With four lanes the engine held 34,564 flops. With two lanes and these cuts it holds 22,332 in chains of at
+most 1,396 (commit d82b290). The top holds 10,868 flops in a ``lite_clk`` chain of 372 and ``clk`` chains of 1,499
+and 1,500, so it has no room for one more ``clk`` flop.
 
 Size
 ----
