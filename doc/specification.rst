@@ -1470,7 +1470,7 @@ input. The first stage of each reset synchronizer stays out of the chains. In ``
 100 MHz and every clock gate is held open by ``scan_en``.
 
 The chain limit sets the flop budgets. An engine may hold at most 23,000 flops (16 chains of 1,500, less a margin) and
-the top at most 10,000 flops on ``clk`` (seven chains) and 1,500 on ``lite_clk``. The flops are therefore cut where
+the top at most 10,500 flops on ``clk`` (seven chains, with no margin) and 1,500 on ``lite_clk``. The flops are therefore cut where
 they need not be flops: the lanes keep one entry a lane, and the BIST controllers compare straight off the macro outputs
 while the functional side still registers them at once, and the record path registers only a record's 77 field
 bits. With four lanes the engine held 34,564 flops. With two lanes and these cuts it holds 22,332 in chains of at
