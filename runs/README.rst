@@ -95,7 +95,17 @@ trial t24 2cc2c61*   skerry_ldm ECO x3      --       10,813          -9.98    -2
 trial t25 361de69    skerry_ldm ECO x3      --       10,813          +1.86    0         +4.96  --       0     --
 run16 (361de69)      ldm_engine routed      --       22,028          +2.25    0         +5.60  --       0     --
 run16 (361de69)      skerry_ldm ECO x3      --       10,813          +1.86    0         +4.96  --       0     --
+trial t26 5ba79b0    ldm_engine routed      --       22,027          +9.85    0         +9.40  --       0     --
+trial t26 5ba79b0    skerry_ldm ECO x3      --       11,319          -28.03   -1,751.9  +2.80  --       0     --
+trial t27 1d96660    ldm_engine routed      --       22,332          +2.71    0         +7.08  --       0     --
+trial t27 1d96660    skerry_ldm ECO x3      --       11,823          -12.83   -26.8     +4.23  --       0     --
+trial t28 01e1892    skerry_ldm ECO x3      --       11,871          -32.92   -302.5    +6.19  --       0     --
+trial t29 d82b290    skerry_ldm ECO x3      --       10,870          +3.77    0         +5.61  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
+
+Trials t26 to t29 lay out the RTL repairs that followed run16 (``rtl_repairs.rst``): the six fault repairs, then
+registers on two new deep paths, then four flop cuts that bring the top's scan chains back to 1,500 flops. t28 and
+t29 reuse t27's engine, whose inputs are unchanged from 1d96660 on. Their flops are the synthesized counts.
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
 run7) were made on a build machine that was replaced before they reached the repository. Their changes to the flow
@@ -197,6 +207,8 @@ Records
 - ``placement_top.rst``: the top from -292 ps to +7 ps at placement.
 - ``ci_dry_run.rst``: the first run of the CI script on a fresh clone, and the top's miss at eight threads.
 - ``mutants_first.rst``: the first mutant run, stopped by a part-select that Verilator reads differently from Yosys.
+- ``rtl_repairs.rst``: six faults found at the ports after run16, their repairs and directed runs, the flop cuts
+  and trials t26 to t29.
 - ``route_first.rst``: the first clock trees, routes and GDS of both levels, and the top's classes of violation.
 - ``own_checks.rst``: each of the project's own target scripts on a good and on a bad input.
 - ``mutants_second.rst``: the bench made seed-independent and the mutants it now catches at both levels.
