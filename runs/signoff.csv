@@ -1,40 +1,40 @@
 name,figure,value
 ldm_engine,bench_anchor_drops,0
-ldm_engine,bench_cycles,7496
+ldm_engine,bench_cycles,7502
 ldm_engine,bench_dense_anchors,1328
-ldm_engine,bench_dense_anchors_looked_up,398
+ldm_engine,bench_dense_anchors_looked_up,507
 ldm_engine,bench_dense_in_bytes_per_cycle,7.34
-ldm_engine,bench_dense_lanes_cycles,11320
+ldm_engine,bench_dense_lanes_cycles,11309
 ldm_engine,bench_dense_long_anchors,1328
-ldm_engine,bench_dense_long_anchors_looked_up,162
+ldm_engine,bench_dense_long_anchors_looked_up,226
 ldm_engine,bench_dense_long_in_bytes_per_cycle,7.34
 ldm_engine,bench_dense_long_model_records,713
-ldm_engine,bench_dense_long_records,29
-ldm_engine,bench_dense_long_records_per_kilocycle,5.4
+ldm_engine,bench_dense_long_records,95
+ldm_engine,bench_dense_long_records_per_kilocycle,14.7
 ldm_engine,bench_dense_model_records,713
-ldm_engine,bench_dense_records,141
-ldm_engine,bench_dense_records_per_kilocycle,26.9
+ldm_engine,bench_dense_records,179
+ldm_engine,bench_dense_records_per_kilocycle,33.9
 ldm_engine,bench_in_bytes_per_cycle,31.97
 ldm_engine,bench_mbist_cycles,4495
-ldm_engine,bench_read_port_use,0.228
-ldm_engine,bench_reads_after_recent_write,15
+ldm_engine,bench_read_port_use,0.227
+ldm_engine,bench_reads_after_recent_write,6
 ldm_engine,bench_repeated_bytes_per_cycle,8
-ldm_engine,bench_rready_low_cycles,319
-ldm_engine,bench_split_candidate_reads,23
-ldm_engine,bench_switch_cycles_max,6916
-ldm_engine,bench_switch_cycles_mean,3367
-ldm_engine,cell_area_um2,16228.6
+ldm_engine,bench_rready_low_cycles,74
+ldm_engine,bench_split_candidate_reads,22
+ldm_engine,bench_switch_cycles_max,6879
+ldm_engine,bench_switch_cycles_mean,3204
+ldm_engine,cell_area_um2,16340.5
 ldm_engine,core_area_um2,41919.2
 ldm_engine,die_area_um2,42816.2
 ldm_engine,excepted_endpoints,0
 ldm_engine,exceptions,6
-ldm_engine,hold_slack_ns,0.006075
+ldm_engine,hold_slack_ns,0.005853
 ldm_engine,period_ns,0.7407
-ldm_engine,power_mw,119.851
-ldm_engine,setup_slack_ns,0.012564
-ldm_engine,synth_cells,84111
-ldm_engine,timed_endpoints,138192
-ldm_engine,wire_length_um,1.17816e+06
+ldm_engine,power_mw,117.549
+ldm_engine,setup_slack_ns,0.004213
+ldm_engine,synth_cells,85145
+ldm_engine,timed_endpoints,140013
+ldm_engine,wire_length_um,1.14062e+06
 skerry_ldm,bench_anchor_drops,0
 skerry_ldm,bench_cycles,7496
 skerry_ldm,bench_dense_anchors,1328

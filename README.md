@@ -20,51 +20,60 @@ The routed GDS pictures of run16 are in [doc/images](doc/images) (`make pictures
 Status
 ------
 
-Both levels are **signed off** by the sign-off command in all three modes: `make signoff` rebuilt both levels from a
-clean checkout at commit 361de69 (run16) and ran to its end in one go, with **SIGNOFF PASS** for `ldm_engine` (28
-checks) and for `skerry_ldm` (29 checks), flat timing across both levels meeting setup and hold in every mode, and
-every target script passing ([runs/signoff_run16.rst](runs/signoff_run16.rst)). The top meets setup at SS by
-0.19 ps, a thin margin. The design is **not released**: no `--release` run has passed at both levels and no
-version is tagged. The figures below come from run16 unless a row names another run; the commits after 361de69
-change CI's equivalence step for copied clock gates, documents and records. Every other miss stands in
+The RTL has changed since the last sign-off. Six faults that the block showed at its ports (stream order across
+engines, discarded streams, a control reset during a read back, a fifth open write burst, `cx_busy` on other engines'
+read beats, and anchors dropped when B takes a DRAM round trip) are repaired, each with a directed run that fails on
+the old RTL ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). The repairs and the flop cuts that keep the top's scan
+chains at 1,500 flops were laid out as trial t29 (commit d82b290), which meets setup and hold in the flow at both
+levels (top +3.77 ps setup, +5.61 ps hold) and +4.11 ps in the read-back at SS. **The repaired RTL is not signed off
+yet**: its whole sign-off, `make signoff` on t29's build at commit 98120d9 (run17), gave SIGNOFF PASS for
+`ldm_engine` (28 checks) and every target script, flat timing included, passed; the top's whole run had not ended
+when this was written ([runs/signoff_run17.rst](runs/signoff_run17.rst)). The last signed-off layout is run16 (commit 361de69, the RTL before the repairs), with **SIGNOFF PASS** for
+`ldm_engine` (28 checks) and `skerry_ldm` (29 checks), flat timing and every target script passing
+([runs/signoff_run16.rst](runs/signoff_run16.rst)); it holds the six faults. The design is **not released**, and no
+version is tagged. Each row below names the run and commit of its figure. Every other miss stands in
 [signoff/pending](signoff/pending) or in the Open list below with its figure and cause; see
 [runs/README.rst](runs/README.rst).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +2.25 ps; top +1.86 ps, 0 endpoints below zero | run16, flow reports on extracted wires (the top on OpenROAD's extraction) |
-| hold at FF | no negative slack | engine +5.60 ps; top +4.96 ps | run16, flow reports |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +12.56 ps setup at SS, +6.08 ps hold at FF; top +0.19 ps setup at SS (`in2_sid[0]` into `g_band[2].u_in_port.capture_data[1]`), +4.93 ps hold at FF; every mode | whole runs on run16 |
-| flat timing | setup and hold across both levels | setup +1.86 ps at SS (+3.51 ps between registers), hold +4.96 ps at FF and +8.24 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run16 |
-| clock trees | insertion and skew measured at each level | engine registers 323.8 to 356.3 ps, skew 32.4 ps, its SRAMs 336.4 to 355.1 ps; top registers 745.3 to 762.3 ps, skew 17.0 ps, its SRAMs 762.6 to 798.9 ps; the engines' clock pins 394.7 to 403.1 ps; `lite_clk` 788.3 to 797.5 ps | `make clock-report-*` on run15 and run16 (equal) |
-| routing | no DRC marker | 0 router markers at both levels; the sign-off's DRC and LVS pass at both levels (run16) | whole runs |
-| input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped | bench run `workload` in the engine's whole run on run16 |
-| memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of run16, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` in `make signoff` on run16; bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV) and 0.56% on VSS, power 119.9 mW; top 1.85% on VDD (12.95 mV) against 2%, block power 579.4 mW | whole runs on run16 |
-| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run16 |
-| SLVT share | at most 25% of cells | 8.2% engine, 10.3% all levels, routed | `make checks` on run16 |
-| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,377 in the engine and 1,492 at the top; shift simulation through every chain (1,577 and 1,692 cycles); chain lists in [runs/scan_chains.rst](runs/scan_chains.rst) | `make checks`, `make scan-lists` on run16 |
-| partition utilization | 62% | 62.1% at the floorplan in the frozen core, 64.1% placed | run16, `make check-floorplan-engine` |
-| channels between engines | at most 12 um, plain | 11.56 and 12.00 um, holding the south edge's port buffers and repeaters; 3 logic cells legalized into channel 0 (listed below) | run16, `make check-floorplan-top` |
-| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (345,871 um2, within the goal of 346,000 um2); engine 235.98 x 181.44 um (42,816 um2 against the goal of 42,900) | run16, the goals of both whole runs |
-| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | engine 99.9% of lines, 99.0% of branches, 96.7% of mutants, 75% in control logic; top 99.9% of lines, 99.1% of branches, 90% of mutants, 90% in control logic; the eight reachable survivors of earlier runs fail unit tests of their own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst)) | whole runs on run16, `make survivor-tests` |
-| equivalence | every netlist proved equal to the RTL | pass at both levels in the whole runs; the final netlists also with the project's own proof (copied clock gates joined first, [tools/README.rst](tools/README.rst)) | whole runs on run16, `make equiv-*` |
-| size | about 320,000 cells as placed | 495,207 routed cells of all levels (engine 105,158) at LANES = 2 | run16, the SLVT check's count |
-| dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 450 of 687 anchors looked up (387 to 481 over eight seeds), one per 55 input bytes; one per 16: 398 of 1,328 | bench run `dense`, `+anchor_every=32` |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | whole runs on run16, [runs/signoff_run16.rst](runs/signoff_run16.rst) |
+| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +2.71 ps; top +3.77 ps, 0 endpoints below zero | t29 (d82b290), flow reports on extracted wires (the top on OpenROAD's extraction) |
+| hold at FF | no negative slack | engine +7.08 ps; top +5.61 ps | t29, flow reports |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | repaired RTL: engine +4.21 ps setup at SS, +5.85 ps hold at FF, every mode; top open (run17 not ended), +4.11 ps setup at SS in the read-back of t29. Before the repairs (run16): engine +12.56 ps and +6.08 ps, top +0.19 ps and +4.93 ps | whole runs on run17 (98120d9) and run16 (361de69) |
+| flat timing | setup and hold across both levels | setup +4.90 ps at SS, hold +5.61 ps at FF and +13.73 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run17 (t29's build) |
+| clock trees | insertion and skew measured at each level | engine registers 358.3 to 390.3 ps, skew 32.0 ps, its SRAMs 367.7 to 394.8 ps; top registers 663.0 to 718.3 ps, skew 55.3 ps, its SRAMs 678.3 to 725.8 ps; the engines' clock pins 310.0 to 317.0 ps; `lite_clk` 706.9 to 714.6 ps | `make clock-report-*` in `make signoff` on run17 |
+| routing | no DRC marker | 0 router markers at both levels (t29); the sign-off's DRC and LVS pass in the engine's run17, and at both levels in run16 | flow reports, whole runs |
+| input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat); 31.96 and 0 with reads at 180 to 220 and B at 100 to 200 cycles (bench run `workload_dram`) | bench on d82b290, seeds 1 to 8 |
+| memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of t29, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` in `make signoff` on run17; bench runs `mbist`, `mbist_fault` |
+| static IR drop | 1% engine, 2% top | repaired RTL: engine 0.62% on VDD (4.32 mV), power 117.5 mW; top open (run17 not ended). Before the repairs (run16): top 1.85% on VDD (12.95 mV) against 2%, block power 579.4 mW | whole runs on run17 and run16 |
+| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run17 |
+| SLVT share | at most 25% of cells | 6.9% engine, 9.5% all levels, routed | `make checks` on run17 |
+| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,396 in the engine and 1,500 at the top (the limit exactly); shift simulation through every chain (1,596 and 1,700 cycles) | `make checks`, `make scan-lists` on run17 |
+| partition utilization | 62% | 62.6% at the floorplan in the frozen core, 64.8% placed | run17, `make check-floorplan-engine` |
+| channels between engines | at most 12 um, plain | 11.56 and 12.00 um, holding the south edge's port buffers and repeaters; 3 logic cells legalized into channel 0 (listed below) | run17, `make check-floorplan-top` |
+| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (345,871 um2, within the goal of 346,000 um2; unchanged floorplan); engine 235.98 x 181.44 um (42,816 um2 against the goal of 42,900, run17) | run16 and run17, the goals of the whole runs |
+| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | repaired RTL: engine 99.7% of lines, 98.9% of branches, 93.3% of mutants, 75% in control logic; top 99.7%, 98.8%, 93.3% and 85%; the eight reachable survivors of earlier runs fail unit tests of their own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst)) | function checks on d82b290 (the engine's also in run17), `make survivor-tests` |
+| equivalence | every netlist proved equal to the RTL | the engine's run17 passes; the top's is open (run17 not ended); both levels passed in run16. The project's own proof of t29's final netlists was not run | whole runs |
+| size | about 320,000 cells as placed | 489,197 routed cells of all levels (engine 104,204) at LANES = 2 | run17, the SLVT check's count |
+| dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 588 of 687 anchors looked up (562 to 602 over eight seeds), one per 37 input bytes; one per 16: 561 of 1,328; at the bench's latency (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat) | bench runs `dense`, `+anchor_every=32` on d82b290 |
+| sign-off | SIGNOFF PASS at both levels, three modes | repaired RTL: engine SIGNOFF PASS (28 checks, run17); top open, its whole run had not ended when this was written. Before the repairs (run16) both SIGNOFF PASS | whole runs on run17 and run16, [runs/signoff_run17.rst](runs/signoff_run17.rst) |
 
 Closed:
 
 - The full RTL of both levels with all 49 macros behind collars, `LANES` = 2 chosen from the first synthesis. The RTL
   is frozen at commit ae9027d ([runs/route_second.rst](runs/route_second.rst)); e4c691d took out the band's write-data
-  queues again, because they put the top's scan chains over 1,500 flops. No RTL change since.
+  queues again, because they put the top's scan chains over 1,500 flops. After run16 six faults found at the ports
+  were repaired, with two registered paths and four flop cuts ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
+- Each of the six faults has a directed run that fails on run16's RTL and passes on the repaired RTL
+  (`order_release`, `order_waiting`, `discard_commit`, `ctrl_reset_readback`, `write_bursts`, `workload_dram`, and
+  the engine bench's `busy_other`); CI runs them in its step `directed_runs`.
 - The top-level testbench's runs pass in Verilator and in the four-state simulator, with records and hash-table
   contents checked against the reference model. Of the fourteen mutant survivors of run9 and run10, three fail a
   bench run ([runs/mutants_third.rst](runs/mutants_third.rst)), eight fail unit tests of their own on hand-made
   copies of the mutation (`make survivor-tests`, [runs/mutants_fourth.rst](runs/mutants_fourth.rst)), and three are
   equivalent.
-- Both levels pass their whole sign-off in all three modes in one `make signoff` from a clean checkout (run16,
-  361de69). The top's last ECO round swaps the cells of the ends within 10 ps of zero setup to SLVT cells of the
+- Before the repairs, both levels passed their whole sign-off in all three modes in one `make signoff` from a clean
+  checkout (run16, 361de69). The top's last ECO round swaps the cells of the ends within 10 ps of zero setup to SLVT cells of the
   same layout where that gains setup and keeps hold, so no wire moves: the top's sign-off setup went from -0.91 ps
   on run15 to +0.19 ps (trial t25, run16).
 - `make signoff` rebuilds both levels from a clean checkout in 17 minutes at eight threads on run16's machine, the
@@ -96,35 +105,39 @@ Closed:
 
 Open:
 
-- No release: the top's `--release` run and the `v1.0` tag are open. The engine's whole run with the release bars
-  passed on run16's build ([runs/signoff_run16.rst](runs/signoff_run16.rst)); the top's takes about 2.4 hours and
-  was not made. `make signoff SIGNOFF_FLAGS=--release` runs both levels' whole runs with the release bars, so the
-  release needs one such run at the release commit (3.3 hours on run16's machine).
-- The top's setup margin at SS is 0.19 ps (the next ends 1.5 and 1.6 ps), on the stream inputs into the band's
-  capture registers. The flow reads the same layout 1.7 ps better than the sign-off, as on run14 and run15, and the
-  top's registers sit at 745 to 762 ps of insertion because they are balanced against the engines' trees, so the
-  clock derate takes much of each port path's window (design review R8). A clock trunk of the engines' own (trial
-  t20), setup margins (t19), lower hold margins (t21), a tighter slew limit (t22) and stronger drivers (t23, t24)
-  did not lift these ends; the threshold-voltage step did (t25, [runs/README.rst](runs/README.rst)).
+- The top's whole sign-off of the repaired RTL (run17's second half) had not ended when this was written, so the
+  repaired RTL is signed off at the engine only. Its layout t29 meets setup and hold in the flow and in the
+  read-back at SS ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
+- No release: the top's `--release` run and the `v1.0` tag are open. `make signoff SIGNOFF_FLAGS=--release` runs both
+  levels' whole runs with the release bars, and it needs the record of a passing run of the release commit in
+  `runs/signoff.csv`; the engine's rows there are run17's, the top's still run16's.
+- The top's `clk` scan chains hold 1,499 and 1,500 flops, the limit exactly, after four flop cuts; one more top flop
+  breaks it.
+- The top meets setup by 3.77 ps in the flow (t29). Trial t28, one RTL change before, missed by 32.9 ps on the
+  stream inputs into band 1's capture registers, which its placement had put 300 ps of wire from the pins, so a small
+  change at the top can move the worst end by tens of picoseconds. The top's registers now sit at 663 to 718 ps of
+  insertion with a skew of 55.3 ps (17.0 ps on run16).
+- The slice's set-aside lookups, the fill from the write-back buffer, the scheduler's read entries and the claim order
+  of waiting engines are not in the Murphi ordering models; they rest on the bench's record checks and assertions.
+- The core-reset variant of the discard fault has no directed run.
 - The engine's port constraints come from the partition budgets derived on run12's layout. Derived again on run13's,
   eight directions were shorter than the constraints, and on run15's (whose trees run16 repeats) thirteen are (by
   7.6 to 130.1 ps, the write data `mw_` 142.9 ps beyond its flat share, [runs/partition_budgets_run15.rst](runs/partition_budgets_run15.rst)),
   mostly through the clock offset between the levels, which each rebuild of a tree moves. So the derivation has not
   converged, and budgets that hold for any rebuild are open. Both levels meet timing with the present constraints,
   and flat timing confirms it.
-- The dense rate of one engine at one anchor per 32 bytes is one per 55 input bytes (450 of 687 anchors looked up)
-  against the statement's figure: the slice's fills bound it, and the plan's own bounds fall below the figure for the
-  bench's mix.
-- Three logic cells of the top stand in channel 0 (a row of [signoff/pending](signoff/pending); on run15 and run16
-  `_063232_`, `_063233_` and `_063256_`); the top's SRAMs are clocked up to 37 ps after the top's latest register
-  (run15 and run16).
+- The dense rate of one engine at one anchor per 32 bytes is one per 37 input bytes (588 of 687 anchors looked up,
+  d82b290) against the statement's figure: the slice's fills bound it, and the plan's own bounds fall below the figure
+  for the bench's mix.
+- Three logic cells of the top stand in channel 0 (a row of [signoff/pending](signoff/pending); in t29 `_063276_`,
+  `_063286_` and `_079064_`); the top's SRAMs are clocked up to 7.5 ps after the top's latest register (t29).
 - The sign-off's mutant check does not run the unit tests of the survivors, so it still counts the eleven that
   `make survivor-tests` kills or explains. Three of the unit tests check an order that the documents leave free
   against the rule that the RTL states.
 - The 6 um M8 pitch of the IR trace (a further 1.7 mV at the read buffer) is on a branch of its own, not in the flow.
 - Sign-off's IR drop counts each macro at its Liberty power at workload activity plus the statement's macro power
   (`power.macro_mw`), so the top's register files draw 8.9 mW each there against the statement's 1.5 mW.
-- The routed count is 495,207 cells against the planned 320,000, with `LANES` at the bottom of its range.
+- The routed count is 489,197 cells (t29) against the planned 320,000, with `LANES` at the bottom of its range.
 
 Building and testing
 --------------------
