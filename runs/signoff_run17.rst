@@ -62,9 +62,10 @@ Every target script passed (``build/signoff/targets.failed`` empty):
   to 718.3 ps (skew 55.3 ps), its SRAMs 678.3 to 725.8 ps, the engines' clock pins 310.0 to 317.0 ps; ``lite_clk``
   706.9 to 714.6 ps.
 
-Not run
--------
+Beside the run
+--------------
 
-The project's own equivalence proof of t29's final netlists (CI's ``equiv_*`` steps) was started and stopped to free
-the machine for this run, so it has no result on this layout. No hand-off (``make handoff``) and no picture were made
+The project's own equivalence proof of t29's final netlists (``make equiv-engine``, ``equiv-top`` with
+``EQUIV_STAGE=final``, as CI runs them) ran beside the top's whole run: both equivalent, the engine in 49 s and the
+top in 16 s. No hand-off (``make handoff``) and no picture were made
 from run17.

@@ -53,7 +53,7 @@ version is tagged. Each row below names the run and commit of its figure. Every 
 | channels between engines | at most 12 um, plain | 11.56 and 12.00 um, holding the south edge's port buffers and repeaters; 3 logic cells legalized into channel 0 (listed below) | run17, `make check-floorplan-top` |
 | outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (345,871 um2, within the goal of 346,000 um2; unchanged floorplan); engine 235.98 x 181.44 um (42,816 um2 against the goal of 42,900, run17) | run16 and run17, the goals of the whole runs |
 | coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | repaired RTL: engine 99.7% of lines, 98.9% of branches, 93.3% of mutants, 75% in control logic; top 99.7%, 98.8%, 93.3% and 85%; the eight reachable survivors of earlier runs fail unit tests of their own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst)) | function checks on d82b290 (the engine's also in run17), `make survivor-tests` |
-| equivalence | every netlist proved equal to the RTL | the engine's run17 passes; the top's is open (run17 not ended); both levels passed in run16. The project's own proof of t29's final netlists was not run | whole runs |
+| equivalence | every netlist proved equal to the RTL | the engine's run17 passes; the top's is open (run17 not ended); both levels passed in run16. The project's own proof of t29's final netlists passes at both levels (engine 49 s, top 16 s) | whole runs |
 | size | about 320,000 cells as placed | 489,197 routed cells of all levels (engine 104,204) at LANES = 2 | run17, the SLVT check's count |
 | dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 588 of 687 anchors looked up (562 to 602 over eight seeds), one per 37 input bytes; one per 16: 561 of 1,328; at the bench's latency (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat) | bench runs `dense`, `+anchor_every=32` on d82b290 |
 | sign-off | SIGNOFF PASS at both levels, three modes | repaired RTL: engine SIGNOFF PASS (28 checks, run17); top open, its whole run had not ended when this was written. Before the repairs (run16) both SIGNOFF PASS | whole runs on run17 and run16, [runs/signoff_run17.rst](runs/signoff_run17.rst) |
