@@ -315,3 +315,29 @@ repository; the second copy was also taken through the whole proof.
 The second spoiled copy shows that the script joins by function and not by name: a copy whose inputs start where
 another gate's do is joined to that gate, and the proof, not the script, finds that the registers it clocks then
 differ from the RTL.
+
+Checks added with the RTL repairs
+---------------------------------
+
+The six directed runs and the engine's ``busy_other`` run fail on the RTL of 361de69 and pass on the repaired RTL
+(``rtl_repairs.rst``). The other checks added with the repairs were run on a bad input as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 30 10
+
+   * - check
+     - bad input
+     - result
+     - exit
+   * - ``pending_counted`` in ``ldm_scheduler``
+     - the per-engine count of write-backs no longer falls on a B (scratch copy of d9e8bf1's tree), bench run
+       ``workload_dram``
+     - ``Assertion failed in skerry_ldm_tb.dut.u_scheduler.g_check[1].pending_counted`` at 2,124 ns, run FAIL
+     - 1
+   * - ``scripts/switch_time``
+     - a bench binary that exits 1 (``/bin/false``)
+     - ``FAIL  switch_time restore seed 1: the run did not pass``, for all eight runs
+     - 1
+
+The stream order's ``entry_counted`` and ``claims_fit`` assertions have not been seen to fail on a bad input.
