@@ -331,7 +331,7 @@ The six directed runs and the engine's ``busy_other`` run fail on the RTL of 361
      - result
      - exit
    * - ``pending_counted`` in ``ldm_scheduler``
-     - the per-engine count of write-backs no longer falls on a B (scratch copy of d9e8bf1's tree), bench run
+     - the per-engine count of write-backs no longer falls on a B (scratch copy of 919cdd4's tree, whose RTL is d82b290's), bench run
        ``workload_dram``
      - ``Assertion failed in skerry_ldm_tb.dut.u_scheduler.g_check[1].pending_counted`` at 2,124 ns, run FAIL
      - 1
