@@ -38,9 +38,15 @@ mutants, in control logic      96.7%, 75%       93.3%, 75%
 skerry_ldm
 ----------
 
-The top's whole run started after the engine's, at about 20:02, and had not ended when this record was written; its
-verdict and figures are open. Its first checks passed: lock, size, structure, design, equiv, bench, rtl, coverage
-and placement.
+The top's whole run started after the engine's, at about 20:02, and had not ended at 22:42, when this record was
+written, so its verdict is open. Every check that had ended by then passed: lock, size, structure, design, equiv,
+bench, rtl, coverage, placement, gatesim, mutants, crossings, lvs, power, grid, drc, parasitics, electrical, slack
+(54 of 54 items), corners and ir. Its timing reports give setup +4.1 ps at SS in func (``timing/func/SS/setup.rpt``)
+and hold +5.9 ps at FF (``timing/func/FF/hold.rpt``)::
+
+    PASS  drc          3 of 3 items passed, 7104 s
+    PASS  slack        54 of 54 items passed, 7681 s
+    PASS  ir           2 of 2 items passed, 8183 s
 
 Target scripts
 --------------

@@ -28,7 +28,8 @@ chains at 1,500 flops were laid out as trial t29 (commit d82b290), which meets s
 levels (top +3.77 ps setup, +5.61 ps hold) and +4.11 ps in the read-back at SS. **The repaired RTL is not signed off
 yet**: its whole sign-off, `make signoff` on t29's build at commit 98120d9 (run17), gave SIGNOFF PASS for
 `ldm_engine` (28 checks) and every target script, flat timing included, passed; the top's whole run had not ended
-when this was written ([runs/signoff_run17.rst](runs/signoff_run17.rst)). The last signed-off layout is run16 (commit 361de69, the RTL before the repairs), with **SIGNOFF PASS** for
+when this was written, though every check that had ended by then, slack, DRC, LVS and IR among them, passed
+([runs/signoff_run17.rst](runs/signoff_run17.rst)). The last signed-off layout is run16 (commit 361de69, the RTL before the repairs), with **SIGNOFF PASS** for
 `ldm_engine` (28 checks) and `skerry_ldm` (29 checks), flat timing and every target script passing
 ([runs/signoff_run16.rst](runs/signoff_run16.rst)); it holds the six faults. The design is **not released**, and no
 version is tagged. Each row below names the run and commit of its figure. Every other miss stands in
@@ -39,7 +40,7 @@ version is tagged. Each row below names the run and commit of its figure. Every 
 |---|---|---|---|
 | core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +2.71 ps; top +3.77 ps, 0 endpoints below zero | t29 (d82b290), flow reports on extracted wires (the top on OpenROAD's extraction) |
 | hold at FF | no negative slack | engine +7.08 ps; top +5.61 ps | t29, flow reports |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | repaired RTL: engine +4.21 ps setup at SS, +5.85 ps hold at FF, every mode; top open (run17 not ended), +4.11 ps setup at SS in the read-back of t29. Before the repairs (run16): engine +12.56 ps and +6.08 ps, top +0.19 ps and +4.93 ps | whole runs on run17 (98120d9) and run16 (361de69) |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | repaired RTL: engine +4.21 ps setup at SS, +5.85 ps hold at FF, every mode; top +4.1 ps setup at SS and +5.9 ps hold at FF in run17's slack check, which passed (the run's verdict open). Before the repairs (run16): engine +12.56 ps and +6.08 ps, top +0.19 ps and +4.93 ps | whole runs on run17 (98120d9) and run16 (361de69) |
 | flat timing | setup and hold across both levels | setup +4.90 ps at SS, hold +5.61 ps at FF and +13.73 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run17 (t29's build) |
 | clock trees | insertion and skew measured at each level | engine registers 358.3 to 390.3 ps, skew 32.0 ps, its SRAMs 367.7 to 394.8 ps; top registers 663.0 to 718.3 ps, skew 55.3 ps, its SRAMs 678.3 to 725.8 ps; the engines' clock pins 310.0 to 317.0 ps; `lite_clk` 706.9 to 714.6 ps | `make clock-report-*` in `make signoff` on run17 |
 | routing | no DRC marker | 0 router markers at both levels (t29); the sign-off's DRC and LVS pass in the engine's run17, and at both levels in run16 | flow reports, whole runs |
