@@ -1614,22 +1614,6 @@ module skerry_ldm_tb;
     end
   endtask
 
-  // engine 0's context requests and their completion, for the switch_time run
-  longint context_request_cycle;
-
-  always @(posedge clk) begin
-    if (test == "switch_time" && !system_reset) begin
-      if (dut.u_engine0.cx_req_valid && dut.u_engine0.cx_req_ready) begin
-        context_request_cycle = cycle;
-        $display("CONTEXT request %0d save %0d old %0d load %0d new %0d", cycle, dut.u_engine0.cx_req_save,
-                 dut.u_engine0.cx_req_old_sid, dut.u_engine0.cx_req_load, dut.u_engine0.cx_req_new_sid);
-      end
-      if (dut.u_engine0.cx_done) begin
-        $display("CONTEXT done %0d after %0d", cycle, cycle - context_request_cycle);
-      end
-    end
-  end
-
   task automatic run_switches();
     logic [31:0] state;
     logic [31:0] expected_state;
