@@ -51,8 +51,8 @@ First review
      - A switch is a save job and a restore job. Saves never wait, a waiting restore never holds the mover, and a
        release moves a stream off its engine only after the engine has run every packet of it that its port took
        first. Engines that wait for one stream claim it in the order in which their ports took its packets.
-     - model ``ldm_messages`` (which has no claim order), bench runs ``switches``, ``order_release`` and
-       ``order_waiting``
+     - model ``ldm_messages`` (which has no claim order), bench runs ``switches``, ``order_release``,
+       ``order_waiting`` and ``order_deep``
      - model pass, bench pass
    * - DR5
      - An anchor waits for its candidate while restores hold R, input runs on, and the window line it needs is

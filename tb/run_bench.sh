@@ -25,6 +25,7 @@ runs=(
   "+test=dense +anchor_every=32"
   "+test=order_release"
   "+test=order_waiting"
+  "+test=order_deep"
   "+test=discard_commit"
   "+test=ctrl_reset_readback"
   "+test=write_bursts"

@@ -1090,8 +1090,10 @@ module skerry_ldm_tb;
     return 1'b1;
   endfunction
 
-  // every packet in and every expected record out, or 12,000 cycles with neither
+  // every packet in and every expected record out, or quiet_limit cycles with neither
   // input nor records; then a quiet spell for lives whose count is open
+  int quiet_limit = 12000;
+
   task automatic run_phase(int which, int limit);
     longint start;
     longint last_activity;
@@ -1100,7 +1102,7 @@ module skerry_ldm_tb;
     drivers_enabled = 1'b1;
     last_activity = cycle;
     while (!(phase_sent(which) && phase_recorded(which)) && cycle - start < limit
-           && cycle - last_activity < 12000) begin
+           && cycle - last_activity < quiet_limit) begin
       @(posedge clk);
       for (int port = 0; port < 4; port++) begin
         if (port_last_beat[port] > last_activity) begin
@@ -2179,6 +2181,54 @@ module skerry_ldm_tb;
     expect_saved(stream);
   endtask
 
+  // deep claim queues: port 0 takes twelve one-beat packets of sids 40 to 43 in turn, back to back, so that each
+  // starts a switch and up to nine starts wait for their claims in the port and the engine's input; then port 1 takes
+  // a packet of sid 40 and one of sid 41 right after them, which must wait for every claim that port 0 owed. Five
+  // rounds, 0 to 250 cycles apart; the rest of each stream goes on ports 2 and 3, which save sids 40 and 42 at the end.
+  // Port 1 waits for up to nine switches of engine 0, so the run allows 40,000 cycles without input or records.
+  task automatic run_order_deep();
+    int last;
+    int used [4];
+    memory_mode = SHUFFLE;
+    run_limit = 600000;
+    quiet_limit = 40000;
+    load_case("reset_ctrl");
+    drop_lives();
+    for (int life = 0; life < 4; life++) begin
+      set_life(life, 0, EXACT);
+      used[life] = 0;
+    end
+    packet_count = 0;
+    last = -1;
+    for (int round = 0; round < 5; round++) begin
+      for (int k = 0; k < 12; k++) begin
+        last = add_packet(0, k % 4, 8, last, k == 0 ? (round * 53) % 250 : 0);
+        used[k % 4] += 8;
+      end
+      last = add_packet(1, 0, 40, last, 0);
+      last = add_packet(1, 1, 40, last, 0);
+      used[0] += 40;
+      used[1] += 40;
+    end
+    last = add_packet(2, 0, life_bytes(0) - used[0], last, 0);
+    last = add_packet(2, 1, life_bytes(1) - used[1], last, 0);
+    last = add_packet(3, 2, life_bytes(2) - used[2], last, 0);
+    void'(add_packet(3, 3, life_bytes(3) - used[3], last, 0));
+    start_packets();
+    for (int life = 0; life < 4; life++) begin
+      find_life_anchors(life);
+    end
+
+    reset_all();
+    configure();
+    commit_phase(0);
+    run_phase(0, 550000);
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    expect_saved(0);
+    expect_saved(2);
+  endtask
+
   // a packet of sid 33 before its commit is dropped, and every packet of it after the commit is processed
   task automatic run_discard_commit();
     int stream;
@@ -2522,6 +2572,7 @@ module skerry_ldm_tb;
       "reset_core": run_reset_core();
       "order_release": run_order_release();
       "order_waiting": run_order_waiting();
+      "order_deep": run_order_deep();
       "discard_commit": run_discard_commit();
       "ctrl_reset_readback": run_ctrl_reset_readback();
       "write_bursts": run_write_bursts();
