@@ -339,5 +339,23 @@ The six directed runs and the engine's ``busy_other`` run fail on the RTL of 361
      - a bench binary that exits 1 (``/bin/false``)
      - ``FAIL  switch_time restore seed 1: the run did not pass``, for all eight runs
      - 1
+   * - ``entry_counted`` in ``ldm_stream_order``
+     - each port's count of owed claims takes its fence a cycle late, from the registered fence (scratch copy of
+       448bf47's tree), bench runs ``workload``, ``switches``, ``reuse``, ``order_release``, ``order_waiting``
+     - ``Assertion failed in skerry_ldm_tb.dut.u_stream_order.g_check[1].entry_counted`` at 3,699 ns in ``switches``,
+       run FAIL; the other four runs pass
+     - 1
+   * - ``claims_fit`` in ``ldm_stream_order``
+     - the queue of waiting claims seven deep instead of nine (scratch copy of 448bf47's tree with the bench of
+       ``order_deep``), bench run ``order_deep``
+     - ``Assertion failed in skerry_ldm_tb.dut.u_stream_order.g_check[0].claims_fit`` at 238 ns, run FAIL
+     - 1
 
-The stream order's ``entry_counted`` and ``claims_fit`` assertions have not been seen to fail on a bad input.
+``claims_fit`` did not fire with the queue two deep or one deep in the runs ``workload``, ``switches``, ``reuse``,
+``order_release``, ``order_waiting``, ``edges``, ``memory``, ``reset_core`` and ``discard_commit``: none of them
+holds two packet starts of one port waiting for their claims at once. The run ``order_deep`` was added for it. Its
+port 0 takes twelve one-beat packets of four streams back to back, so that up to eight starts wait for their claims.
+With the queue eight deep it passes, and with seven it fails as above, so eight starts a port is the most that the
+port's input register and the engine's input queue hold; the queue's nine entries leave one spare. The run passes
+on the design, in 121,546 cycles. Its port 1 waits meanwhile for every claim that port 0 owed, up to eight switches
+of engine 0, so the run allows 40,000 cycles without input or records where the other runs allow 12,000.
