@@ -26,6 +26,8 @@ order_sources="tb/macros/fakeram_256x64.v rtl/common/ldm_collar_sp.sv rtl/top/ld
   rtl/top/ldm_record_queue.sv rtl/top/ldm_record_order.sv tb/unit/survivors/tb_record_owed.sv"
 mover_sources="rtl/top/ldm_round_robin.sv rtl/top/ldm_reg_slice.sv rtl/top/ldm_mover_job.sv rtl/top/ldm_mover.sv
   tb/unit/survivors/tb_mover_restore.sv"
+slice_sources="tb/macros/fakeram_256x128.v tb/cells/ICGx1_ASAP7_75t_R.v rtl/common/ldm_collar_sp.sv
+  rtl/common/ldm_clock_gate.sv rtl/engine/ldm_fifo.sv rtl/engine/ldm_slice.sv tb/unit/survivors/tb_slice_ports.sv"
 
 # test, mutation, bench, mutated file, plusargs
 table="engine101 engine101 lanes rtl/engine/ldm_lane.sv +test=stall +seed=1
@@ -37,7 +39,10 @@ top90 top90 tracker rtl/engine/ldm_tracker.sv +test=restore +seed=1
 top90_engine top90 engine rtl/engine/ldm_tracker.sv +seed=1
 engine94 engine94 front rtl/engine/ldm_front.sv +seed=1
 top32 top32 order rtl/top/ldm_record_order.sv +seed=1
-top96 top96 mover rtl/top/ldm_mover.sv +seed=1"
+top96 top96 mover rtl/top/ldm_mover.sv +seed=1
+slice24 slice24 slice rtl/engine/ldm_slice.sv +test=aside +seed=1
+slice24_head slice24_head slice rtl/engine/ldm_slice.sv +test=aside +seed=1
+slice107 slice107 slice rtl/engine/ldm_slice.sv +test=victim +seed=1"
 
 build_bench() {
   local bench=$1 folder=$2 replace=${3:-}
