@@ -37,6 +37,7 @@ top4_entry1 top4_entry1 lanes rtl/engine/ldm_lanes.sv +test=order +seed=1
 top8 top8 tracker rtl/engine/ldm_tracker.sv +test=arbiter +seed=1
 top90 top90 tracker rtl/engine/ldm_tracker.sv +test=restore +seed=1
 top90_engine top90 engine rtl/engine/ldm_tracker.sv +seed=1
+top108 top108 engine rtl/engine/ldm_engine.sv +test=empty +engine=2 +seed=1
 engine94 engine94 front rtl/engine/ldm_front.sv +seed=1
 top32 top32 order rtl/top/ldm_record_order.sv +seed=1
 top96 top96 mover rtl/top/ldm_mover.sv +seed=1

@@ -2,8 +2,7 @@
 
 module tb_engine_restore;
 
-  localparam logic [1:0] ENGINE = 2'd3;
-  localparam int         PACKET = 64;
+  localparam int PACKET = 64;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -51,13 +50,16 @@ module tb_engine_restore;
   logic         mbist_done;
   logic [9:0]   mbist_fail;
   logic [15:0]  scan_out;
+  logic [1:0]   engine;
+  logic         cx_clear;
+  logic         cx_discard;
 
   ldm_engine #(
     .LANES(2)
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
-    .engine_id(ENGINE),
+    .engine_id(engine),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -76,7 +78,7 @@ module tb_engine_restore;
     .mw_strb(mw_strb),
     .mw_last(mw_last),
     .rd_valid(rd_valid),
-    .rd_engine(ENGINE),
+    .rd_engine(engine),
     .rd_tag(6'd0),
     .rd_data(rd_data),
     .rd_last(1'b0),
@@ -107,7 +109,7 @@ module tb_engine_restore;
     .cx_rest_line_odd(cx_rest_line),
     .cx_rest_mask(2'b11),
     .cx_rest_swap(1'b0),
-    .cx_clear(1'b0),
+    .cx_clear(cx_clear),
     .cx_done(cx_done),
     .cx_pos(32'd0),
     .cx_hash(32'd0),
@@ -115,7 +117,7 @@ module tb_engine_restore;
     .cx_table_addr(40'h02_0000_0000),
     .cx_table_bits(5'd10),
     .cx_distance(32'd4096),
-    .cx_discard(1'b0),
+    .cx_discard(cx_discard),
     .cx_anchor_drop(cx_anchor_drop),
     .mbist_mode(1'b0),
     .mbist_start(1'b0),
@@ -140,11 +142,15 @@ module tb_engine_restore;
     cycle <= cycle + 1;
   end
 
-  // two streams, each with a context image of 1,024 beats and one packet of 64 bytes at position 0
-  logic [255:0] image [2][1024];
-  logic [7:0]   packet [2][PACKET];
-  logic [255:0] saved [2][1024];
-  int           saved_beats [2];
+  // four streams, each with a context image of 1,024 beats and one packet of 64 bytes at position 0, and a fifth
+  // slot for a save that the engine asks for with no stream resident
+  localparam int STREAMS = 5;
+  localparam int STRAY = 4;
+
+  logic [255:0] image [STREAMS][1024];
+  logic [7:0]   packet [STREAMS][PACKET];
+  logic [255:0] saved [STREAMS][1024];
+  int           saved_beats [STREAMS];
 
   // input: one packet of the given stream, a beat at a time
   task automatic send_packet(input int s);
@@ -208,22 +214,60 @@ module tb_engine_restore;
     end
   end
 
-  task automatic take_request(input bit save, input bit load);
+  int seed;
+
+  task automatic report();
+    $display("engine restore run, seed %0d: %0d cycles, %0d errors", seed, cycle, errors);
+    if (errors != 0) begin
+      $display("FAIL");
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  endtask
+
+  // a request saves exactly when the engine holds a resident stream, which it names, and loads the stream of the
+  // packet start (interface specification, context interface)
+  task automatic take_request(input string situation, input int old_stream, input int new_stream, output bit save);
+    int waited;
+    waited = 0;
     while (!cx_req_valid) begin
       @(negedge clk);
+      waited++;
+      if (waited == 50000) begin
+        fail($sformatf("%0s: no switch request within 50,000 cycles", situation));
+        report();
+      end
     end
-    if ((cx_req_save != save) || (cx_req_load != load)) begin
-      fail($sformatf("switch request save %0d load %0d, expected %0d %0d", cx_req_save, cx_req_load, save, load));
+    save = cx_req_save;
+    if ((cx_req_save != (old_stream >= 0)) || (cx_req_load != (new_stream >= 0))) begin
+      fail($sformatf("%0s: switch request save %0d load %0d, expected %0d %0d", situation, cx_req_save, cx_req_load,
+        old_stream >= 0, new_stream >= 0));
+    end
+    if ((old_stream >= 0) && cx_req_save && (cx_req_old_sid != 6'(20 + old_stream))) begin
+      fail($sformatf("%0s: request saves stream %0d, expected %0d", situation, cx_req_old_sid, 20 + old_stream));
+    end
+    if ((new_stream >= 0) && cx_req_load && (cx_req_new_sid != 6'(20 + new_stream))) begin
+      fail($sformatf("%0s: request loads stream %0d, expected %0d", situation, cx_req_new_sid, 20 + new_stream));
     end
     cx_req_ready = 1'b1;
     @(negedge clk);
     cx_req_ready = 1'b0;
   endtask
 
-  task automatic switch(input int old_stream, input int new_stream);
+  // the mover saves whenever the request says so, so a save asked for with no stream resident goes to the spare slot
+  function automatic int save_slot(input bit save, input int resident);
+    if (!save) begin
+      return -1;
+    end
+    return (resident >= 0) ? resident : STRAY;
+  endfunction
+
+  task automatic switch(input int old_stream, input int new_stream, input bit clear = 1'b0, input bit discard = 1'b0);
     save_stream = old_stream;
     restore_stream = new_stream;
     if (old_stream >= 0) begin
+      saved_beats[old_stream] = 0;
       for (int line = 0; line < 1024; line++) begin
         cx_save_valid = 1'b1;
         cx_save_line = 10'(line);
@@ -235,7 +279,7 @@ module tb_engine_restore;
         end
         @(negedge clk);
         cx_save_valid = 1'b0;
-        if ((new_stream >= 0) && (line >= 2)) begin
+        if ((new_stream >= 0) && !clear && (line >= 2)) begin
           restore_queue.push_back(line - 2);
         end
         if (($urandom % 8) == 0) begin
@@ -246,7 +290,11 @@ module tb_engine_restore;
         @(negedge clk);
       end
     end
-    if (new_stream >= 0) begin
+    if (clear) begin
+      cx_clear = 1'b1;
+      @(negedge clk);
+      cx_clear = 1'b0;
+    end else if (new_stream >= 0) begin
       for (int line = (old_stream >= 0) ? 1022 : 0; line < 1024; line++) begin
         restore_queue.push_back(line);
       end
@@ -255,9 +303,11 @@ module tb_engine_restore;
       end
     end
     repeat (4) @(negedge clk);
+    cx_discard = discard;
     cx_done = 1'b1;
     @(negedge clk);
     cx_done = 1'b0;
+    cx_discard = 1'b0;
   endtask
 
   // a save writes the engine's SRAM halves as the context image (Skerry-LDM specification, "Stream switch"), so the
@@ -281,18 +331,29 @@ module tb_engine_restore;
   endtask
 
   initial begin
-    int seed;
+    string test;
+    bit    save;
+    int    engine_index;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "restore";
+    end
+    if (!$value$plusargs("engine=%d", engine_index)) begin
+      engine_index = 3;
+    end
+    engine = 2'(engine_index);
     void'($urandom(seed));
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < ((test == "restore") ? 2 : STREAMS); s++) begin
       for (int line = 0; line < 1024; line++) begin
         image[s][line] = {8{$urandom}};
       end
       for (int i = 0; i < PACKET; i++) begin
         packet[s][i] = 8'($urandom);
       end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
       saved_beats[s] = 0;
     end
     cycle = 0;
@@ -312,49 +373,102 @@ module tb_engine_restore;
     cx_save_line = '0;
     cx_save_last = 1'b0;
     cx_rest_line = '0;
+    cx_clear = 1'b0;
     cx_done = 1'b0;
+    cx_discard = 1'b0;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
 
-    // a restore without a save, a save of stream 0 with the restore of stream 1 two lines behind it, then a
-    // release that saves stream 1
-    fork
-      send_packet(0);
-      begin
-        take_request(1'b0, 1'b1);
-        switch(-1, 0);
+    if (test == "restore") begin
+      // a restore without a save, a save of stream 0 with the restore of stream 1 two lines behind it, then a
+      // release that saves stream 1
+      fork
+        send_packet(0);
+        begin
+          take_request("restore into the empty engine", -1, 0, save);
+          switch(-1, 0);
+        end
+      join
+      fork
+        send_packet(1);
+        begin
+          take_request("switch from stream 0 to stream 1", 0, 1, save);
+          switch(0, 1);
+        end
+      join
+      repeat (20) @(negedge clk);
+      cx_release = 1'b1;
+      take_request("release of stream 1", 1, -1, save);
+      cx_release = 1'b0;
+      switch(1, -1);
+      repeat (20) @(negedge clk);
+      compare(0);
+      compare(1);
+      $display("engine restore run: %0d restore beats held behind a save read", conflicts);
+      if (conflicts == 0) begin
+        fail("no restore beat met a save read of its macro");
       end
-    join
-    fork
-      send_packet(1);
-      begin
-        take_request(1'b1, 1'b1);
-        switch(0, 1);
-      end
-    join
-    repeat (20) @(negedge clk);
-    cx_release = 1'b1;
-    take_request(1'b1, 1'b0);
-    cx_release = 1'b0;
-    switch(1, -1);
-    repeat (20) @(negedge clk);
 
-    compare(0);
-    compare(1);
+    end else if (test == "empty") begin
+      // streams 0 and 2 at first use, so their restore is a clear, and stream 3 not enabled, so it is discarded
+      for (int line = 0; line < 1024; line++) begin
+        image[0][line] = '0;
+        image[2][line] = '0;
+      end
+
+      fork
+        send_packet(0);
+        begin
+          take_request("first packet after reset", -1, 0, save);
+          switch(save_slot(save, -1), 0, 1'b1);
+        end
+      join
+      repeat (20) @(negedge clk);
+      cx_release = 1'b1;
+      take_request("release of stream 0", 0, -1, save);
+      cx_release = 1'b0;
+      switch(save_slot(save, 0), -1);
+      compare(0);
+
+      fork
+        send_packet(1);
+        begin
+          take_request("first packet after the release", -1, 1, save);
+          switch(save_slot(save, -1), 1);
+        end
+      join
+      fork
+        send_packet(3);
+        begin
+          take_request("packet of a stream that is not enabled", 1, 3, save);
+          switch(save_slot(save, 1), -1, 1'b0, 1'b1);
+        end
+      join
+      compare(1);
+
+      fork
+        send_packet(2);
+        begin
+          take_request("first packet after the discard", -1, 2, save);
+          switch(save_slot(save, -1), 2, 1'b1);
+        end
+      join
+      repeat (20) @(negedge clk);
+      cx_release = 1'b1;
+      take_request("release of stream 2", 2, -1, save);
+      cx_release = 1'b0;
+      switch(save_slot(save, 2), -1);
+      compare(2);
+
+    end else begin
+      fail($sformatf("unknown test %0s", test));
+    end
+
+    repeat (20) @(negedge clk);
     if (mq_valid || rec_valid || cx_anchor_drop) begin
       fail("memory request, record or anchor drop from a stream without anchors");
     end
-    $display("engine restore run: %0d restore beats held behind a save read", conflicts);
-    if (conflicts == 0) begin
-      fail("no restore beat met a save read of its macro");
-    end
-    $display("engine restore run, seed %0d: %0d cycles, %0d errors", seed, cycle, errors);
-    if (errors != 0) begin
-      $display("FAIL");
-      $fatal(1);
-    end
-    $display("PASS");
-    $finish;
+    report();
   end
 
   initial begin
