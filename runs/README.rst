@@ -242,7 +242,8 @@ Records
 - ``signoff_run14.rst``: ``make signoff`` at 4a8894e from a clean checkout, both whole runs, the target scripts and
   the hand-off views.
 - ``mutants_fourth.rst``: unit tests that kill the eight reachable survivors of the third record.
-- ``mutants_fifth.rst``: unit tests of the slice that kill survivors 24 and 107 of run17 and run18.
+- ``mutants_fifth.rst``: unit tests of the slice that kill survivors 24 and 107 of run17 and run18, and an empty-engine
+  run of the engine bench that kills the top's survivor 108.
 - ``flow_signoff_gap.rst``: why the flow read the top's setup 37 ps better than sign-off on run12 (one reference
   register for two corners, and the router's extraction), the fixes, and trials T3, e1 and e8.
 - ``route_fifth.rst``: the south-edge pins at the channels, the engine's port registers at its pins, the SRAM row on
