@@ -103,12 +103,16 @@ trial t28 01e1892    skerry_ldm ECO x3      --       11,871          -32.92   -3
 trial t29 d82b290    skerry_ldm ECO x3      --       10,870          +3.77    0         +5.61  --       0     --
 run17 (98120d9)      ldm_engine routed      --       22,332          +2.71    0         +7.08  --       0     --
 run17 (98120d9)      skerry_ldm ECO x3      --       10,870          +3.77    0         +5.61  --       0     --
+run18 (448bf47)      ldm_engine routed      --       22,332          +2.71    0         +7.08  --       0     --
+run18 (448bf47)      skerry_ldm ECO x3      --       10,870          +3.77    0         +5.61  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 Trials t26 to t29 lay out the RTL repairs that followed run16 (``rtl_repairs.rst``): the six fault repairs, then
 registers on two new deep paths, then four flop cuts that bring the top's scan chains back to 1,500 flops. t28 and
 t29 reuse t27's engine, whose inputs are unchanged from 1d96660 on. Their flops are the synthesized counts. run17 is
-``make signoff`` on t29's build (``signoff_run17.rst``).
+``make signoff`` on t29's build (``signoff_run17.rst``). run18 is the whole sign-off of both levels at 448bf47 on
+the same build, both SIGNOFF PASS, and the same layout rebuilt from a clean checkout at eight threads came out byte
+for byte equal but for dates (``signoff_run18.rst``).
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
 run7) were made on a build machine that was replaced before they reached the repository. Their changes to the flow
@@ -210,7 +214,10 @@ Records
 - ``placement_top.rst``: the top from -292 ps to +7 ps at placement.
 - ``ci_dry_run.rst``: the first run of the CI script on a fresh clone, and the top's miss at eight threads.
 - ``mutants_first.rst``: the first mutant run, stopped by a part-select that Verilator reads differently from Yosys.
-- ``signoff_run17.rst``: the whole sign-off of the repaired RTL on t29's build; the engine's part.
+- ``signoff_run17.rst``: the whole sign-off of the repaired RTL on t29's build, the engine's part, flat timing and
+  the target scripts.
+- ``signoff_run18.rst``: the whole sign-off of both levels at 448bf47 on t29's build, and the layout rebuilt from a
+  clean checkout.
 - ``rtl_repairs.rst``: six faults found at the ports after run16, their repairs and directed runs, the flop cuts
   and trials t26 to t29.
 - ``route_first.rst``: the first clock trees, routes and GDS of both levels, and the top's classes of violation.

@@ -48,6 +48,9 @@ and hold +5.9 ps at FF (``timing/func/FF/hold.rpt``)::
     PASS  slack        54 of 54 items passed, 7681 s
     PASS  ir           2 of 2 items passed, 8183 s
 
+The run was stopped at about 23:00, before its end, so run17 gives the top no verdict. run18 repeats the whole runs
+of both levels on the same build (``signoff_run18.rst``).
+
 Target scripts
 --------------
 

@@ -20,44 +20,41 @@ The routed GDS pictures of run16 are in [doc/images](doc/images) (`make pictures
 Status
 ------
 
-The RTL has changed since the last sign-off. Six faults that the block showed at its ports (stream order across
-engines, discarded streams, a control reset during a read back, a fifth open write burst, `cx_busy` on other engines'
-read beats, and anchors dropped when B takes a DRAM round trip) are repaired, each with a directed run that fails on
-the old RTL ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). The repairs and the flop cuts that keep the top's scan
-chains at 1,500 flops were laid out as trial t29 (commit d82b290), which meets setup and hold in the flow at both
-levels (top +3.77 ps setup, +5.61 ps hold) and +4.11 ps in the read-back at SS. **The repaired RTL is not signed off
-yet**: its whole sign-off, `make signoff` on t29's build at commit 98120d9 (run17), gave SIGNOFF PASS for
-`ldm_engine` (28 checks) and every target script, flat timing included, passed; the top's whole run had not ended
-when this was written, though every check that had ended by then, slack, DRC, LVS and IR among them, passed
-([runs/signoff_run17.rst](runs/signoff_run17.rst)). The last signed-off layout is run16 (commit 361de69, the RTL before the repairs), with **SIGNOFF PASS** for
-`ldm_engine` (28 checks) and `skerry_ldm` (29 checks), flat timing and every target script passing
-([runs/signoff_run16.rst](runs/signoff_run16.rst)); it holds the six faults. The design is **not released**, and no
-version is tagged. Each row below names the run and commit of its figure. Every other miss stands in
-[signoff/pending](signoff/pending) or in the Open list below with its figure and cause; see
+The design is **signed off at both levels** on run18, the whole sign-off at commit 448bf47: SIGNOFF PASS for
+`ldm_engine` (28 checks) and `skerry_ldm` (29 checks) in the modes func, shift and mbist
+([runs/signoff_run18.rst](runs/signoff_run18.rst)). run18 ran on the layout of trial t29 (commit d82b290), which
+lays out the repairs of six faults that the block showed at its ports (stream order across engines, discarded
+streams, a control reset during a read back, a fifth open write burst, `cx_busy` on other engines' read beats, and
+anchors dropped when B takes a DRAM round trip), each with a directed run that fails on the old RTL
+([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). Flat timing and every target script passed on the same layout in
+run17 (commit 98120d9, [runs/signoff_run17.rst](runs/signoff_run17.rst)), whose layout inputs equal run18's. Both
+levels laid out again from a clean checkout give the same layout byte for byte, but for dates. The design is **not
+released**, and no version is tagged. Each row below names the run and commit of its figure. Every other miss stands
+in [signoff/pending](signoff/pending) or in the Open list below with its figure and cause; see
 [runs/README.rst](runs/README.rst).
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +2.71 ps; top +3.77 ps, 0 endpoints below zero | t29 (d82b290), flow reports on extracted wires (the top on OpenROAD's extraction) |
 | hold at FF | no negative slack | engine +7.08 ps; top +5.61 ps | t29, flow reports |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | repaired RTL: engine +4.21 ps setup at SS, +5.85 ps hold at FF, every mode; top +4.1 ps setup at SS and +5.9 ps hold at FF in run17's slack check, which passed (the run's verdict open). Before the repairs (run16): engine +12.56 ps and +6.08 ps, top +0.19 ps and +4.93 ps | whole runs on run17 (98120d9) and run16 (361de69) |
-| flat timing | setup and hold across both levels | setup +4.90 ps at SS, hold +5.61 ps at FF and +13.73 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run17 (t29's build) |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +4.21 ps setup at SS, +5.85 ps hold at FF; top +4.11 ps setup at SS, +5.87 ps hold at FF (+13.7 ps at SS), every mode | whole runs of run18 (448bf47) |
+| flat timing | setup and hold across both levels | setup +4.90 ps at SS, hold +5.61 ps at FF and +13.73 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run17 (t29's build, run18's layout) |
 | clock trees | insertion and skew measured at each level | engine registers 358.3 to 390.3 ps, skew 32.0 ps, its SRAMs 367.7 to 394.8 ps; top registers 663.0 to 718.3 ps, skew 55.3 ps, its SRAMs 678.3 to 725.8 ps; the engines' clock pins 310.0 to 317.0 ps; `lite_clk` 706.9 to 714.6 ps | `make clock-report-*` in `make signoff` on run17 |
-| routing | no DRC marker | 0 router markers at both levels (t29); the sign-off's DRC and LVS pass in the engine's run17, and at both levels in run16 | flow reports, whole runs |
+| routing | no DRC marker | 0 router markers at both levels (t29); the sign-off's DRC, LVS and routing checks pass at both levels | flow reports, whole runs of run18 |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat); 31.96 and 0 with reads at 180 to 220 and B at 100 to 200 cycles (bench run `workload_dram`) | bench on d82b290, seeds 1 to 8 |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of t29, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` in `make signoff` on run17; bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | repaired RTL: engine 0.62% on VDD (4.32 mV), power 117.5 mW; top open (run17 not ended). Before the repairs (run16): top 1.85% on VDD (12.95 mV) against 2%, block power 579.4 mW | whole runs on run17 and run16 |
+| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV), power 117.5 mW; top 1.85% on VDD (13 mV) and 1.71% on VSS, block power 570.2 mW at TT | whole runs of run18 |
 | collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run17 |
 | SLVT share | at most 25% of cells | 6.9% engine, 9.5% all levels, routed | `make checks` on run17 |
 | scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,396 in the engine and 1,500 at the top (the limit exactly); shift simulation through every chain (1,596 and 1,700 cycles) | `make checks`, `make scan-lists` on run17 |
 | partition utilization | 62% | 62.6% at the floorplan in the frozen core, 64.8% placed | run17, `make check-floorplan-engine` |
 | channels between engines | at most 12 um, plain | 11.56 and 12.00 um, holding the south edge's port buffers and repeaters; 3 logic cells legalized into channel 0 (listed below) | run17, `make check-floorplan-top` |
 | outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (345,871 um2, within the goal of 346,000 um2; unchanged floorplan); engine 235.98 x 181.44 um (42,816 um2 against the goal of 42,900, run17) | run16 and run17, the goals of the whole runs |
-| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | repaired RTL: engine 99.7% of lines, 98.9% of branches, 93.3% of mutants, 75% in control logic; top 99.7%, 98.8%, 93.3% and 85%; the eight reachable survivors of earlier runs fail unit tests of their own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst)) | function checks on d82b290 (the engine's also in run17), `make survivor-tests` |
-| equivalence | every netlist proved equal to the RTL | the engine's run17 passes; the top's is open (run17 not ended); both levels passed in run16. The project's own proof of t29's final netlists passes at both levels (engine 49 s, top 16 s) | whole runs |
+| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | engine 99.7% of lines, 98.9% of branches, 93.3% of mutants, 75% in control logic (90.0% and 75% by the design's own bench alone); top 99.7%, 98.8%, 93.3% and 85%; every reachable survivor fails a unit test of its own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst), [runs/mutants_fifth.rst](runs/mutants_fifth.rst)) | whole runs of run18, `make survivor-tests` |
+| equivalence | every netlist proved equal to the RTL | both levels pass (the top's 640 outputs, 10,870 registers and 3,729 macro inputs); the project's own proof of t29's final netlists passes at both levels (engine 49 s, top 16 s) | whole runs of run18; run17 |
 | size | about 320,000 cells as placed | 489,197 routed cells of all levels (engine 104,204) at LANES = 2 | run17, the SLVT check's count |
 | dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 588 of 687 anchors looked up (562 to 602 over eight seeds), one per 37 input bytes; one per 16: 561 of 1,328; at the bench's latency (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat) | bench runs `dense`, `+anchor_every=32` on d82b290 |
-| sign-off | SIGNOFF PASS at both levels, three modes | repaired RTL: engine SIGNOFF PASS (28 checks, run17); top open, its whole run had not ended when this was written. Before the repairs (run16) both SIGNOFF PASS | whole runs on run17 and run16, [runs/signoff_run17.rst](runs/signoff_run17.rst) |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | whole runs of run18, [runs/signoff_run18.rst](runs/signoff_run18.rst) |
 
 Closed:
 
@@ -67,12 +64,16 @@ Closed:
   were repaired, with two registered paths and four flop cuts ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
 - Each of the six faults has a directed run that fails on run16's RTL and passes on the repaired RTL
   (`order_release`, `order_waiting`, `discard_commit`, `ctrl_reset_readback`, `write_bursts`, `workload_dram`, and
-  the engine bench's `busy_other`); CI runs them in its step `directed_runs`.
+  the engine bench's `busy_other`); CI runs them in its step `directed_runs`, with `order_deep`, which fills one
+  port's queue of packet starts that wait for their claims and passes.
+- The repaired RTL passes its whole sign-off at both levels (run18, 448bf47), and its layout rebuilt from a clean
+  checkout of d94a53a at eight threads equals t29's byte for byte, but for the dates in the SPEF and GDS.
 - The top-level testbench's runs pass in Verilator and in the four-state simulator, with records and hash-table
   contents checked against the reference model. Of the fourteen mutant survivors of run9 and run10, three fail a
   bench run ([runs/mutants_third.rst](runs/mutants_third.rst)), eight fail unit tests of their own on hand-made
   copies of the mutation (`make survivor-tests`, [runs/mutants_fourth.rst](runs/mutants_fourth.rst)), and three are
-  equivalent.
+  equivalent. The three new survivors of the repaired RTL (engine 24 and 107 in the slice, top 108 in the engine's
+  switch request) fail unit tests of their own too ([runs/mutants_fifth.rst](runs/mutants_fifth.rst)).
 - Before the repairs, both levels passed their whole sign-off in all three modes in one `make signoff` from a clean
   checkout (run16, 361de69). The top's last ECO round swaps the cells of the ends within 10 ps of zero setup to SLVT cells of the
   same layout where that gains setup and keeps hold, so no wire moves: the top's sign-off setup went from -0.91 ps
@@ -106,12 +107,11 @@ Closed:
 
 Open:
 
-- The top's whole sign-off of the repaired RTL (run17's second half) had not ended when this was written, so the
-  repaired RTL is signed off at the engine only. Its layout t29 meets setup and hold in the flow and in the
-  read-back at SS ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
-- No release: the top's `--release` run and the `v1.0` tag are open. `make signoff SIGNOFF_FLAGS=--release` runs both
-  levels' whole runs with the release bars, and it needs the record of a passing run of the release commit in
-  `runs/signoff.csv`; the engine's rows there are run17's, the top's still run16's.
+- No release: the `--release` runs and the `v1.0` tag are open. `runs/signoff.csv` now holds run18's records of
+  both levels. The release still needs `make signoff` from a clean checkout of the release commit and the
+  `--release` run of each level (`make signoff SIGNOFF_FLAGS=--release` runs both whole runs with the release bars
+  and compares their figures with `runs/signoff.csv`). run18 ran on t29's build and did not repeat the target
+  scripts, whose run on that build is run17's.
 - The top's `clk` scan chains hold 1,499 and 1,500 flops, the limit exactly, after four flop cuts; one more top flop
   breaks it.
 - The top meets setup by 3.77 ps in the flow (t29). Trial t28, one RTL change before, missed by 32.9 ps on the
@@ -121,6 +121,9 @@ Open:
 - The slice's set-aside lookups, the fill from the write-back buffer, the scheduler's read entries and the claim order
   of waiting engines are not in the Murphi ordering models; they rest on the bench's record checks and assertions.
 - The core-reset variant of the discard fault has no directed run.
+- A claim waits for every claim that the stream's previous port owed, not only for those of its stream. In the bench
+  run `order_deep` a packet on port 1 waits behind every switch that engine 0 owed when the packet came, up to eight,
+  though most of them load other streams.
 - The engine's port constraints come from the partition budgets derived on run12's layout. Derived again on run13's,
   eight directions were shorter than the constraints, and on run15's (whose trees run16 repeats) thirteen are (by
   7.6 to 130.1 ps, the write data `mw_` 142.9 ps beyond its flat share, [runs/partition_budgets_run15.rst](runs/partition_budgets_run15.rst)),
