@@ -11,11 +11,12 @@ BIST sequencer. The outline is an L whose north-east quarter belongs to the sequ
 
 ![skerry_ldm placed by unit](doc/images/skerry_ldm_units.png)
 
-The picture is the placed top of run15 and run16 (commits 7b86108 and 361de69, whose placements are equal; `make picture-units`): the engines in pale blue, the SRAMs
+The picture is the placed top of run18 (trial t29's layout of commit d82b290; `make picture-units`): the engines in pale blue, the SRAMs
 in brown, the memory port teal, the read-return buffer purple, the scheduler blue, the band stages orange, the
 context mover green, the stream table olive, the control registers brown, the BIST sequencer pink, the record
 ordering light blue, other cells grey, the port buffers and repeaters in the two channels red and the pins black.
-The routed GDS pictures of run16 are in [doc/images](doc/images) (`make pictures`).
+The routed GDS pictures of run18 are in [doc/images](doc/images) (`make pictures`); the placed engine and top pictures
+there (`ldm_engine_placed.png`, `skerry_ldm_placed.png`) are older, of run3.
 
 Status
 ------
