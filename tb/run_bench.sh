@@ -27,6 +27,7 @@ runs=(
   "+test=order_waiting"
   "+test=order_deep"
   "+test=discard_commit"
+  "+test=discard_reset"
   "+test=ctrl_reset_readback"
   "+test=write_bursts"
   "+test=workload_dram +read_latency=180:220 +write_latency=100:200"

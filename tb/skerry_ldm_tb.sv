@@ -2229,6 +2229,57 @@ module skerry_ldm_tb;
     expect_saved(2);
   endtask
 
+  // the recovery from a core reset: sid 33 runs, the core is reset, port 0 goes on with a packet of it, which is
+  // dropped, and once sid 33 is committed again every packet of it that starts over on port 0 is processed
+  task automatic run_discard_reset();
+    int stream;
+    int started;
+    int late;
+    int last;
+    memory_mode = SHUFFLE;
+    load_case("switches");
+    stream = 2;
+    started = copy_life(stream);
+    late = copy_life(stream);
+    drop_lives();
+    set_life(started, 0, DISCARD);
+    lives[started][127:96] = 32'd2048;
+    set_life(late, 1, DISCARD);
+    lives[late][127:96] = 32'd200;
+    set_life(stream, 2, EXACT);
+    set_life(5, 2, EXACT);
+    keep_lengths(stream);
+    packet_count = 0;
+    void'(add_packet(0, started, 2048));
+    void'(add_packet(0, late, 200));
+    foreach (saved_lengths[k]) begin
+      last = add_packet(0, stream, saved_lengths[k]);
+    end
+    void'(add_packet(0, 5, 64, last, 1000));
+    start_packets();
+
+    reset_all();
+    configure();
+    commit_phase(0);
+    run_phase(0, 10000);
+
+    @(negedge clk);
+    drivers_enabled = 1'b0;
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    repeat (24) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    run_phase(1, 10000);
+    expect_register(DROP_COUNT, 1, "packets dropped after the core reset");
+
+    commit_phase(2);
+    run_phase(2, 30000);
+    finish_data_run(5000);
+    expect_counts(records_total, 1);
+    expect_saved(stream);
+  endtask
+
   // a packet of sid 33 before its commit is dropped, and every packet of it after the commit is processed
   task automatic run_discard_commit();
     int stream;
@@ -2574,6 +2625,7 @@ module skerry_ldm_tb;
       "order_waiting": run_order_waiting();
       "order_deep": run_order_deep();
       "discard_commit": run_discard_commit();
+      "discard_reset": run_discard_reset();
       "ctrl_reset_readback": run_ctrl_reset_readback();
       "write_bursts": run_write_bursts();
       "workload_dram": run_workload(1'b1);
