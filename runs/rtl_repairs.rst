@@ -55,6 +55,8 @@ run                            rule                                         361d
                                                                             anchor positions from 7,924
 ``discard_commit``             a commit enables its stream                  fails: no record, stops     pass
                                                                             after 12,000 idle cycles
+``discard_reset``              same, in the recovery from a core reset      fails: no record of the     pass
+                                                                            stream after its new commit
 ``ctrl_reset_readback``        a control reset alone keeps the core running fails: stale entry read     pass
                                                                             back at 5 of 22 switches
 ``write_bursts``               at most four write bursts open at the pins   fails: five open at cycle   pass
@@ -65,7 +67,9 @@ run                            rule                                         361d
 
 The memory model now checks the four-burst limit in every run. The engine bench's discard run expects one switch
 request for each packet of the disabled stream. The runs are in ``tb/run_bench.sh`` and CI runs them in the step
-``directed_runs``.
+``directed_runs``. ``discard_reset`` came later: on a copy of its tree with
+361de69's RTL it stops after 12,000 idle cycles with none of the stream's 12 records, and on the repaired RTL it
+passes in 3,790 cycles.
 
 Flops and scan chains
 ---------------------

@@ -64,7 +64,7 @@ Closed:
   queues again, because they put the top's scan chains over 1,500 flops. After run16 six faults found at the ports
   were repaired, with two registered paths and four flop cuts ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
 - Each of the six faults has a directed run that fails on run16's RTL and passes on the repaired RTL
-  (`order_release`, `order_waiting`, `discard_commit`, `ctrl_reset_readback`, `write_bursts`, `workload_dram`, and
+  (`order_release`, `order_waiting`, `discard_commit` and `discard_reset`, `ctrl_reset_readback`, `write_bursts`, `workload_dram`, and
   the engine bench's `busy_other`); CI runs them in its step `directed_runs`, with `order_deep`, which fills one
   port's queue of packet starts that wait for their claims and passes.
 - The repaired RTL passes its whole sign-off at both levels (run18, 448bf47), and its layout rebuilt from a clean
@@ -121,7 +121,6 @@ Open:
   insertion with a skew of 55.3 ps (17.0 ps on run16).
 - The slice's set-aside lookups, the fill from the write-back buffer, the scheduler's read entries and the claim order
   of waiting engines are not in the Murphi ordering models; they rest on the bench's record checks and assertions.
-- The core-reset variant of the discard fault has no directed run.
 - A claim waits for every claim that the stream's previous port owed, not only for those of its stream. In the bench
   run `order_deep` a packet on port 1 waits behind every switch that engine 0 owed when the packet came, up to eight,
   though most of them load other streams.
