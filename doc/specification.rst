@@ -707,9 +707,11 @@ trails the save by up to one burst. The switch ends only when the save's last B 
 200 cycles (148 ns) after the AR and B responses 200 cycles after the last W beat, ``T_s`` is 1,587 to 2,282 cycles
 (mean 1,804) when the new stream restores a saved context and 1,356 to 2,405 (mean 1,587) at its first use, measured
 as below by the ``switch_time`` run (``scripts/switch_time``, 60 packets of 4,096 bytes on port 0, seeds 1 to 4, on
-commit d82b290). The mover takes 1,505 and 1,257 of those cycles from the engine's request to ``cx_done``, and the rest
-is the engine's drain before its request. A switch to a stream that is resident in another engine also waits until that engine has run the packets that its port
-took first and for its whole save, so it takes about twice as long. An engine takes no input during its own switch, so
+commits d82b290 and 3f1ed46). In every one of those switches the mover took 1,505 cycles (restore) and 1,257 (first
+use) from the engine's request to ``cx_done`` (the same run on commit 9120221, whose testbench also timed engine 0's
+context port), and the rest is the engine's drain before its request. A switch to a stream that is resident in
+another engine also waits until that engine has run the packets that its port took first and for its whole save, so
+it takes about twice as long. An engine takes no input during its own switch, so
 over runs of ``L`` bytes between switches its rate is
 
 ::
