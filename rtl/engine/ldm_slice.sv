@@ -162,7 +162,13 @@ module ldm_slice (
   assign replay_ready = aside_count != '0 && !replay_busy && !replay_row_pending;
 
   assign select_room = phase && !hold_select && !context_mode && (request_count <= 3'd1);
-  assign select_install = select_room && install_valid && !install_busy && !writeback_busy;
+  // A fill evicts into the write-back buffer at compare, three cycles after select, and so does a lookup of the
+  // bucket that the buffer holds (a fill from the buffer). A fill is therefore selected only while the buffer is
+  // empty and no lookup that may take its fill from the buffer is ahead of it, so that the buffer is never loaded
+  // over a beat not yet sent.
+  logic         victim_ahead;
+
+  assign select_install = select_room && install_valid && !install_busy && !writeback_busy && !victim_ahead;
   assign select_replay = select_room && !select_install && replay_ready;
   assign select_lookup = select_room && !select_install && !select_replay && look_valid && look_resolved
     && (!pending[look_key[7:0]] || aside_room) && slot_room;
@@ -503,6 +509,18 @@ module ldm_slice (
 
   // bucket held in the write-back buffer
   assign victim_match = victim_valid && (victim_row == op2.row) && (writeback_row[TAG_LSB +: 12] == op2.tag);
+
+  // A lookup at the read register on a select cycle was at the macro read the cycle before, where it is compared
+  // with the buffer here. Should the buffer be loaded in that cycle, writeback_busy holds the fill back at select
+  // instead; should the buffer be freed, the fill waits one select more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_ahead <= 1'b0;
+    end else begin
+      victim_ahead <= op1_valid && !op1.install && victim_valid && (victim_row == op1.row)
+        && (writeback_row[TAG_LSB +: 12] == op1.tag);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
