@@ -972,10 +972,11 @@ Requests that meet
      - The mover sends a restore beat for a line only after that line's save command. A save command and a restore
        beat that need the same bank pair in one cycle are served save first, the restore one cycle later
    * - slice write-back and probe of one bucket
-     - A read (AR) whose address bits 15:6 match those of a slice write-back without its B response waits for that
-       B, whichever engine issued either, and returns the written bucket. A read elsewhere that matches by chance,
-       such as a bucket 1,024 rows away in the same table, only waits longer. The held read waits in the scheduler,
-       and later requests of every engine pass it
+     - An engine's probe or candidate read whose first address matches in bits 15:6 those of a slice write-back
+       without its B response waits for that B, whichever engine issued either, and returns the written bucket. A
+       read elsewhere that matches by chance, such as a bucket 1,024 rows away in the same table, only waits longer.
+       The held read waits in the scheduler, and later requests of every engine pass it. Restore reads and the
+       second burst of a split candidate read are not compared
    * - context table reads and writes
      - A commit is refused with SLVERR unless its stream is free, that is neither resident, loading nor being
        saved. A commit therefore never meets a save or restore of its own stream. Commands and the mover's reads

@@ -446,10 +446,11 @@ Switches
 Memory order
 ~~~~~~~~~~~~
 
-* A read is held while its address bits 15:6 match those of a slice write-back that the scheduler has accepted and
-  whose B response has not arrived. Every engine's write-backs are compared, those still waiting in the scheduler
-  ahead of AW included, because a stream's write-back can still be in flight when the stream is restored in another
-  engine.
+* An engine's read request is held while its first address matches in bits 15:6 those of a slice write-back that
+  the scheduler has accepted and whose B response has not arrived. Every engine's write-backs are compared, those
+  still waiting in the scheduler ahead of AW included, because a stream's write-back can still be in flight when the
+  stream is restored in another engine. Restore reads and the second burst of a split candidate read are not
+  compared.
 
 Slice and tracker
 ~~~~~~~~~~~~~~~~~
@@ -650,7 +651,7 @@ answer an asserted reset within these bounds.
    * - ``s_axil_awready``, ``wready``, ``arready``
      - low 3 ``lite_clk`` cycles after ``lite_rst_n`` falls, or 6 ``clk`` cycles after ``rst_n`` falls
    * - a burst finished at WSTRB = 0
-     - only one whose AW was accepted no later than 8 ``clk`` cycles after ``rst_n`` fell
+     - only one whose AW entered the pin register no later than 8 ``clk`` cycles after ``rst_n`` fell
    * - ``m_axi_awvalid``, ``m_axi_arvalid``
      - no new request enters the pin registers later than 8 ``clk`` cycles after ``rst_n`` falls. A request already
        there stays offered until it is accepted, and a second read held behind the first follows it
