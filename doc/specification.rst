@@ -463,7 +463,9 @@ Slice and tracker
   compare is aborted with every younger lookup and selected again from the queue.
 * A fill reads the old row through the lookup path, writes it back when it is valid and dirty, installs the fill and
   then performs the anchor's lookup and insert. A lookup of the bucket held in the write-back buffer does the same
-  with the buffer as its fill, and is set aside while the buffer's beats are still being sent.
+  with the buffer as its fill, and is set aside while the buffer's beats are still being sent. A fill is selected
+  only while the buffer has no beat left to send and no lookup of the bucket in the buffer is ahead of it in the
+  pipeline, so the buffer is loaded only when empty.
 * A tracker slot is allocated when a lookup commits, hit, miss or set aside, and a lookup is selected only while the
   slots in use and the lookups in flight leave a slot for each. The engine keeps this as a static margin of 60 slots
   in use.
