@@ -106,7 +106,7 @@ First review
      - Save and restore overlap row by row with restores first on R. The specification states the run length for
        8 bytes a cycle.
      - bench run ``switches`` (switch time)
-     - pass (``switch_cycles_mean`` 3,641 on d82b290)
+     - pass (``switch_cycles_mean`` 3,641 on d82b290 and e94825b)
    * - DR12
      - One anchor per 16 bytes needs 128 bytes a cycle of candidate data for four engines, and the port gives 32.
      - serious
@@ -323,9 +323,9 @@ fixes were built in run11 and run12.
    * - R9
      - The dense rate was measured only at one anchor per 16 bytes.
      - moderate
-     - Bench run ``dense`` with ``+anchor_every=32``: 450 of 687 anchors looked up (one per 55 input bytes) at 7.34
-       bytes a cycle, against the statement's one per 32. The plan's own bounds (beat port, slice misses, the
-       read channel) fall below one per 32 for this mix, so no engine change was made.
+     - Bench run ``dense`` with ``+anchor_every=32``: 594 of 687 anchors looked up (one per 37 input bytes) at 7.34
+       bytes a cycle on commit e94825b, against the statement's one per 32. The plan's own bounds (beat port, slice
+       misses, the read channel) fall below one per 32 for this mix.
      - bench run ``dense`` with ``+anchor_every=32``
      - open (figure listed in the README)
 

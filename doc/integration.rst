@@ -635,9 +635,9 @@ The statement of work asks for one anchor per 16 input bytes of an engine with f
 two. The block has two lanes, and an engine falls well short of either figure. The input keeps its rate, and anchors
 that find the anchor queue full are dropped and counted in ANCHOR_DROP_COUNT, so matches are lost, not input.
 The figures are those of the specification's "Dense anchors" section, one engine alone on port 0 in the top-level
-testbench on commit d82b290 at the default seed, with reads answered 40 to 80 cycles after the AR and B responses 20
+testbench on commit e94825b at the default seed, with reads answered 40 to 80 cycles after the AR and B responses 20
 to 50 cycles after the last W beat. With reads answered 180 to 220 cycles after the AR and B responses 100 to 200
-cycles after the last W beat, an engine looks up 265 to 334 of the 1,328 anchors and 340 to 390 of the 687 (seeds 1
+cycles after the last W beat, an engine looks up 265 to 334 of the 1,328 anchors and 322 to 390 of the 687 (seeds 1
 to 8).
 
 .. list-table::
@@ -651,17 +651,17 @@ to 8).
      - 1,328
      - 687
    * - dropped (ANCHOR_DROP_COUNT)
-     - 767
-     - 99
+     - 793
+     - 93
    * - looked up
-     - 561
-     - 588
+     - 535
+     - 594
    * - input bytes a cycle
      - 7.34
      - 7.34
    * - records, against the reference model's
      - 216 of 713
-     - 278 of 352
+     - 276 of 352
 
 The slice is the bound, because each fill holds the tracker's fill buffer for 8 or 9 cycles, and a lookup of a row
 with a fill outstanding waits, set aside with at most three others, until the fill is in. The memory port bounds the figure in any case, at two read beats for each
@@ -703,8 +703,9 @@ Other open items
 * An engine holds the workload's 7.5 bytes a cycle only with runs of about 282 KB of a stream between switches at the
   switch time of up to 2,405 cycles between two free streams, measured with reads answered 200 cycles after the AR and
   B responses 200 cycles after the last W beat. At the mean switch time of 3,641 cycles that the top-level testbench's
-  switches run measured on commit d82b290, with reads answered 40 to 80 cycles after the AR and B responses 20 to 50
-  cycles after the last W beat, the runs need about 427 KB (the specification's "Stream switches" section).
+  switches run measured on commits d82b290 and e94825b, with reads answered 40 to 80 cycles after the AR and B
+  responses 20 to 50 cycles after the last W beat, the runs need about 427 KB (the specification's "Stream switches"
+  section).
 * The hand-off views were read back only into OpenROAD, only at the top and only at SS.
 * The memory BIST on the routed netlists ran without delays and with one seed, gave seven of the 49 macros a single
   stuck bit, and read the results at the ports rather than through the registers.

@@ -710,7 +710,7 @@ trails the save by up to one burst. The switch ends only when the save's last B 
 200 cycles (148 ns) after the AR and B responses 200 cycles after the last W beat, ``T_s`` is 1,587 to 2,282 cycles
 (mean 1,804) when the new stream restores a saved context and 1,356 to 2,405 (mean 1,587) at its first use, measured
 as below by the ``switch_time`` run (``scripts/switch_time``, 60 packets of 4,096 bytes on port 0, seeds 1 to 4, on
-commits d82b290 and 3f1ed46). In every one of those switches the mover took 1,505 cycles (restore) and 1,257 (first
+commits d82b290, 3f1ed46 and e94825b). In every one of those switches the mover took 1,505 cycles (restore) and 1,257 (first
 use) from the engine's request to ``cx_done`` (the same run on commit 9120221, whose testbench also timed engine 0's
 context port), and the rest is the engine's drain before its request. A switch to a stream that is resident in
 another engine also waits until that engine has run the packets that its port took first and for its whole save, so
@@ -732,9 +732,9 @@ The memory port does not bind first: four engines switching once every ``L`` byt
 cycle, which with the anchors' 0.5 beats fits the R channel for ``L`` of 64 KB and more. The switches run measures
 ``T_s`` as the extra cycles of a packet of at least 512 bytes that starts a switch, over one cycle a beat, and prints
 ``switch_cycles_max`` and ``switch_cycles_mean``. Most of its switches move a stream that is resident in another
-engine. On commit d82b290, with reads answered 40 to 80 cycles after the AR and B responses 20 to 50 cycles after the
-last W beat, the mean is 3,641 cycles and the maximum 7,321 (2,970 to 3,866 and 5,437 to 7,909 over seeds 1 to 8),
-which by the same rule need runs of about 427 KB and 858 KB.
+engine. On commits d82b290 and e94825b, with reads answered 40 to 80 cycles after the AR and B responses 20 to 50
+cycles after the last W beat, the mean is 3,641 cycles and the maximum 7,321 (2,970 to 3,866 and 5,437 to 7,909 over
+seeds 1 to 8), which by the same rule need runs of about 427 KB and 858 KB.
 
 Dense anchors
 ~~~~~~~~~~~~~
@@ -772,14 +772,14 @@ The dense run measures one engine alone on port 0 at one anchor per 16 bytes, wi
 after the AR and B responses 20 to 50 cycles after the last W beat. It prints ``dense_in_bytes_per_cycle`` and the
 records against those of the reference model without drops. The engine's sustained anchor rate is the anchors found
 less those dropped (ANCHOR_DROP_COUNT), per input byte, and it is reported against the statement's figure and the
-bounds above for the run's own mix. On commit d82b290 the engine takes 7.34 bytes a cycle and looks up 497 to 561 of
-1,328 anchors (the default seed and seeds 1 to 8), one anchor per about 38 to 43 input bytes against the statement's
+bounds above for the run's own mix. On commit e94825b the engine takes 7.34 bytes a cycle and looks up 484 to 572 of
+1,328 anchors (the default seed and seeds 1 to 8), one anchor per about 37 to 44 input bytes against the statement's
 16 (or 32 with two lanes). This finding stays open in the design review.
 
 A second dense run (``+anchor_every=32``, case ``dense32``) gives the same stream with the anchor mask ``7C000000``,
 one anchor per 32 bytes, the statement's figure for two lanes. Its records are checked against the model's stream
 in the same way. The sign-off's bench takes at most twelve runs, so this one runs in the top-level testbench alone
-(``make bench``). The figures below are from that testbench on commit d82b290 at the default seed, at the same
+(``make bench``). The figures below are from that testbench on commit e94825b at the default seed, at the same
 latency.
 
 .. list-table::
@@ -793,26 +793,26 @@ latency.
      - 1,328
      - 687
    * - dropped (ANCHOR_DROP_COUNT)
-     - 767
-     - 99
+     - 793
+     - 93
    * - looked up
-     - 561
-     - 588
+     - 535
+     - 594
    * - input bytes a cycle
      - 7.34
      - 7.34
    * - records, against the model's
      - 216 of 713
-     - 278 of 352
+     - 276 of 352
 
-The memory model's order of returns is drawn from the simulator's seed. Over seeds 1 to 8 (on commit d82b290, at the
-same latency) the 32-byte run looked up 562 to 602 of its 687 anchors (85 to 125 dropped) and gave 260 to 295 of the
-model's 352 records, and the 16-byte run looked up 497 to 554 of 1,328. With reads answered 180 to 220 cycles after
-the AR and B responses 100 to 200 cycles after the last W beat, the 32-byte run looked up 340 to 390 (130 to 167
+The memory model's order of returns is drawn from the simulator's seed. Over seeds 1 to 8 (on commit e94825b, at the
+same latency) the 32-byte run looked up 563 to 610 of its 687 anchors (77 to 124 dropped) and gave 269 to 299 of the
+model's 352 records, and the 16-byte run looked up 484 to 572 of 1,328. With reads answered 180 to 220 cycles after
+the AR and B responses 100 to 200 cycles after the last W beat, the 32-byte run looked up 322 to 390 (130 to 166
 records) and the 16-byte run 265 to 334 (63 to 113 records). Every run passed its record check.
 
-At one anchor per 32 bytes and the bench's latency the engine drops 12 to 18% of its anchors and looks up one anchor per
-37 to 39 input bytes. The slice is the bound. In the model 376 of the 687 anchors miss the slice, and each fill holds the tracker's
+At one anchor per 32 bytes and the bench's latency the engine drops 11 to 18% of its anchors and looks up one anchor per
+36 to 39 input bytes. The slice is the bound. In the model 376 of the 687 anchors miss the slice, and each fill holds the tracker's
 fill buffer for 8 or 9 cycles, so a lookup takes about 7.4 cycles on average at an input rate that brings an anchor
 every 4.4 cycles.
 
