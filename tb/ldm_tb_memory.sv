@@ -58,6 +58,7 @@ module ldm_tb_memory (
   localparam int unsigned SLOW = 1 << 6;
   localparam int unsigned HOLD_DATA = 1 << 7;
   localparam int unsigned SLOW_W = 1 << 8;
+  localparam int unsigned SPARSE_W = 1 << 9;
 
   localparam longint RESET_SEEN = 8;
   localparam longint unsigned SAVE_BASE = 64'h30_0000_0000;
@@ -163,9 +164,15 @@ module ldm_tb_memory (
     end
   endfunction
 
+  // SPARSE_W takes a W beat in +wready_percent of the cycles, at random (15 by default)
+  int wready_percent;
+
   initial begin
     latency_range("read_latency", 40, 80, read_low, read_high);
     latency_range("write_latency", 20, 50, write_low, write_high);
+    if (!$value$plusargs("wready_percent=%d", wready_percent)) begin
+      wready_percent = 15;
+    end
   end
 
   function automatic longint latency(bit long_burst);
@@ -506,7 +513,11 @@ module ldm_tb_memory (
     end else begin
       arready <= ar_stall == 0;
       awready <= aw_stall == 0;
-      wready <= (mode & SLOW_W) == 0 || cycle % 32 == 0;
+      if ((mode & SPARSE_W) != 0) begin
+        wready <= $urandom_range(0, 99) < wready_percent;
+      end else begin
+        wready <= (mode & SLOW_W) == 0 || cycle % 32 == 0;
+      end
     end
   end
 

@@ -31,6 +31,7 @@ runs=(
   "+test=ctrl_reset_readback"
   "+test=write_bursts"
   "+test=workload_dram +read_latency=180:220 +write_latency=100:200"
+  "+test=writeback_stall"
   "+test=switch_time"
 )
 

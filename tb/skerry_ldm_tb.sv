@@ -56,6 +56,7 @@ module skerry_ldm_tb;
   localparam int unsigned SLOW = 1 << 6;
   localparam int unsigned HOLD_DATA = 1 << 7;
   localparam int unsigned SLOW_W = 1 << 8;
+  localparam int unsigned SPARSE_W = 1 << 9;
 
   // clocks and resets
   real  period_ns;
@@ -930,11 +931,8 @@ module skerry_ldm_tb;
   endfunction
 
   function automatic void make_life_bytes(int life, int bytes, int beat_first);
-    int offset;
     int size;
     logic [7:0] data [];
-    logic [31:0] h;
-    longint base;
     data = new[bytes];
     size = 0;
     while (size < bytes) begin
@@ -959,6 +957,97 @@ module skerry_ldm_tb;
         end
       end
     end
+    place_life_bytes(life, data, beat_first);
+  endfunction
+
+  // A window of 32 bytes fixes the rolling hash, so random windows that end in an anchor can be kept by the bucket
+  // that they name. The search goes on until PAIRS slice rows each hold two of its buckets.
+  localparam int PAIRS = 5;
+  logic [255:0] pair_window [PAIRS][2];
+
+  function automatic void find_pairs(int bits);
+    logic [255:0] row_window [256];
+    int row_bucket [256];
+    int found;
+    for (int row = 0; row < 256; row++) begin
+      row_bucket[row] = -1;
+    end
+    found = 0;
+    while (found < PAIRS) begin
+      logic [255:0] window;
+      logic [31:0] h;
+      logic [31:0] key;
+      int bucket;
+      int row;
+      h = '0;
+      for (int k = 0; k < 32; k++) begin
+        window[8 * k +: 8] = 8'(random_below(256));
+        h = (h << 1) ^ gear(window[8 * k +: 8]);
+      end
+      key = h ^ {h[24:0], h[31:25]} ^ {h[12:0], h[31:13]};
+      bucket = int'(key & ((32'h1 << bits) - 1));
+      row = bucket % 256;
+      if ((h & anchor_mask) != anchor_mask || row_bucket[row] == -2 || row_bucket[row] == bucket) begin
+        continue;
+      end
+      if (row_bucket[row] == -1) begin
+        row_bucket[row] = bucket;
+        row_window[row] = window;
+      end else begin
+        pair_window[found][0] = row_window[row];
+        pair_window[found][1] = window;
+        $display("bench: buckets %h and %h share slice row %0d", row_bucket[row], bucket, row);
+        row_bucket[row] = -2;
+        found++;
+      end
+    end
+  endfunction
+
+  // Two windows in three are of pair 0, its buckets in turn, so that a lookup of one finds the other in its row and
+  // itself in the write-back buffer or behind a probe. The third steps through the first buckets of the other pairs
+  // and then their second ones, so that it misses and evicts a dirty row. Each window follows 0 to 16 random bytes.
+  function automatic void make_pair_bytes(int life, int bytes, int beat_first);
+    int size;
+    int turn;
+    int first_turn;
+    int other_turn;
+    logic [7:0] data [];
+    data = new[bytes];
+    size = 0;
+    turn = 0;
+    first_turn = 0;
+    other_turn = 0;
+    while (size < bytes) begin
+      int length;
+      logic [255:0] window;
+      length = random_below(17);
+      for (int k = 0; k < length && size < bytes; k++) begin
+        data[size] = 8'(random_below(256));
+        size++;
+      end
+      if (turn % 3 == 2) begin
+        window = pair_window[1 + other_turn % (PAIRS - 1)][(other_turn / (PAIRS - 1)) % 2];
+        other_turn++;
+      end else begin
+        window = pair_window[0][first_turn % 2];
+        first_turn++;
+      end
+      for (int k = 0; k < 32 && size < bytes; k++) begin
+        data[size] = window[8 * k +: 8];
+        size++;
+      end
+      turn++;
+    end
+    place_life_bytes(life, data, beat_first);
+  endfunction
+
+  // the stream's bytes into the case's beats and the DRAM image, with its length and final hash
+  function automatic void place_life_bytes(int life, logic [7:0] data [], int beat_first);
+    int offset;
+    int bytes;
+    logic [31:0] h;
+    longint base;
+    bytes = data.size();
     offset = int'(life_data_addr(life) % 32);
     for (int k = 0; k < (offset + bytes + 31) / 32; k++) begin
       data_beats[beat_first + k] = '0;
@@ -1143,6 +1232,87 @@ module skerry_ldm_tb;
     end
   endtask
 
+  // A burst into a stream's hash table is a slice write-back: one bucket of two full beats, the row as stored. Its
+  // tag is that of the bucket it is written to, row valid and dirty are set, and the way valid bits are those that
+  // the insert pointer has passed, since every table starts at zero. Bursts with empty strobes after a core reset
+  // are left to the memory model.
+  longint unsigned burst_address [$];
+  int              burst_beats [$];
+  int              burst_beat;
+  logic [511:0]    burst_image;
+  bit              burst_full;
+  bit              burst_empty;
+  int              writebacks_checked;
+
+  function automatic void check_writeback(longint unsigned address, int beats, logic [511:0] image);
+    bit in_table;
+    bit tag_found;
+    logic [11:0] tag;
+    logic [7:0] way_valid;
+    logic [2:0] pointer;
+    in_table = 1'b0;
+    tag_found = 1'b0;
+    tag = '0;
+    for (int life = 0; life < life_count; life++) begin
+      longint unsigned base;
+      base = longint'(life_table_addr(life));
+      if (address >= base && address < base + (longint'(64) << life_bits(life))) begin
+        in_table = 1'b1;
+        tag = 12'((address - base) >> 14);
+        if (image[406:395] == tag) begin
+          tag_found = 1'b1;
+        end
+      end
+    end
+    if (!in_table || (burst_empty && core_reset_cycle >= 0)) begin
+      return;
+    end
+    writebacks_checked++;
+    way_valid = image[391:384];
+    pointer = image[394:392];
+    if (beats != 2 || address[5:0] != 6'd0 || !burst_full) begin
+      fail($sformatf("write of %0d beats at %h in a hash table, not one bucket with full strobes", beats, address));
+    end else if (!tag_found || !image[407] || !image[408] || image[511:409] != '0) begin
+      fail($sformatf("write-back to bucket %h carries tag %h, row valid %b, dirty %b, expected tag %h and both set",
+                     address, image[406:395], image[407], image[408], tag));
+    end else if (way_valid != 8'hFF && way_valid != 8'((9'h1 << pointer) - 1)) begin
+      fail($sformatf("write-back to bucket %h has way valid bits %b with insert pointer %0d", address, way_valid,
+                     pointer));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (system_reset) begin
+      burst_address.delete();
+      burst_beats.delete();
+      burst_beat = 0;
+    end else begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        burst_address.push_back(longint'(m_axi_awaddr));
+        burst_beats.push_back(int'(m_axi_awlen) + 1);
+      end
+      if (m_axi_wvalid && m_axi_wready && burst_address.size() > 0) begin
+        if (burst_beat == 0) begin
+          burst_image = '0;
+          burst_full = 1'b1;
+          burst_empty = 1'b0;
+        end
+        if (burst_beat < 2) begin
+          burst_image[256 * burst_beat +: 256] = m_axi_wdata;
+        end
+        burst_full &= m_axi_wstrb == 32'hFFFF_FFFF;
+        burst_empty |= m_axi_wstrb == 32'h0;
+        burst_beat++;
+        if (burst_beat == burst_beats[0]) begin
+          check_writeback(burst_address[0], burst_beats[0], burst_image);
+          void'(burst_address.pop_front());
+          void'(burst_beats.pop_front());
+          burst_beat = 0;
+        end
+      end
+    end
+  end
+
   // write-backs in DRAM against the model, for tables that only exact streams use
   function automatic bit table_exact(longint unsigned address);
     bit found;
@@ -1185,7 +1355,8 @@ module skerry_ldm_tb;
         end
       end
     end
-    $display("bench: %0d written buckets compared with the model", compared);
+    $display("bench: %0d written buckets compared with the model, %0d write-backs checked at the pins", compared,
+             writebacks_checked);
   endtask
 
   task automatic check_complete();
@@ -2465,6 +2636,62 @@ module skerry_ldm_tb;
     expect_saved(stream);
   endtask
 
+  // +test=writeback_stall: two streams of 48 KB on ports 0 and 1, each made of a few anchor windows (see
+  // make_pair_bytes), with tables of 2^16 buckets, the input held near a fifth of its rate and W taken in 15 percent
+  // of the cycles. Slice write-backs then wait on W while fills from the write-back buffer and installs come close
+  // together. Every write-back burst is checked at the pins, and the records against the anchors. +writeback_data
+  // seeds the stream bytes.
+  task automatic run_writeback_stall();
+    int beat_first;
+    memory_mode = SHUFFLE | SPARSE_W;
+    gap_percent = 80;
+    run_limit = 400000;
+    load_case("workload");
+    min_match = 7'd16;
+    if (!$value$plusargs("writeback_data=%d", random_state)) begin
+      random_state = 32'd1001;
+    end
+    find_pairs(16);
+    drop_lives();
+    beat_first = 0;
+    packet_count = 0;
+    for (int life = 0; life < 2; life++) begin
+      int remaining;
+      set_life(life, 0, VALID);
+      make_pair_bytes(life, 48 * 1024, beat_first);
+      beat_first += life_beat_count(life);
+      lives[life][31:24] = 8'd16;
+      lives[life][95:64] = 32'h0010_0000;
+      remaining = life_bytes(life);
+      while (remaining > 0) begin
+        int length;
+        length = 1500 + random_below(2601);
+        length = length < remaining ? length : remaining;
+        void'(add_packet(life, life, length));
+        remaining -= length;
+      end
+    end
+    start_packets();
+    find_life_anchors(0);
+    find_life_anchors(1);
+    if (anchor_total > MAX_ANCHORS) begin
+      fail($sformatf("%0d anchors, more than %0d", anchor_total, MAX_ANCHORS));
+      finish_run();
+    end
+
+    reset_all();
+    configure();
+    commit_phase(0);
+    run_phase(0, 300000);
+    memory_mode = SHUFFLE;
+    finish_data_run(5000);
+    expect_counts(records_total, 0);
+    $display("FIGURE writebacks_checked %0d", writebacks_checked);
+    if (writebacks_checked < 500) begin
+      fail($sformatf("only %0d write-backs checked", writebacks_checked));
+    end
+  endtask
+
   // memory BIST
   string macro_names [49];
 
@@ -2573,6 +2800,7 @@ module skerry_ldm_tb;
     rec_hold_until = 0;
     memory_mode = 0;
     core_reset_cycle = -1;
+    writebacks_checked = 0;
     records_total = 0;
     last_record_cycle = 0;
     last_request_cycle = 0;
@@ -2628,6 +2856,7 @@ module skerry_ldm_tb;
       "discard_reset": run_discard_reset();
       "ctrl_reset_readback": run_ctrl_reset_readback();
       "write_bursts": run_write_bursts();
+      "writeback_stall": run_writeback_stall();
       "workload_dram": run_workload(1'b1);
       "mbist": run_mbist(1'b0);
       "mbist_fault": run_mbist(1'b1);
