@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # usage: tb/unit/survivors/run.sh [TEST ...], every test of the table below unless named
+#        tb/unit/survivors/run.sh --bench BENCH PLUSARGS..., one run of one bench, with the files in $RTL, if set,
+#        in place of those of the same name
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -65,6 +67,17 @@ build_bench() {
     exit 1
   fi
 }
+
+if [ "${1:-}" = "--bench" ]; then
+  bench=$2
+  shift 2
+  build_bench "$bench" "$build/$bench.run" "${RTL:-}"
+  log=$build/$bench.run.log
+  result=0
+  "$build/$bench.run/bench" "$@" > "$log" 2>&1 && grep -qx PASS "$log" || result=1
+  grep -v -e '^- ' -e '%' -e '^Aborting' "$log" | tail -n 14
+  exit $result
+fi
 
 status=0
 built=""

@@ -250,6 +250,15 @@ module tb_slice_ports;
   int           writebacks;
   int           buffer_fills;
   int           served_late;
+  int           beats_taken;
+
+  // directed runs: every request taken at once, no write-back beat while writeback_held, beat_gap cycles before a
+  // write-back's last beat, and no fill offered while fills_held
+  bit           directed;
+  bit           writeback_held;
+  bit           fills_held;
+  int           beat_gap;
+  int           gap_left;
 
   task automatic take_result();
     int slot;
@@ -347,6 +356,55 @@ module tb_slice_ports;
     requests.push_back('{1'b0, request_address, request_tag});
   endtask
 
+  // the image of a bucket after every lookup of it so far
+  function automatic logic [511:0] image_of(input int bucket);
+    logic [511:0] row;
+    bucket_t      entry;
+    row = '0;
+    entry = table_model[bucket];
+    for (int w = 0; w < 8; w++) begin
+      row[48*w +: 48] = {entry.check[w], entry.position[w]};
+      row[384 + w] = entry.valid[w];
+    end
+    row[394:392] = 3'(entry.pointer);
+    row[406:395] = 12'(bucket >> 8);
+    row[407] = 1'b1;
+    row[408] = 1'b1;
+    return row;
+  endfunction
+
+  // A write-back is the row as the slice held it, so its tag, row valid and dirty are checked on every one. The
+  // whole row is compared with the bucket's image only once every lookup of that bucket has its final result,
+  // since a lookup that has not yet reached the bench may already be in the row.
+  task automatic check_writeback(input logic [39:0] address, input logic [511:0] row);
+    int           bucket;
+    bit           settled;
+    logic [511:0] image;
+    bucket = int'((address - TABLE_ADDRESS) >> 6);
+    if ((row[406:395] != 12'(bucket >> 8)) || !row[407] || !row[408]) begin
+      fail($sformatf("write-back of bucket %h carries tag %h, row valid %b, dirty %b", 12'(bucket), row[406:395],
+        row[407], row[408]));
+      return;
+    end
+    if (!table_model.exists(bucket)) begin
+      fail($sformatf("write-back of bucket %h, which no lookup used", 12'(bucket)));
+      return;
+    end
+    settled = 1'b1;
+    foreach (anchors[i]) begin
+      if ((bucket_of(anchors[i].key) == bucket) && !anchors[i].done) begin
+        settled = 1'b0;
+      end
+    end
+    image = image_of(bucket);
+    if (settled && (row[255:0] != image[255:0])) begin
+      fail($sformatf("write-back of bucket %h: its first beat is not the bucket's row", 12'(bucket)));
+    end
+    if (settled && (row[511:256] != image[511:256])) begin
+      fail($sformatf("write-back of bucket %h: its last beat is not the bucket's row", 12'(bucket)));
+    end
+  endtask
+
   // a write completes once its two beats are in, and a probe reads the memory after every write ahead of it
   task automatic serve_memory();
     while (requests.size() > 0) begin
@@ -354,6 +412,7 @@ module tb_slice_ports;
         if (beats.size() < 2) begin
           break;
         end
+        check_writeback(requests[0].address, {beats[1], beats[0]});
         memory[requests[0].address] = {beats[1], beats[0]};
         void'(beats.pop_front());
         void'(beats.pop_front());
@@ -445,7 +504,14 @@ module tb_slice_ports;
         hold = (hold_longest > 0) && (($urandom % 4) != 0) ? 8 + ($urandom % hold_longest) : 0;
       end
     end
-    writeback_ready = (hold == 0) && (($urandom % 4) != 0);
+    if (directed) begin
+      writeback_ready = !writeback_held && (gap_left == 0);
+      if (gap_left > 0) begin
+        gap_left--;
+      end
+    end else begin
+      writeback_ready = (hold == 0) && (($urandom % 4) != 0);
+    end
     if (hold > 0) begin
       hold--;
     end
@@ -454,12 +520,15 @@ module tb_slice_ports;
         fail("write-back beat out of step with its last flag");
       end
       beats.push_back(writeback_data);
+      beats_taken++;
       if (writeback_last) begin
         writeback_started = 1'b0;
+      end else if (directed) begin
+        gap_left = beat_gap;
       end
     end
 
-    request_ready = ($urandom % 4) != 0;
+    request_ready = directed || (($urandom % 4) != 0);
     if (request_valid && request_ready) begin
       take_request();
     end
@@ -470,7 +539,7 @@ module tb_slice_ports;
       install_offered = 1'b0;
       install_valid = 1'b0;
     end
-    if (!install_offered && (returns.size() > 0) && (returns[0].due <= cycle)) begin
+    if (!install_offered && !fills_held && (returns.size() > 0) && (returns[0].due <= cycle)) begin
       return_t item;
       item = returns.pop_front();
       install_offered = 1'b1;
@@ -570,6 +639,123 @@ module tb_slice_ports;
     end
   endtask
 
+  // A lookup of the bucket in the write-back buffer takes its fill from the buffer and evicts the dirty bucket of
+  // its row, while a fill of another row, also over a dirty bucket, is offered for the next select. The first four
+  // rounds take the lookup from the queue and release the fill 0 to 3 cycles after its select. The other eight set
+  // the lookup aside behind the buffer's own write-back, which is held, and let the beats go 0 to 7 cycles after
+  // the set-aside, so that the buffer empties in every phase of the replays. Every write-back's last beat waits
+  // beat_gap cycles, so a buffer loaded again behind a first beat loses its last.
+  task automatic run_writeback_reload();
+    int          row;
+    int          other_row;
+    int          tag_a;
+    int          tag_b;
+    int          tag_c;
+    int          tag_d;
+    logic [15:0] check;
+    bit          replay;
+    int          delay;
+    int          lookup;
+    int          fill;
+    int          count;
+    int          replay_fills;
+    directed = 1'b1;
+    beat_gap = 4;
+    replay_fills = 0;
+    for (int round = 0; (round < 12) && (errors == 0); round++) begin
+      replay = round >= 4;
+      delay = replay ? round - 4 : round;
+      row = fresh_row();
+      other_row = fresh_row();
+      tag_b = $urandom % 16;
+      tag_a = (tag_b + 1) % 16;
+      tag_c = (tag_b + 2) % 16;
+      tag_d = (tag_b + 3) % 16;
+      check = 16'h3333;
+
+      // bucket B in the row and bucket C in the other row, both dirty
+      add_anchor(row, tag_b, check);
+      drain();
+      add_anchor(other_row, tag_c, check);
+      drain();
+
+      if (!replay) begin
+        // bucket A evicts B into the buffer, whose beats all leave
+        add_anchor(row, tag_a, check);
+        drain();
+
+        // a miss on bucket D of the other row, its fill held
+        fills_held = 1'b1;
+        add_anchor(other_row, tag_d, check);
+        fill = anchors.size() - 1;
+        offered = anchors.size();
+        for (count = 0; !(anchors[fill].missed && (returns.size() > 0) && (returns[0].due <= cycle) && idle);
+            count++) begin
+          if (count == 1000) begin
+            fail($sformatf("round %0d: the fill of lookup %0d never came back", round, fill));
+            return;
+          end
+          run_cycle();
+        end
+
+        // the lookup of B, and the fill released once it is selected
+        add_anchor(row, tag_b, check);
+        lookup = anchors.size() - 1;
+        offered = anchors.size();
+        for (count = 0; queue_offset == 4'd0; count++) begin
+          if (count == 100) begin
+            fail($sformatf("round %0d: lookup %0d never selected", round, lookup));
+            return;
+          end
+          run_cycle();
+        end
+        run_cycles(delay);
+        fills_held = 1'b0;
+      end else begin
+        // bucket A evicts B into the held buffer, and the fill of D waits behind it
+        writeback_held = 1'b1;
+        add_anchor(row, tag_a, check);
+        add_anchor(other_row, tag_d, check);
+        fill = anchors.size() - 1;
+        offered = anchors.size();
+        for (count = 0; !(anchors[fill - 1].done && install_offered && (int'(install_slot) == anchors[fill].slot));
+            count++) begin
+          if (count == 1000) begin
+            fail($sformatf("round %0d: the fill of lookup %0d was never offered", round, fill));
+            return;
+          end
+          run_cycle();
+        end
+
+        // the lookup of B, set aside while the buffer is held, then the beats let go
+        add_anchor(row, tag_b, check);
+        lookup = anchors.size() - 1;
+        offered = anchors.size();
+        for (count = 0; popped <= lookup; count++) begin
+          if (count == 100) begin
+            fail($sformatf("round %0d: lookup %0d never left the queue", round, lookup));
+            return;
+          end
+          run_cycle();
+        end
+        run_cycles(delay);
+        writeback_held = 1'b0;
+      end
+      drain();
+
+      if (anchors[lookup].probed) begin
+        if (!replay) begin
+          fail($sformatf("round %0d: lookup %0d of the bucket in the write-back buffer was probed", round, lookup));
+        end
+      end else if (replay) begin
+        replay_fills++;
+      end
+    end
+    if ((errors == 0) && (replay_fills == 0)) begin
+      fail("no set-aside lookup was filled from the write-back buffer");
+    end
+  endtask
+
   // the slice cleared through the context port, as a stream's first use does
   task automatic clear_slice();
     context_mode = 1'b1;
@@ -629,6 +815,12 @@ module tb_slice_ports;
     writebacks = 0;
     buffer_fills = 0;
     served_late = 0;
+    beats_taken = 0;
+    directed = 1'b0;
+    writeback_held = 1'b0;
+    fills_held = 1'b0;
+    beat_gap = 0;
+    gap_left = 0;
     queue_valid = 1'b0;
     queue_resolved = 1'b0;
     queue_position = '0;
@@ -656,11 +848,17 @@ module tb_slice_ports;
       if (buffer_fills == 0) begin
         fail("no lookup was filled from the write-back buffer");
       end
+    end else if (test == "writeback_reload") begin
+      run_writeback_reload();
     end else begin
       run_aside();
       if (served_late == 0) begin
         fail("no lookup was served after a later one");
       end
+    end
+
+    if (beats_taken != 2 * writebacks) begin
+      fail($sformatf("%0d write-back beats for %0d write-back requests", beats_taken, writebacks));
     end
 
     $display("%0d lookups, %0d probes, %0d write-backs, %0d fills from the write-back buffer, %0d lookups served after a later one",
