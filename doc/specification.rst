@@ -523,6 +523,12 @@ failed. Each such trace is covered by a testbench run.
      - pending row at compare
      - none, a rule of the slice's design
 
+The set-aside lookups and the fill from the write-back buffer are not in the models. That the buffer is loaded only
+when it is empty is covered by the testbench run ``writeback_stall``, where W is taken in 15% of the cycles while
+lookups alternate between two buckets of one row, and by the slice bench's run ``writeback_reload``, which selects a
+fill two cycles behind a lookup filled from the buffer. Every run of the top-level testbench checks each write burst
+into a hash table at the pins: two full beats at a bucket address, that bucket's tag, row valid and dirty set.
+
 Memories
 --------
 
