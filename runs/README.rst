@@ -105,6 +105,8 @@ run17 (98120d9)      ldm_engine routed      --       22,332          +2.71    0 
 run17 (98120d9)      skerry_ldm ECO x3      --       10,870          +3.77    0         +5.61  --       0     --
 run18 (448bf47)      ldm_engine routed      --       22,332          +2.71    0         +7.08  --       0     --
 run18 (448bf47)      skerry_ldm ECO x3      --       10,870          +3.77    0         +5.61  --       0     --
+run19 (e94825b)      ldm_engine routed      --       22,333          +9.80    0         +7.77  --       0     --
+run19 (e94825b)      skerry_ldm ECO x3      --       10,870          +1.35    0         +2.43  --       0     --
 ==================== ========== =========== ======== =============== ======== ========= ====== ======== ===== ===============
 
 Trials t26 to t29 lay out the RTL repairs that followed run16 (``rtl_repairs.rst``): the six fault repairs, then
@@ -112,7 +114,8 @@ registers on two new deep paths, then four flop cuts that bring the top's scan c
 t29 reuse t27's engine, whose inputs are unchanged from 1d96660 on. Their flops are the synthesized counts. run17 is
 ``make signoff`` on t29's build (``signoff_run17.rst``). run18 is the whole sign-off of both levels at 448bf47 on
 the same build, both SIGNOFF PASS, and the same layout rebuilt from a clean checkout at eight threads came out byte
-for byte equal but for dates (``signoff_run18.rst``).
+for byte equal but for dates (``signoff_run18.rst``). run19 lays out the slice's mended write-back buffer (e94825b)
+at both levels from an empty build folder at eight threads and signs it off whole (``signoff_run19.rst``).
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
 run7) were made on a build machine that was replaced before they reached the repository. Their changes to the flow
@@ -218,6 +221,8 @@ Records
   the target scripts.
 - ``signoff_run18.rst``: the whole sign-off of both levels at 448bf47 on t29's build, and the layout rebuilt from a
   clean checkout.
+- ``signoff_run19.rst``: the slice's write-back buffer reload, its mend and directed runs, the new layout of both
+  levels and its whole sign-off, flat timing and target scripts.
 - ``rtl_repairs.rst``: six faults found at the ports after run16, their repairs and directed runs, the flop cuts
   and trials t26 to t29.
 - ``route_first.rst``: the first clock trees, routes and GDS of both levels, and the top's classes of violation.

@@ -2,9 +2,9 @@ name,figure,value
 ldm_engine,bench_anchor_drops,0
 ldm_engine,bench_cycles,7502
 ldm_engine,bench_dense_anchors,1328
-ldm_engine,bench_dense_anchors_looked_up,507
+ldm_engine,bench_dense_anchors_looked_up,510
 ldm_engine,bench_dense_in_bytes_per_cycle,7.34
-ldm_engine,bench_dense_lanes_cycles,11309
+ldm_engine,bench_dense_lanes_cycles,11311
 ldm_engine,bench_dense_long_anchors,1328
 ldm_engine,bench_dense_long_anchors_looked_up,226
 ldm_engine,bench_dense_long_in_bytes_per_cycle,7.34
@@ -12,8 +12,8 @@ ldm_engine,bench_dense_long_model_records,713
 ldm_engine,bench_dense_long_records,95
 ldm_engine,bench_dense_long_records_per_kilocycle,14.7
 ldm_engine,bench_dense_model_records,713
-ldm_engine,bench_dense_records,179
-ldm_engine,bench_dense_records_per_kilocycle,33.9
+ldm_engine,bench_dense_records,175
+ldm_engine,bench_dense_records_per_kilocycle,33.7
 ldm_engine,bench_in_bytes_per_cycle,31.97
 ldm_engine,bench_mbist_cycles,4495
 ldm_engine,bench_read_port_use,0.227
@@ -23,18 +23,18 @@ ldm_engine,bench_rready_low_cycles,74
 ldm_engine,bench_split_candidate_reads,22
 ldm_engine,bench_switch_cycles_max,6879
 ldm_engine,bench_switch_cycles_mean,3204
-ldm_engine,cell_area_um2,16340.5
+ldm_engine,cell_area_um2,16489.4
 ldm_engine,core_area_um2,41919.2
 ldm_engine,die_area_um2,42816.2
 ldm_engine,excepted_endpoints,0
 ldm_engine,exceptions,6
-ldm_engine,hold_slack_ns,0.005853
+ldm_engine,hold_slack_ns,0.007482
 ldm_engine,period_ns,0.7407
-ldm_engine,power_mw,117.549
-ldm_engine,setup_slack_ns,0.004213
-ldm_engine,synth_cells,85145
-ldm_engine,timed_endpoints,140013
-ldm_engine,wire_length_um,1.14062e+06
+ldm_engine,power_mw,119.159
+ldm_engine,setup_slack_ns,0.018223
+ldm_engine,synth_cells,85554
+ldm_engine,timed_endpoints,140052
+ldm_engine,wire_length_um,1.13991e+06
 skerry_ldm,bench_anchor_drops,0
 skerry_ldm,bench_cycles,7502
 skerry_ldm,bench_dense_anchors,1328

@@ -11,64 +11,74 @@ BIST sequencer. The outline is an L whose north-east quarter belongs to the sequ
 
 ![skerry_ldm placed by unit](doc/images/skerry_ldm_units.png)
 
-The picture is the placed top of run18 (trial t29's layout of commit d82b290; `make picture-units`): the engines in pale blue, the SRAMs
+The picture is the placed top of run19 (the layout of commit e94825b; `make picture-units`): the engines in pale blue, the SRAMs
 in brown, the memory port teal, the read-return buffer purple, the scheduler blue, the band stages orange, the
 context mover green, the stream table olive, the control registers brown, the BIST sequencer pink, the record
 ordering light blue, other cells grey, the port buffers and repeaters in the two channels red and the pins black.
-The routed GDS pictures of run18 are in [doc/images](doc/images) (`make pictures`); the placed engine and top pictures
+The routed GDS pictures of run19 are in [doc/images](doc/images) (`make pictures`); the placed engine and top pictures
 there (`ldm_engine_placed.png`, `skerry_ldm_placed.png`) are older, of run3.
 
 Status
 ------
 
-The design is **signed off at both levels** on run18, the whole sign-off at commit 448bf47: SIGNOFF PASS for
-`ldm_engine` (28 checks) and `skerry_ldm` (29 checks) in the modes func, shift and mbist
-([runs/signoff_run18.rst](runs/signoff_run18.rst)). run18 ran on the layout of trial t29 (commit d82b290), which
-lays out the repairs of six faults that the block showed at its ports (stream order across engines, discarded
-streams, a control reset during a read back, a fifth open write burst, `cx_busy` on other engines' read beats, and
-anchors dropped when B takes a DRAM round trip), each with a directed run that fails on the old RTL
-([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). Flat timing and every target script passed on the same layout in
-run17 (commit 98120d9, [runs/signoff_run17.rst](runs/signoff_run17.rst)), whose layout inputs equal run18's. Both
-levels laid out again from a clean checkout give the same layout byte for byte, but for dates. The design is **not
-released**, and no version is tagged. Each row below names the run and commit of its figure. Every other miss stands
-in [signoff/pending](signoff/pending) or in the Open list below with its figure and cause; see
-[runs/README.rst](runs/README.rst).
+The mended design is **signed off at the engine level only**. On run19, `ldm_engine` is SIGNOFF PASS (28 checks, at
+commit d760d98) in the modes func, shift and mbist. The top's whole run (at commit b46a321) was stopped at about
+14:35, some 9,100 s after its start, before its verdict, with every check that had ended passing (18 checks: lock,
+size, structure, design, equiv, bench, rtl, coverage, gatesim, placement, mutants, lvs, parasitics, electrical, slack,
+corners, crossings and drc), so `skerry_ldm` is **open** on run19: macros, grid, routing, power, ir, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record had not ended
+([runs/signoff_run19.rst](runs/signoff_run19.rst)). The RTL before the mend was signed off at both levels on run18
+(448bf47). run19 is a new layout of both levels from an empty build folder at eight threads, of the RTL of commit
+e94825b, which mends the slice's write-back buffer: a fill selected behind a lookup that took its fill from the buffer
+loaded the buffer again over a beat not yet sent, and wrote another bucket's image into DRAM. The directed runs
+`writeback_stall` (top-level bench) and `writeback_reload` (slice bench) fail on the RTL before the mend and pass
+after it. The six faults repaired before run17, each with its directed run, are in
+[runs/rtl_repairs.rst](runs/rtl_repairs.rst). Flat timing and every target script passed on run19's layout. The
+figures below come from run19's layout (the RTL of e94825b) and its whole runs; the commits after b46a321 change only
+documents, records and pictures. The design is **not released**, and no version is tagged. Each row below names the
+run and commit of its figure. Every other miss stands in [signoff/pending](signoff/pending) or in the Open list below
+with its figure and cause; see [runs/README.rst](runs/README.rst).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +2.71 ps; top +3.77 ps, 0 endpoints below zero | t29 (d82b290), flow reports on extracted wires (the top on OpenROAD's extraction) |
-| hold at FF | no negative slack | engine +7.08 ps; top +5.61 ps | t29, flow reports |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +4.21 ps setup at SS, +5.85 ps hold at FF; top +4.11 ps setup at SS, +5.87 ps hold at FF (+13.7 ps at SS), every mode | whole runs of run18 (448bf47) |
-| flat timing | setup and hold across both levels | setup +4.90 ps at SS, hold +5.61 ps at FF and +13.73 ps at SS, in func and mbist; shift meets | `make flat-timing` in `make signoff` on run17 (t29's build, run18's layout) |
-| clock trees | insertion and skew measured at each level | engine registers 358.3 to 390.3 ps, skew 32.0 ps, its SRAMs 367.7 to 394.8 ps; top registers 663.0 to 718.3 ps, skew 55.3 ps, its SRAMs 678.3 to 725.8 ps; the engines' clock pins 310.0 to 317.0 ps; `lite_clk` 706.9 to 714.6 ps | `make clock-report-*` in `make signoff` on run17 |
-| routing | no DRC marker | 0 router markers at both levels (t29); the sign-off's DRC, LVS and routing checks pass at both levels | flow reports, whole runs of run18 |
-| input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat); 31.96 and 0 with reads at 180 to 220 and B at 100 to 200 cycles (bench run `workload_dram`) | bench on d82b290, seeds 1 to 8 |
-| memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of t29, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` in `make signoff` on run17; bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV), power 117.5 mW; top 1.85% on VDD (13 mV) and 1.71% on VSS, block power 570.2 mW at TT | whole runs of run18 |
-| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run17 |
-| SLVT share | at most 25% of cells | 6.9% engine, 9.5% all levels, routed | `make checks` on run17 |
-| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,396 in the engine and 1,500 at the top (the limit exactly); shift simulation through every chain (1,596 and 1,700 cycles) | `make checks`, `make scan-lists` on run17 |
-| partition utilization | 62% | 62.6% at the floorplan in the frozen core, 64.8% placed | run17, `make check-floorplan-engine` |
-| channels between engines | at most 12 um, plain | 11.56 and 12.00 um, holding the south edge's port buffers and repeaters; 3 logic cells legalized into channel 0 (listed below) | run17, `make check-floorplan-top` |
-| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (345,871 um2, within the goal of 346,000 um2; unchanged floorplan); engine 235.98 x 181.44 um (42,816 um2 against the goal of 42,900, run17) | run16 and run17, the goals of the whole runs |
-| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | engine 99.7% of lines, 98.9% of branches, 93.3% of mutants, 75% in control logic (90.0% and 75% by the design's own bench alone); top 99.7%, 98.8%, 93.3% and 85%; every reachable survivor fails a unit test of its own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst), [runs/mutants_fifth.rst](runs/mutants_fifth.rst)) | whole runs of run18, `make survivor-tests` |
-| equivalence | every netlist proved equal to the RTL | both levels pass (the top's 640 outputs, 10,870 registers and 3,729 macro inputs); the project's own proof of t29's final netlists passes at both levels (engine 49 s, top 16 s) | whole runs of run18; run17 |
-| size | about 320,000 cells as placed | 489,197 routed cells of all levels (engine 104,204) at LANES = 2 | run17, the SLVT check's count |
-| dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 588 of 687 anchors looked up (562 to 602 over eight seeds), one per 37 input bytes; one per 16: 561 of 1,328; at the bench's latency (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat) | bench runs `dense`, `+anchor_every=32` on d82b290 |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | whole runs of run18, [runs/signoff_run18.rst](runs/signoff_run18.rst) |
+| core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +9.80 ps; top +1.35 ps, 0 endpoints below zero | run19 (e94825b), flow reports on extracted wires (the top on OpenROAD's extraction) |
+| hold at FF | no negative slack | engine +7.77 ps; top +2.43 ps | run19, flow reports |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +18.22 ps setup at SS, +7.48 ps hold; top +1.5 ps setup at SS, +2.4 ps hold at FF (+6.6 ps at SS), every mode; the top's slack, corners, electrical and parasitics checks pass | whole runs of run19 (the top's stopped before its verdict) |
+| flat timing | setup and hold across both levels | setup +1.35 ps at SS, hold +2.43 ps at FF and +7.00 ps at SS, in func and mbist; shift meets | `make flat-timing` on run19 |
+| clock trees | insertion and skew measured at each level | engine registers 397.0 to 434.8 ps, skew 37.9 ps, its SRAMs 411.0 to 441.6 ps; top registers 744.3 to 771.9 ps, skew 27.6 ps, its SRAMs 764.9 to 795.6 ps; the engines' clock pins 293.0 to 310.5 ps; `lite_clk` 779.5 to 785.7 ps | `make clock-report-*` on run19 |
+| routing | no DRC marker | 0 router markers at both levels; the sign-off's DRC, LVS and routing checks pass at the engine; at the top LVS and DRC pass, and its routing check had not ended when its whole run was stopped | flow reports and whole runs of run19 |
+| input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat); 31.96 and 0 with reads at 180 to 220 and B at 100 to 200 cycles (bench run `workload_dram`) | bench on e94825b, seeds 1 to 8 |
+| memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of run19, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` on run19; bench runs `mbist`, `mbist_fault` |
+| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV), power 119.2 mW; top open: its whole run of run19 was stopped before its power and IR checks ended (run18, before the mend: 1.85% on VDD, 570.2 mW) | whole runs of run19 |
+| collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run19 |
+| SLVT share | at most 25% of cells | 7.5% engine, 9.2% all levels, routed | `make checks` on run19 |
+| scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,396 in the engine and 1,500 at the top (the limit exactly); shift simulation through every chain (1,596 and 1,700 cycles) | `make checks`, `make scan-lists` on run19 |
+| partition utilization | 62% | 62.6% at the floorplan in the frozen core, 64.7% placed | run19, `make check-floorplan-engine` |
+| channels between engines | at most 12 um, plain | 11.56 and 12.00 um, holding the south edge's port buffers and repeaters; 2 logic cells legalized into channel 0 (listed below) | run19, `make check-floorplan-top` |
+| outline | L, W = 1.6 H, north-east quarter free | 743.90 x 464.94 um box (345,871 um2, within the goal of 346,000 um2; unchanged floorplan); engine 235.98 x 181.44 um (42,816 um2 against the goal of 42,900) | run19, the goals of the whole runs |
+| coverage, mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | engine 99.7% of lines, 98.9% of branches, 93.3% of mutants, 75% in control logic (90.0% and 75% by the design's own bench alone); top coverage passes (3 of 3 items), 93.3% of mutants, 85% in control logic; every reachable survivor fails a unit test of its own ([runs/mutants_fourth.rst](runs/mutants_fourth.rst), [runs/mutants_fifth.rst](runs/mutants_fifth.rst)) | whole runs of run19, `make survivor-tests` |
+| equivalence | every netlist proved equal to the RTL | both levels pass in the sign-off; the project's own proof of run19's final netlists passes at both levels (engine 30 s, top 11 s) | whole runs of run19; `make equiv-*` on run19 |
+| size | about 320,000 cells as placed | 498,489 routed cells of all levels (engine 106,157) at LANES = 2 | run19, the SLVT check's count |
+| dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 594 of 687 anchors looked up (563 to 610 over eight seeds), one per 37 input bytes; one per 16: 535 of 1,328; at the bench's latency (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat) | bench runs `dense`, `+anchor_every=32` on e94825b |
+| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks); top open: its whole run was stopped before its verdict, every check that had ended passing | whole runs of run19, [runs/signoff_run19.rst](runs/signoff_run19.rst) |
 
 Closed:
 
 - The full RTL of both levels with all 49 macros behind collars, `LANES` = 2 chosen from the first synthesis. The RTL
   is frozen at commit ae9027d ([runs/route_second.rst](runs/route_second.rst)); e4c691d took out the band's write-data
   queues again, because they put the top's scan chains over 1,500 flops. After run16 six faults found at the ports
-  were repaired, with two registered paths and four flop cuts ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
+  were repaired, with two registered paths and four flop cuts ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)), and
+  after run18 the slice's write-back buffer reload (e94825b, [runs/signoff_run19.rst](runs/signoff_run19.rst)).
 - Each of the six faults has a directed run that fails on run16's RTL and passes on the repaired RTL
   (`order_release`, `order_waiting`, `discard_commit` and `discard_reset`, `ctrl_reset_readback`, `write_bursts`, `workload_dram`, and
   the engine bench's `busy_other`); CI runs them in its step `directed_runs`, with `order_deep`, which fills one
-  port's queue of packet starts that wait for their claims and passes.
-- The repaired RTL passes its whole sign-off at both levels (run18, 448bf47), and its layout rebuilt from a clean
-  checkout of d94a53a at eight threads equals t29's byte for byte, but for the dates in the SPEF and GDS.
+  port's queue of packet starts that wait for their claims and passes. The write-back buffer reload has two,
+  `writeback_stall` and the slice bench's `writeback_reload`, in the same step, and every run of the top-level
+  bench checks each write burst into a hash table at the pins.
+- The mended RTL passes the engine's whole sign-off on a new layout (run19), and flat timing and every target script
+  pass on that layout. The RTL before the mend passed its whole sign-off at both levels on t29's layout (run18,
+  448bf47), which, rebuilt from a clean checkout of d94a53a at eight threads, came out byte for byte equal but for
+  the dates in the SPEF and GDS.
 - The top-level testbench's runs pass in Verilator and in the four-state simulator, with records and hash-table
   contents checked against the reference model. Of the fourteen mutant survivors of run9 and run10, three fail a
   bench run ([runs/mutants_third.rst](runs/mutants_third.rst)), eight fail unit tests of their own on hand-made
@@ -91,7 +101,7 @@ Closed:
   port buffers and repeaters, and no top signal runs over an engine (design review R1,
   [runs/route_fifth.rst](runs/route_fifth.rst)).
 - Each engine port's own register stands within 15 um of its pin (R2), the engine's SRAM row stands on the site grid
-  (R6), and every engine SRAM is clocked within its registers' spread (R5).
+  (R6), and no engine SRAM hangs high in the tree (R5: SRAMs 411.0 to 441.6 ps, registers 397.0 to 434.8 ps).
 - The engines' supply terminals get M7 straps of their own (R3, [runs/ir_trace.rst](runs/ir_trace.rst)).
 - Flat timing references the top's ports as the top's sign-off does and takes its allowed unread inputs (R4,
   [runs/flat_vs_levels.rst](runs/flat_vs_levels.rst)); the cells that the flow adds (R7,
@@ -108,17 +118,19 @@ Closed:
 
 Open:
 
-- No release: the `--release` runs and the `v1.0` tag are open. `runs/signoff.csv` now holds run18's records of
+- The top is not signed off on run19, the layout of the mended RTL: its whole run was stopped before its verdict
+  (macros, grid, routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not ended). It needs the top's whole run again on run19's layout, which takes about four hours
+  at `-j 12`.
+- No release: the `--release` runs and the `v1.0` tag are open. `runs/signoff.csv` holds run19's records of
   both levels. The release still needs `make signoff` from a clean checkout of the release commit and the
   `--release` run of each level (`make signoff SIGNOFF_FLAGS=--release` runs both whole runs with the release bars
-  and compares their figures with `runs/signoff.csv`). run18 ran on t29's build and did not repeat the target
-  scripts, whose run on that build is run17's.
+  and compares their figures with `runs/signoff.csv`). run19's layout has not been rebuilt from a clean checkout.
 - The top's `clk` scan chains hold 1,499 and 1,500 flops, the limit exactly, after four flop cuts; one more top flop
   breaks it.
-- The top meets setup by 3.77 ps in the flow (t29). Trial t28, one RTL change before, missed by 32.9 ps on the
-  stream inputs into band 1's capture registers, which its placement had put 300 ps of wire from the pins, so a small
-  change at the top can move the worst end by tens of picoseconds. The top's registers now sit at 663 to 718 ps of
-  insertion with a skew of 55.3 ps (17.0 ps on run16).
+- The top meets setup by 1.35 ps and hold by 2.43 ps in the flow (run19). Its routed layout missed by 67.6 ps on the
+  stream inputs into band 1's capture registers, as trial t28 did by 32.9 ps, and only the ECO rounds and their
+  threshold-voltage step close it, so a small change at the top can move the worst end by tens of picoseconds. The
+  top's registers sit at 744 to 772 ps of insertion with a skew of 27.6 ps (55.3 ps on t29, 17.0 ps on run16).
 - The slice's set-aside lookups, the fill from the write-back buffer, the scheduler's read entries and the claim order
   of waiting engines are not in the Murphi ordering models; they rest on the bench's record checks and assertions.
 - A claim waits for every claim that the stream's previous port owed, not only for those of its stream. In the bench
@@ -130,18 +142,23 @@ Open:
   mostly through the clock offset between the levels, which each rebuild of a tree moves. So the derivation has not
   converged, and budgets that hold for any rebuild are open. Both levels meet timing with the present constraints,
   and flat timing confirms it.
-- The dense rate of one engine at one anchor per 32 bytes is one per 37 input bytes (588 of 687 anchors looked up,
-  d82b290) against the statement's figure: the slice's fills bound it, and the plan's own bounds fall below the figure
+- The dense rate of one engine at one anchor per 32 bytes is one per 37 input bytes (594 of 687 anchors looked up,
+  e94825b) against the statement's figure: the slice's fills bound it, and the plan's own bounds fall below the figure
   for the bench's mix.
-- Three logic cells of the top stand in channel 0 (a row of [signoff/pending](signoff/pending); in t29 `_063276_`,
-  `_063286_` and `_079064_`); the top's SRAMs are clocked up to 7.5 ps after the top's latest register (t29).
+- Two logic cells of the top stand in channel 0 (a row of [signoff/pending](signoff/pending); in run19 `_063110_`
+  and `_063119_`); the top's SRAMs are clocked up to 23.7 ps after the top's latest register (run19).
 - The sign-off's mutant check does not run the unit tests of the survivors, so it still counts the eleven that
   `make survivor-tests` kills or explains. Three of the unit tests check an order that the documents leave free
   against the rule that the RTL states.
 - The 6 um M8 pitch of the IR trace (a further 1.7 mV at the read buffer) is on a branch of its own, not in the flow.
 - Sign-off's IR drop counts each macro at its Liberty power at workload activity plus the statement's macro power
   (`power.macro_mw`), so the top's register files draw 8.9 mW each there against the statement's 1.5 mW.
-- The routed count is 489,197 cells (t29) against the planned 320,000, with `LANES` at the bottom of its range.
+- The routed count is 498,489 cells (run19) against the planned 320,000, with `LANES` at the bottom of its range.
+- The write-burst check of the top-level bench looks at a bucket's header (tag, row valid, dirty, way valid bits
+  against the insert pointer), not at its ways, so a write-back with the right header and stale ways would pass it.
+  No four-stream run of the bench caught the write-back buffer reload; `writeback_stall` uses two ports.
+- The engine's whole run (at d760d98) ran its bench before the write-burst check was added (b46a321); its lock,
+  design and bench checks ran again at b46a321 (all three pass, the bench 15 of 15 items).
 
 Building and testing
 --------------------
