@@ -119,10 +119,10 @@ Closed:
 Open:
 
 - The top is not signed off on run19, the layout of the mended RTL: its whole run was stopped before its verdict
-  (macros, grid, routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not ended). It needs the top's whole run again on run19's layout, which takes about four hours
-  at `-j 12`.
-- No release: the `--release` runs and the `v1.0` tag are open. `runs/signoff.csv` holds run19's records of
-  both levels. The release still needs `make signoff` from a clean checkout of the release commit and the
+  (macros, grid, routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not
+  ended). It needs the top's whole run again on run19's layout, which takes about four hours at `-j 12`.
+- No release: the `--release` runs and the `v1.0` tag are open. `runs/signoff.csv` holds run19's engine
+  records and run18's top records. The release still needs `make signoff` from a clean checkout of the release commit and the
   `--release` run of each level (`make signoff SIGNOFF_FLAGS=--release` runs both whole runs with the release bars
   and compares their figures with `runs/signoff.csv`). run19's layout has not been rebuilt from a clean checkout.
 - The top's `clk` scan chains hold 1,499 and 1,500 flops, the limit exactly, after four flop cuts; one more top flop
