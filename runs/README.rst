@@ -115,7 +115,9 @@ t29 reuse t27's engine, whose inputs are unchanged from 1d96660 on. Their flops 
 ``make signoff`` on t29's build (``signoff_run17.rst``). run18 is the whole sign-off of both levels at 448bf47 on
 the same build, both SIGNOFF PASS, and the same layout rebuilt from a clean checkout at eight threads came out byte
 for byte equal but for dates (``signoff_run18.rst``). run19 lays out the slice's mended write-back buffer (e94825b)
-at both levels from an empty build folder at eight threads and signs it off whole (``signoff_run19.rst``).
+at both levels from an empty build folder at eight threads; both levels are SIGNOFF PASS on it (the engine at
+d760d98, the top at 2ac4195), and a clean checkout of 2ac4195 rebuilt it byte for byte but for dates
+(``signoff_run19.rst``).
 
 The commits that run6 and run7 name (e241a59 and 1a1457d for run6, 79003cc and e7e78d9 within it, c9a37ae for
 run7) were made on a build machine that was replaced before they reached the repository. Their changes to the flow
@@ -222,7 +224,7 @@ Records
 - ``signoff_run18.rst``: the whole sign-off of both levels at 448bf47 on t29's build, and the layout rebuilt from a
   clean checkout.
 - ``signoff_run19.rst``: the slice's write-back buffer reload, its mend and directed runs, the new layout of both
-  levels and its whole sign-off, flat timing and target scripts.
+  levels, its whole sign-off at both levels, flat timing, target scripts and the rebuild from a clean checkout.
 - ``rtl_repairs.rst``: six faults found at the ports after run16, their repairs and directed runs, the flop cuts
   and trials t26 to t29.
 - ``route_first.rst``: the first clock trees, routes and GDS of both levels, and the top's classes of violation.

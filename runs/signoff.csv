@@ -38,9 +38,9 @@ ldm_engine,wire_length_um,1.13991e+06
 skerry_ldm,bench_anchor_drops,0
 skerry_ldm,bench_cycles,7502
 skerry_ldm,bench_dense_anchors,1328
-skerry_ldm,bench_dense_anchors_looked_up,507
+skerry_ldm,bench_dense_anchors_looked_up,510
 skerry_ldm,bench_dense_in_bytes_per_cycle,7.34
-skerry_ldm,bench_dense_lanes_cycles,11309
+skerry_ldm,bench_dense_lanes_cycles,11311
 skerry_ldm,bench_dense_long_anchors,1328
 skerry_ldm,bench_dense_long_anchors_looked_up,226
 skerry_ldm,bench_dense_long_in_bytes_per_cycle,7.34
@@ -48,8 +48,8 @@ skerry_ldm,bench_dense_long_model_records,713
 skerry_ldm,bench_dense_long_records,95
 skerry_ldm,bench_dense_long_records_per_kilocycle,14.7
 skerry_ldm,bench_dense_model_records,713
-skerry_ldm,bench_dense_records,179
-skerry_ldm,bench_dense_records_per_kilocycle,33.9
+skerry_ldm,bench_dense_records,175
+skerry_ldm,bench_dense_records_per_kilocycle,33.7
 skerry_ldm,bench_in_bytes_per_cycle,31.97
 skerry_ldm,bench_mbist_cycles,4495
 skerry_ldm,bench_read_port_use,0.227
@@ -59,16 +59,16 @@ skerry_ldm,bench_rready_low_cycles,74
 skerry_ldm,bench_split_candidate_reads,22
 skerry_ldm,bench_switch_cycles_max,6879
 skerry_ldm,bench_switch_cycles_mean,3204
-skerry_ldm,cell_area_um2,9714.35
+skerry_ldm,cell_area_um2,9554.24
 skerry_ldm,core_area_um2,332932
 skerry_ldm,die_area_um2,345871
 skerry_ldm,excepted_endpoints,300
 skerry_ldm,exceptions,14
-skerry_ldm,hold_slack_ns,0.005874
+skerry_ldm,hold_slack_ns,0.002445
 skerry_ldm,max_delays_ns,10.7407
 skerry_ldm,period_ns,0.7407
-skerry_ldm,power_mw,570.211
-skerry_ldm,setup_slack_ns,0.004108
-skerry_ldm,synth_cells,43905
-skerry_ldm,timed_endpoints,77203
-skerry_ldm,wire_length_um,1.55868e+06
+skerry_ldm,power_mw,573.95
+skerry_ldm,setup_slack_ns,0.001504
+skerry_ldm,synth_cells,43771
+skerry_ldm,timed_endpoints,77212
+skerry_ldm,wire_length_um,1.43408e+06

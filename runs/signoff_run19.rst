@@ -85,11 +85,13 @@ Sign-off
 The engine ran first, then the top, each whole, from worktrees of their commits on the same build folder::
 
     signoff run -j 8 --record signoff/ldm_engine.toml --out build/signoff/ldm_engine      # at d760d98
-    signoff run -j 12 --record signoff/skerry_ldm.toml --out build/signoff/skerry_ldm     # at b46a321
+    signoff run -j 12 --record signoff/skerry_ldm.toml --out build/signoff/skerry_ldm     # at 2ac4195
 
 d760d98 holds the mend and the documents; b46a321 adds the two directed runs and the write-burst check to the
-benches and changes nothing else. The engine's whole run therefore ran its bench without the write-burst check; its
-lock, design and bench checks ran again at b46a321 (``--only lock,design,bench``) and all three passed, the bench 15 of 15 items.
+benches, and the commits from there to 2ac4195 change only documents, records and pictures. The engine's whole run
+therefore ran its bench without the write-burst check; its lock, design and bench checks ran again at b46a321
+(``--only lock,design,bench``) and all three passed, the bench 15 of 15 items. The top's whole run read the
+engine's PASS report of d760d98 for its check of the levels.
 
 ldm_engine
 ~~~~~~~~~~
@@ -112,37 +114,52 @@ of 30 (93.3%) and 15 of 20 in control logic (75%), 90.0% and 75% by the design's
 skerry_ldm
 ~~~~~~~~~~
 
-The top's whole run started at 12:03 at ``-j 12`` on the engine's PASS report and was stopped at about 14:35, some
-9,100 s after its start, before its verdict, with every check that had ended passing::
+SIGNOFF PASS in 15,713 s at ``-j 12``, at 2ac4195 on run19's layout and the engine's PASS report::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 119 s
-    PASS  structure    7 of 7 items passed, 128 s
-    PASS  design       14 of 14 items passed, 131 s
-    PASS  equiv        6 of 6 items passed, 230 s
-    PASS  bench        16 of 16 items passed, 257 s
-    PASS  rtl          6 of 6 items passed, 327 s
-    PASS  coverage     3 of 3 items passed, 344 s
-    PASS  gatesim      24 of 24 items passed, 581 s
-    PASS  placement    4 of 4 items passed, 1688 s
-    PASS  mutants      2 of 2 items passed, 2055 s
-    PASS  lvs          7 of 7 items passed, 3629 s
-    PASS  parasitics   3 of 3 items passed, 6500 s
-    PASS  electrical   19 of 19 items passed, 6500 s
-    PASS  slack        54 of 54 items passed, 6505 s
-    PASS  corners      14 of 14 items passed, 6507 s
-    PASS  crossings    7 of 7 items passed, 6754 s
-    PASS  drc          3 of 3 items passed, 7917 s
+    PASS  size         2 of 2 items passed, 135 s
+    PASS  design       14 of 14 items passed, 136 s
+    PASS  structure    7 of 7 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 310 s
+    PASS  bench        16 of 16 items passed, 313 s
+    PASS  coverage     3 of 3 items passed, 381 s
+    PASS  rtl          6 of 6 items passed, 404 s
+    PASS  gatesim      24 of 24 items passed, 631 s
+    PASS  crossings    7 of 7 items passed, 651 s
+    PASS  mutants      2 of 2 items passed, 1443 s
+    PASS  placement    4 of 4 items passed, 4954 s
+    PASS  grid         7 of 7 items passed, 5823 s
+    PASS  power        4 of 4 items passed, 6185 s
+    PASS  parasitics   3 of 3 items passed, 6562 s
+    PASS  electrical   19 of 19 items passed, 6563 s
+    PASS  slack        54 of 54 items passed, 6568 s
+    PASS  corners      14 of 14 items passed, 6568 s
+    PASS  drc          3 of 3 items passed, 9266 s
+    PASS  ir           2 of 2 items passed, 9563 s
+    PASS  lvs          7 of 7 items passed, 12232 s
+    PASS  macros       19 of 19 items passed, 12616 s
+    PASS  exceptions   3 of 3 items passed, 14571 s
+    PASS  clocks       24 of 24 items passed, 14572 s
+    PASS  constrained  26 of 26 items passed, 14572 s
+    PASS  sdc          30 of 30 items passed, 14574 s
+    PASS  routing      6 of 6 items passed, 15713 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS skerry_ldm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The checks macros, grid, routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record
-had not ended, so the top has no verdict on run19 and ``runs/signoff.csv`` keeps run18's top rows beside run19's
-engine rows. On run18 the same checks took 14,527 s in all, IR and routing ending last. The timing reports give
-setup +1.5 ps at SS in func and mbist (``m_axi_awready`` into the memory port's ``address_sent``, then the stream
-inputs into band 1's capture registers at +4.9 ps), +91.2 ps at TT, and hold +2.4 ps at FF and +6.6 ps at SS; shift
-meets setup by 4.97 ns. The timing check alone had passed before on the same layout (``signoff run --only slack`` at
-d760d98, setup 1.504 ps, hold 2.445 ps). The equivalence check proves the top's netlist equal to its RTL. The mutant
-check caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%); its survivors (6, 9, 90, 96 and 108) are those of
-run18, which ``mutants_fourth.rst`` and ``mutants_fifth.rst`` kill.
+Setup +1.504 ps at SS in func and mbist (``m_axi_awready`` into the memory port's ``address_sent[2]``), +91.2 ps at
+TT and +138.2 ps at FF; hold +2.445 ps at FF (``in2_data[56]`` into band 2's capture register), +5.2 ps at TT and
++6.6 ps at SS; shift meets setup by 4.97 ns. Power 573.95 mW at TT on the workload run (541.1 mW of it in the
+macros, each engine counted at the 119.2 mW of its own run), IR drop 1.85% on VDD (13.0 mV, at the read buffer's
+second register file) and 1.71% on VSS. 43,771 synthesized cells at the top, 1,434,075 um of wire. The equivalence
+check proves the top's netlist equal to its RTL. The mutant check caught 28 of 30 (93.3%) and 17 of 20 in control
+logic (85%); its survivors (6, 9, 90, 96 and 108) are those of run18, which ``mutants_fourth.rst`` and
+``mutants_fifth.rst`` kill. ``--record`` wrote the top's rows of ``runs/signoff.csv``; against run18's they differ
+in power (573.95 against 570.21 mW), setup (1.504 against 4.108 ps), hold (2.445 against 5.874 ps), wire length and
+the sign-off bench's dense figures (510 against 507 of 1,328 anchors looked up).
+
+An earlier whole run of the top at b46a321 on the same layout was stopped after some 9,100 s, before its verdict;
+the 18 checks that had ended then had passed with the same timing figures.
 
 Target scripts
 --------------
@@ -169,9 +186,15 @@ engine's whole run went on:
 The project's own equivalence proof of the final netlists (``EQUIV_STAGE=final``) passed at both levels, the engine
 in 30 s and the top in 11 s.
 
+Rebuild from a clean checkout
+-----------------------------
+
+A clean checkout of 2ac4195 with an empty build folder, ``make THREADS=8 gds-engine views-engine
+final-checks-engine gds-top final-checks-top``, took 40 minutes beside the top's whole run (engine 14, top 26) and
+gave both levels' GDS equal record for record to run19's but for the dates, and the same DEF, netlist, engine
+views and, but for its date line, SPEF.
+
 Not run
 -------
 
-The top's checks that had not ended when its whole run was stopped (macros, grid, routing, power, ir, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record), and with them the top's verdict. No ``--release`` run,
-no hand-off (``make handoff``) and no rebuild from a clean checkout were made from run19.
+No ``--release`` run and no hand-off (``make handoff``) were made from run19.

@@ -21,35 +21,31 @@ there (`ldm_engine_placed.png`, `skerry_ldm_placed.png`) are older, of run3.
 Status
 ------
 
-The mended design is **signed off at the engine level only**. On run19, `ldm_engine` is SIGNOFF PASS (28 checks, at
-commit d760d98) in the modes func, shift and mbist. The top's whole run (at commit b46a321) was stopped at about
-14:35, some 9,100 s after its start, before its verdict, with every check that had ended passing (18 checks: lock,
-size, structure, design, equiv, bench, rtl, coverage, gatesim, placement, mutants, lvs, parasitics, electrical, slack,
-corners, crossings and drc), so `skerry_ldm` is **open** on run19: macros, grid, routing, power, ir, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record had not ended
+The mended design is **signed off at both levels** in the modes func, shift and mbist. On run19, `ldm_engine` is
+SIGNOFF PASS (28 checks, at commit d760d98) and `skerry_ldm` is SIGNOFF PASS (29 checks, at commit 2ac4195)
 ([runs/signoff_run19.rst](runs/signoff_run19.rst)). The RTL before the mend was signed off at both levels on run18
 (448bf47). run19 is a new layout of both levels from an empty build folder at eight threads, of the RTL of commit
 e94825b, which mends the slice's write-back buffer: a fill selected behind a lookup that took its fill from the buffer
 loaded the buffer again over a beat not yet sent, and wrote another bucket's image into DRAM. The directed runs
 `writeback_stall` (top-level bench) and `writeback_reload` (slice bench) fail on the RTL before the mend and pass
 after it. The six faults repaired before run17, each with its directed run, are in
-[runs/rtl_repairs.rst](runs/rtl_repairs.rst). Flat timing and every target script passed on run19's layout. The
-figures below come from run19's layout (the RTL of e94825b) and its whole runs; the commits after b46a321 change only
-documents, records and pictures. The design is **not released**, and no version is tagged. Each row below names the
-run and commit of its figure. Every other miss stands in [signoff/pending](signoff/pending) or in the Open list below
+[runs/rtl_repairs.rst](runs/rtl_repairs.rst). Flat timing and every target script passed on run19's layout, and a
+clean checkout of 2ac4195 rebuilt it byte for byte but for dates. The figures below come from run19's layout (the RTL
+of e94825b) and its whole runs; the commits after b46a321 change only documents, records and pictures. The design
+is **not released**, and no version is tagged. Each row below names the run and commit of its figure. Every other miss stands in [signoff/pending](signoff/pending) or in the Open list below
 with its figure and cause; see [runs/README.rst](runs/README.rst).
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 740.7 ps, no negative slack | engine +9.80 ps; top +1.35 ps, 0 endpoints below zero | run19 (e94825b), flow reports on extracted wires (the top on OpenROAD's extraction) |
 | hold at FF | no negative slack | engine +7.77 ps; top +2.43 ps | run19, flow reports |
-| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +18.22 ps setup at SS, +7.48 ps hold; top +1.5 ps setup at SS, +2.4 ps hold at FF (+6.6 ps at SS), every mode; the top's slack, corners, electrical and parasitics checks pass | whole runs of run19 (the top's stopped before its verdict) |
+| sign-off timing | setup and hold in func, shift and mbist at SS, FF and TT | engine +18.22 ps setup at SS, +7.48 ps hold; top +1.50 ps setup at SS, +2.45 ps hold at FF (+6.6 ps at SS), every mode; shift meets setup by 4.97 ns | whole runs of run19 |
 | flat timing | setup and hold across both levels | setup +1.35 ps at SS, hold +2.43 ps at FF and +7.00 ps at SS, in func and mbist; shift meets | `make flat-timing` on run19 |
 | clock trees | insertion and skew measured at each level | engine registers 397.0 to 434.8 ps, skew 37.9 ps, its SRAMs 411.0 to 441.6 ps; top registers 744.3 to 771.9 ps, skew 27.6 ps, its SRAMs 764.9 to 795.6 ps; the engines' clock pins 293.0 to 310.5 ps; `lite_clk` 779.5 to 785.7 ps | `make clock-report-*` on run19 |
-| routing | no DRC marker | 0 router markers at both levels; the sign-off's DRC, LVS and routing checks pass at the engine; at the top LVS and DRC pass, and its routing check had not ended when its whole run was stopped | flow reports and whole runs of run19 |
+| routing | no DRC marker | 0 router markers at both levels; the sign-off's DRC, LVS and routing checks pass at both levels | flow reports and whole runs of run19 |
 | input rate, four streams, one anchor per 256 bytes | at least 30 bytes a cycle | 31.97 bytes a cycle, 0 anchors dropped (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat); 31.96 and 0 with reads at 180 to 220 and B at 100 to 200 cycles (bench run `workload_dram`) | bench on e94825b, seeds 1 to 8 |
 | memory BIST of all 49 macros | within 20,000 cycles, pass/fail per macro | 4,494 cycles on the routed netlists of run19, all 49 fail bits 0; a faulty macro in each engine and in each group of the top raises its own bit alone ([runs/bist_simulation.rst](runs/bist_simulation.rst)) | `make bist-sim` on run19; bench runs `mbist`, `mbist_fault` |
-| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV), power 119.2 mW; top open: its whole run of run19 was stopped before its power and IR checks ended (run18, before the mend: 1.85% on VDD, 570.2 mW) | whole runs of run19 |
+| static IR drop | 1% engine, 2% top | engine 0.62% on VDD (4.32 mV), power 119.2 mW; top 1.85% on VDD (13.0 mV) and 1.71% on VSS, power 573.95 mW | whole runs of run19 |
 | collar logic | at most one collar gate per macro pin | pass at both levels, routed (engine 1,388 inputs and 1,152 outputs, top 1,136 and 768) | `make checks` on run19 |
 | SLVT share | at most 25% of cells | 7.5% engine, 9.2% all levels, routed | `make checks` on run19 |
 | scan chains | 72 chains of at most 1,500 flops, flushed | 72 chains, longest 1,396 in the engine and 1,500 at the top (the limit exactly); shift simulation through every chain (1,596 and 1,700 cycles) | `make checks`, `make scan-lists` on run19 |
@@ -60,7 +56,7 @@ with its figure and cause; see [runs/README.rst](runs/README.rst).
 | equivalence | every netlist proved equal to the RTL | both levels pass in the sign-off; the project's own proof of run19's final netlists passes at both levels (engine 30 s, top 11 s) | whole runs of run19; `make equiv-*` on run19 |
 | size | about 320,000 cells as placed | 498,489 routed cells of all levels (engine 106,157) at LANES = 2 | run19, the SLVT check's count |
 | dense rate of one engine | one anchor per 16 bytes with four lanes, one per 32 with two | one per 32 bytes: 594 of 687 anchors looked up (563 to 610 over eight seeds), one per 37 input bytes; one per 16: 535 of 1,328; at the bench's latency (reads 40 to 80 cycles after the AR, B 20 to 50 after the last W beat) | bench runs `dense`, `+anchor_every=32` on e94825b |
-| sign-off | SIGNOFF PASS at both levels, three modes | engine SIGNOFF PASS (28 checks); top open: its whole run was stopped before its verdict, every check that had ended passing | whole runs of run19, [runs/signoff_run19.rst](runs/signoff_run19.rst) |
+| sign-off | SIGNOFF PASS at both levels, three modes | SIGNOFF PASS at both levels: engine 28 checks, top 29 checks | whole runs of run19, [runs/signoff_run19.rst](runs/signoff_run19.rst) |
 
 Closed:
 
@@ -75,10 +71,11 @@ Closed:
   port's queue of packet starts that wait for their claims and passes. The write-back buffer reload has two,
   `writeback_stall` and the slice bench's `writeback_reload`, in the same step, and every run of the top-level
   bench checks each write burst into a hash table at the pins.
-- The mended RTL passes the engine's whole sign-off on a new layout (run19), and flat timing and every target script
-  pass on that layout. The RTL before the mend passed its whole sign-off at both levels on t29's layout (run18,
-  448bf47), which, rebuilt from a clean checkout of d94a53a at eight threads, came out byte for byte equal but for
-  the dates in the SPEF and GDS.
+- The mended RTL passes its whole sign-off at both levels in all three modes on a new layout (run19), and flat timing
+  and every target script pass on that layout. A clean checkout of 2ac4195 at eight threads rebuilt run19's layout
+  in 40 minutes with the same DEF, netlists and engine views, and GDS and SPEF equal but for their dates. The RTL
+  before the mend passed its whole sign-off at both levels on t29's layout (run18, 448bf47), which, rebuilt from a
+  clean checkout of d94a53a at eight threads, came out byte for byte equal but for the dates in the SPEF and GDS.
 - The top-level testbench's runs pass in Verilator and in the four-state simulator, with records and hash-table
   contents checked against the reference model. Of the fourteen mutant survivors of run9 and run10, three fail a
   bench run ([runs/mutants_third.rst](runs/mutants_third.rst)), eight fail unit tests of their own on hand-made
@@ -118,18 +115,15 @@ Closed:
 
 Open:
 
-- The top is not signed off on run19, the layout of the mended RTL: its whole run was stopped before its verdict
-  (macros, grid, routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not
-  ended). It needs the top's whole run again on run19's layout, which takes about four hours at `-j 12`.
-- No release: the `--release` runs and the `v1.0` tag are open. `runs/signoff.csv` holds run19's engine
-  records and run18's top records. The release still needs `make signoff` from a clean checkout of the release commit and the
+- No release: the `--release` runs and the `v1.0` tag are open. `runs/signoff.csv` holds run19's records of both
+  levels. The release still needs `make signoff` from a clean checkout of the release commit and the
   `--release` run of each level (`make signoff SIGNOFF_FLAGS=--release` runs both whole runs with the release bars
-  and compares their figures with `runs/signoff.csv`). run19's layout has not been rebuilt from a clean checkout.
+  and compares their figures with `runs/signoff.csv`).
 - The top's `clk` scan chains hold 1,499 and 1,500 flops, the limit exactly, after four flop cuts; one more top flop
   breaks it.
-- The top meets setup by 1.35 ps and hold by 2.43 ps in the flow (run19). Its routed layout missed by 67.6 ps on the
-  stream inputs into band 1's capture registers, as trial t28 did by 32.9 ps, and only the ECO rounds and their
-  threshold-voltage step close it, so a small change at the top can move the worst end by tens of picoseconds. The
+- The top meets setup by 1.35 ps and hold by 2.43 ps in the flow (run19), and by 1.50 and 2.45 ps in its sign-off.
+  Its routed layout missed by 67.6 ps on the stream inputs into band 1's capture registers, as trial t28 did by
+  32.9 ps, and only the ECO rounds and their threshold-voltage step close it, so a small change at the top can move the worst end by tens of picoseconds. The
   top's registers sit at 744 to 772 ps of insertion with a skew of 27.6 ps (55.3 ps on t29, 17.0 ps on run16).
 - The slice's set-aside lookups, the fill from the write-back buffer, the scheduler's read entries and the claim order
   of waiting engines are not in the Murphi ordering models; they rest on the bench's record checks and assertions.
